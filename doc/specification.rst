@@ -1,0 +1,623 @@
+Corncrake-SIF image former
+==========================
+
+Corncrake-SIF is the circular-SAS backprojection image former of the seabed
+target-classification sonar processor. It takes range-compressed echo windows
+from the fabric, backprojects every ping onto a 32 x 32-pixel image and streams
+finished images out. The image is split into four 16 x 16 tiles, one for each of
+four identical lanes, and every lane makes one pixel-ping update per cycle at
+115 MHz. The block is built in IHP SG13G2 as two hardened levels: ``sif_lane``,
+instantiated four times with no parameter override, and the top ``sif``, which
+holds the distributor, the combiner, the two image macros, the configuration
+ring and the memory BIST controller.
+
+This document is the specification. The port and register view, with the
+outcome wherever two requests meet on one resource, is in the interface
+document (Corncrake-SIF interface). Port budgets are derived in the timing
+section that follows this one.
+
+Operation
+---------
+
+The fabric sends pings on the echo stream. Each ping is two header beats and
+128 sample beats. The distributor checks the framing, admits a ping only when
+every lane has a free echo slot, and sends every beat down the echo chain, a
+registered bus that passes through the four lanes from west to east. Each lane
+writes its own 128-sample window into its echo banks and keeps the header in a
+FIFO.
+
+A lane then backprojects the ping onto its tile. For each pixel of the ping's
+footprint box it computes the range from the sonar, reads the two neighbouring
+echo samples, interpolates, rotates the result by the two-way phase and adds it
+to the pixel's I and Q accumulators. A view is a run of pings that ends with a
+ping whose header carries ``view_last``. When a view closes, the lane switches
+accumulator slots and drains the closed slot down the drain chain to the
+combiner, which adds each pixel's weighted I² + Q² into the filling image. After
+the last view of an image (``image_last``) the two image macros swap and the
+full one streams out.
+
+A typical survey runs like this: the host writes the grid over the ring, the
+fabric sends 64 pings in two views of 32, the second with ``image_last``, and
+1,024 pixels leave on the image stream about 35,000 cycles later.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8.695 ns (115 MHz) in ``func`` and ``bist``, 40 ns in ``shift``
+     - lanes, distributor, combiner, image output, BIST controller
+   * - ``ring_clk``
+     - 40 ns (25 MHz) in every mode, asynchronous to ``clk``
+     - configuration ring
+
+The modes are ``func`` (normal operation), ``shift`` (scan shift at 25 MHz,
+``scan_en`` and ``scan_mode`` at 1) and ``bist`` (March C− at 115 MHz, entered
+over the ring while ``scan_mode`` is 0).
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain. While ``scan_mode`` is 1, each synchronizer passes its reset port
+straight through, so the tester controls every flop's reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - effect on the other domain
+   * - ``rst_n``
+     - 4 ``clk`` cycles, with ``clk`` running
+     - every ``clk`` register: pings buffered and in flight, the view and image
+       state, both images, the configuration registers (to zero), status flags,
+       counters and the BIST result
+     - none. A ring transfer in progress waits, and is served once the core
+       leaves reset
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, with both clocks running
+     - the ring shift register, the ring request and the ring's view of the
+       acknowledge
+     - none on traffic. A configuration write that the core has not yet applied
+       is dropped. One that it has applied stands. The core never applies part
+       of a word
+
+After ``rst_n`` is released, every lane writes zero to all 512 words of both
+accumulators (512 cycles) and then returns its eight echo-slot credits to the
+distributor, one a cycle, on ``ping_done``. ``echo_tready`` is low until every
+lane has returned its credits, about 525 cycles after the release. The same
+happens after BIST. No port accepts a transfer while the logic behind it is in
+reset: ``echo_tready`` and ``img_tvalid`` are low during ``rst_n``, and
+``ring_dout`` is 1 (busy) and ``ring_en`` and ``ring_upd`` are ignored during
+``ring_rst_n``.
+
+Why these lengths: both resets assert every flop asynchronously, so the length
+only has to let the synchronizers and the crossing handshakes settle. Four
+``ring_clk`` cycles (160 ns) cover the three ``clk`` cycles in which the core
+sees a dropped request and lowers its acknowledge. The ring's acknowledge
+synchronizer is preset to 1 by ``ring_rst_n``, so the ring accepts no new update
+until it has seen the real acknowledge low for two cycles after the release.
+Four ``clk`` cycles cover the core's reset synchronizer and the reset registers
+of the lanes.
+
+Echo stream and framing
+-----------------------
+
+The echo stream is an AXI4-Stream of 128-bit beats (``echo_tdata``,
+``echo_tvalid``, ``echo_tready``, ``echo_tlast``, ``echo_tuser``). A ping is
+two header beats with ``echo_tuser`` high, then 128 sample beats with
+``echo_tuser`` low, the last with ``echo_tlast``.
+
+.. list-table:: Header beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 17:0
+     - sonar x (``sx``)
+     - signed, unit u
+   * - 49:32
+     - sonar y (``sy``)
+     - signed, unit u
+   * - 81:64
+     - sonar height (``sz``)
+     - signed, unit u
+   * - 111:96
+     - view number
+     - unsigned
+   * - 127:112
+     - view weight ``w``
+     - unsigned, scale 2\ :sup:`-16`
+   * - others
+     - reserved
+     - ignored
+
+.. list-table:: Header beat 1
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 11:0, 27:16, 43:32, 59:48
+     - window start sample of lanes 0, 1, 2 and 3
+     - unsigned
+   * - 64
+     - ``view_last``
+     - the view closes after this ping
+   * - 65
+     - ``image_last``
+     - the image closes after this ping, and implies ``view_last``
+   * - others
+     - reserved
+     - ignored
+
+The length unit u is 1/64 of the echo sample spacing Δr, so a range in u has
+six fraction bits of a sample. Sample beat j (0 to 127) carries samples
+4⌊j/4⌋ to 4⌊j/4⌋ + 3 of lane (j mod 4), sample 4⌊j/4⌋ + i in bits 32i + 15 to
+32i (I) and 32i + 31 to 32i + 16 (Q), each a signed 16-bit integer. The
+combiner uses the weight and the view number of the ``view_last`` ping.
+
+The distributor checks every beat against the expected framing.
+
+.. list-table:: Framing errors
+   :header-rows: 1
+
+   * - case
+     - action
+   * - a beat with ``echo_tuser`` low where header beat 0 is expected
+     - discarded, error flag set (not after an abort, where discarding is
+       expected)
+   * - ``echo_tlast`` on a header beat, or ``echo_tuser`` low on header beat 1
+     - abort, discard up to the next beat with ``echo_tuser`` high
+   * - ``echo_tlast`` on sample beat 0 to 126
+     - abort, the next beat is expected to be header beat 0
+   * - ``echo_tlast`` missing on sample beat 127
+     - abort, discard up to the next beat with ``echo_tuser`` high
+   * - ``echo_tuser`` high on a sample beat
+     - abort, and that beat is taken as header beat 0 of the next ping
+
+An abort sets the sticky error flag and increments the abort counter
+(saturating at 255). It sends an abort beat down the echo chain, on which every
+lane rewinds the partial echo slot and header entry, and the distributor
+restores the credit itself. If the aborted ping's header beat 1 was complete and
+carried ``view_last`` (or ``image_last``), the abort beat carries those flags and
+every lane commits the ping as an empty ping with those flags instead of
+rewinding. It closes the view in every lane and writes the view FIFO, so one bad
+ping costs only its own updates. Its credit then returns on ``ping_done`` like
+any other ping.
+
+Admission
+---------
+
+``echo_tready`` is high in the middle of a ping and while discarding. At header
+beat 0 it is high only if all of these hold: every lane has a credit, the
+combiner's view FIFO has room, no BIST is running, the lanes have finished
+their clear, and the distributor is not holding for a pending configuration
+write or BIST start. A pending write or BIST start lets traffic run up to and
+including the next ping that carries ``image_last``, and then holds admission
+until the request is served.
+
+The block is idle when no ping is buffered or in flight (all credits are back),
+no view is open (no ping committed since the last view closed), no image is
+partly filled, no view waits to drain or is draining, the combiner is empty, no
+image is waiting or streaming, and BIST is not running. A configuration write
+or a BIST start is served only while the block is idle. Status reads are served
+at once.
+
+Echo chain
+----------
+
+The echo chain is ``ech_*``: ``valid``, ``kind[2:0]`` and ``data[127:0]``,
+registered once in every lane and passed on unchanged on ``ech_o_*``.
+
+.. list-table:: Echo chain kinds
+   :header-rows: 1
+
+   * - kind
+     - beat
+     - data
+   * - 0
+     - header beat 0
+     - as on the stream
+   * - 1
+     - header beat 1
+     - as on the stream
+   * - 2
+     - sample beat
+     - as on the stream
+   * - 3
+     - last sample beat (commit)
+     - as on the stream
+   * - 4
+     - configuration
+     - grid and phase fields, see the table below
+   * - 5
+     - abort
+     - bit 0 ``view_last``, bit 1 ``image_last`` of the aborted ping (0 when
+       unknown)
+
+.. list-table:: Configuration beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 17:0
+     - grid x of image column 0 (``x0``)
+     - signed, unit u
+   * - 49:32
+     - grid y of image row 0 (``y0``)
+     - signed, unit u
+   * - 79:64
+     - pixel pitch (``pitch``)
+     - unsigned, unit u
+   * - 111:96
+     - phase step (``phase_step``)
+     - unsigned, 2\ :sup:`-20` cycle per u
+
+A lane counts sample beats after header beat 1 and takes beat j when
+j mod 4 equals its ``lane_id``. The last sample beat commits the ping: the
+header entry and the echo slot become visible to the setup unit.
+
+Lane
+----
+
+Ingress and echo banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has an even and an odd echo bank (two-port 512 x 32). A word is one
+complex sample, I in bits 15:0 and Q in bits 31:16. The bank holds eight slots
+of 64 samples, and slot s occupies words 64s to 64s + 63. Sample n of the
+lane's window is in the even bank if n is even and the odd bank if n is odd, at
+word 64s + ⌊n/2⌋. A sample beat of the lane carries samples 4q to 4q + 3, and
+ingress writes 4q and 4q + 2 to the even bank and 4q + 1 and 4q + 3 to the odd
+bank over two cycles, on port A. Port B is read by the echo fetch. The header
+FIFO has eight entries beside the eight slots and holds ``sx``, ``sy``, ``sz``,
+the lane's window start, ``view_last``, ``image_last`` and an empty flag.
+
+Datapath
+~~~~~~~~
+
+Every quantity below is exact in two's complement and is what the reference
+model computes. For lane L the tile row is ⌊L/2⌋ and the tile column is
+L mod 2. Tile pixel p (0 to 255) is at tile row ⌊p/16⌋ and column p mod 16,
+image row R = 16⌊L/2⌋ + ⌊p/16⌋ and image column C = 16 (L mod 2) + p mod 16.
+
+.. list-table:: Datapath quantities
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - format
+   * - pixel position
+     - px = x0 + C·pitch, py = y0 + R·pitch, wrapped to 18 bits
+     - signed 18, u
+   * - offsets
+     - dx = px − sx, dy = py − sy, wrapped to 18 bits
+     - signed 18, u
+   * - squared range
+     - r² = dx² + dy² + sz²
+     - unsigned 36, u²
+   * - range
+     - r = ⌊√r²⌋
+     - unsigned 18, u
+   * - sample position
+     - sp = r − 64·start
+     - signed 19, u
+   * - sample index, fraction
+     - n = ⌊sp/64⌋, f = sp mod 64
+     - signed 13, unsigned 6
+   * - window test
+     - the pixel is dropped unless 0 ≤ n ≤ 126
+     -
+   * - phase
+     - φ = (r·phase_step) mod 2\ :sup:`20`
+     - unsigned 20, 2\ :sup:`-20` cycle
+   * - table index
+     - k = ⌊φ / 2\ :sup:`20−b`⌋, with 2\ :sup:`b` = ``PHASE_ENTRIES``
+     - unsigned b
+   * - table entry
+     - c = round(32767·cos(2πk/2\ :sup:`b`)), s = round(32767·sin(2πk/2\ :sup:`b`))
+     - signed 16 each
+   * - interpolated echo
+     - v = e\ :sub:`n` + ⌊((e\ :sub:`n+1` − e\ :sub:`n`)·f + 32)/64⌋, for I and Q
+     - signed 16 each
+   * - rotated echo
+     - a = ⌊(v\ :sub:`I`·c − v\ :sub:`Q`·s + 2\ :sup:`14`)/2\ :sup:`15`⌋,
+       b = ⌊(v\ :sub:`I`·s + v\ :sub:`Q`·c + 2\ :sup:`14`)/2\ :sup:`15`⌋
+     - signed 18 each
+   * - accumulators
+     - I += a, Q += b, modulo 2\ :sup:`32`
+     - signed 32 each
+
+The rounding is half up everywhere (add half, then floor). The interpolated
+value always lies between its two samples, so it needs no saturation. The
+rotated echo fits in 18 bits because \|v\| < 2\ :sup:`15`. A view of up to
+16,384 pings cannot wrap an accumulator.
+
+The geometry arithmetic wraps, so the host keeps \|dx\| and \|dy\| below
+2\ :sup:`17` u (2,048 samples). ``PHASE_ENTRIES`` is a parameter of ``sif_lane``
+(256, 512 or 1,024). The phase table is a ROM of {c, s} pairs generated by
+``rtl/gen_phase_table.py``, and an entry of a smaller table is the 1,024-entry
+table's entry at k·1024/2\ :sup:`b`.
+
+Setup
+~~~~~
+
+The setup unit works one ping ahead of the sequencer. It takes the next
+committed header entry and finds sz², the per-ping constants and the footprint
+box. The box is the range of tile rows and tile columns whose pixels the window
+can reach: column c is in the box if \|dx\| ≤ r\ :sub:`max` for that column and
+row R is in the box if \|dy\| ≤ r\ :sub:`max`, with
+r\ :sub:`max` = 64·(start + 127) − 1 and dx, dy wrapped as above. The box is
+conservative. Pixels inside it that the window cannot reach are dropped by the
+window test. A ping with no column or no row in the box is empty.
+
+Sequencer and hazards
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer issues one operation a cycle: an update of a pixel of the box in
+raster order (rows outer, columns inner), a drain read, or a bubble. An update
+addresses accumulator word 256·slot + p, where slot is the accumulating slot.
+
+The update pipeline has a fixed latency and no stall. The accumulator read of
+an operation issued in cycle n is at edge n + A, its read data is registered at
+n + A + 1, and its sum (zero for a drain read) is written on port A at
+n + A + 2. An operation on the same word one cycle behind takes the previous
+sum through the hazard select, which is formed at the accumulate stage from the
+address and valid bit of the operation one slot ahead, after the window test.
+An operation on the same word two cycles behind would read the word in the
+cycle in which it is written, which the macro leaves undefined. So the
+sequencer holds an operation while any issued operation on the same word
+(slot bit and pixel) is exactly two cycles ahead, and checks again every cycle.
+Three one-pixel pings on one word therefore issue at n, n + 1 and n + 4.
+
+Drain reads take part in the same comparison and their sum is zero, so an
+update that follows the drain of its word reads zero, and a drain that follows
+the last update of its word reads that update's sum.
+
+Views and drain
+~~~~~~~~~~~~~~~
+
+Each accumulator holds two view slots of 256 words, and the slot is address
+bit 8. The first ping after a reset or BIST opens slot 0 with nothing to drain.
+A view closes when the lane has issued the last update of the ping that carries
+``view_last`` (for an empty ping, when the sequencer takes it). The lane then
+switches slots and drains the closed one, reading each of its 256 words in
+order and writing zero to it two cycles later. If the previous drain has not
+finished when a view closes, the lane holds the slot switch, and issues no
+update of the next ping, until it has.
+
+While a ping is being issued, the sequencer inserts one drain read after every
+16 updates, at most 16 a ping. Between pings it issues a drain read in every
+cycle that the drain FIFO has room. A full-footprint ping therefore takes 256
+cycles, or 272 while a drain runs, and a drain of 256 words finishes within 16
+full pings, inside the 32-ping minimum view.
+
+Drained words wait in a four-word FIFO and leave on the drain chain ``drn_*``
+(``valid``, ``lane[1:0]``, ``slot``, ``pixel[7:0]``, ``i[31:0]``, ``q[31:0]``),
+a registered bus from lane 0 to lane 3 and on to the combiner. Lane L puts a
+word on the chain only in cycles whose slot count (cycles since reset, modulo 8)
+equals (3L + 3) mod 8, so words from lanes 0 to 3 reach the combiner's input
+register in cycles 0, 2, 4 and 6 modulo 8, at most one every two cycles. The
+slot counters of all lanes are equal because every lane leaves reset in the
+same cycle.
+
+After its 256th word of a view a lane sends nothing for 16 cycles and then waits
+until its ``drn_hold`` is low. ``drn_hold`` is also high while the combiner has
+no room. The 16-cycle guard covers the round trip from the lane to the combiner
+and back (at most 10 cycles), so the lane always sees the hold that its own last
+word raised. A lane therefore never sends a word of the next view before all
+four lanes have delivered the current one.
+
+Credits and ping_done
+~~~~~~~~~~~~~~~~~~~~~
+
+``ping_done`` pulses for one cycle when the echo fetch has issued the last read
+of a ping's slot (for an empty ping, when the sequencer takes it), and once a
+cycle for eight cycles after each accumulator clear. The distributor keeps a
+credit count for each lane, which starts at zero, rises on that lane's
+``ping_done``, falls when a ping is admitted, and is restored by the distributor
+after an abort that rewinds.
+
+Top
+---
+
+Combiner
+~~~~~~~~
+
+The combiner takes each view's weight, view number and ``image_last`` from the
+view FIFO (four entries), which the distributor writes when a ping with
+``view_last`` commits or is aborted with its flags. For every drained word it
+computes the pixel's contribution at full width and adds it into the filling
+image with saturation.
+
+.. list-table:: Combiner quantities
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - format
+   * - power
+     - P = I² + Q²
+     - unsigned 64
+   * - contribution
+     - K = min(⌊P·w / 2\ :sup:`32`⌋, 2\ :sup:`32` − 1)
+     - unsigned 32
+   * - image pixel
+     - first view of the image: K. Later views: min(pixel + K, 2\ :sup:`32` − 1)
+     - unsigned 32
+
+The image macros are single-port 512 x 64. Image pixel 32R + C is in word
+⌊(32R + C)/2⌋, the even pixel in bits 31:0 and the odd one in bits 63:32. A
+contribution is a read of the word and a masked write of its half (two cycles),
+and the first view of an image writes without reading. The two pixels of a word
+come from the same lane in consecutive words of its drain and never clash,
+because each write touches only its own half.
+
+The combiner counts 256 words from each lane for the oldest open view. It raises
+``drn_hold`` for lane L from the cycle after lane L's 256th word arrives until
+all four lanes have delivered the view, and raises all four while its input
+FIFO (eight words) has fewer than four free entries. After the 1,024th word of
+a view it pops the view FIFO. After the last word of a view with ``image_last``
+the filling image is full. It swaps with the streaming one as soon as that one
+has finished streaming, and the combiner waits for the swap before it takes the
+next view's words.
+
+Image stream
+~~~~~~~~~~~~
+
+The full image streams out on ``img_tdata[31:0]`` as 1,024 pixels in raster
+order, ``img_tuser`` with pixel 0 and ``img_tlast`` with pixel 1,023, under the
+AXI4-Stream rules: ``img_tvalid`` once high stays high and the data stays
+unchanged until ``img_tready``. Image 0 fills first after a reset or BIST.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The ring is a 96-bit shift register on ``ring_clk``. While ``ring_en`` is high
+it shifts one bit a cycle towards bit 0: ``ring_din`` enters bit 95 and
+``ring_dout`` shows bit 0. A one-cycle pulse on ``ring_upd`` (with ``ring_en``
+low) copies the shift register into the held request word and raises the
+request to the core. From then until the transfer has finished, ``ring_dout``
+is 1 and the ring ignores ``ring_en`` and ``ring_upd``. At the end the response
+is in the shift register and ``ring_dout`` shows its bit 0, which is always 0.
+The host polls ``ring_dout`` for 0 and then shifts the response out, bit 1
+first, while it shifts its next request in.
+
+.. list-table:: Request word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - command: 0 status read, 1 configuration write, 2 BIST start, 3 status
+       read that then clears the error flag and the abort counter
+   * - 25:8
+     - ``x0``
+   * - 49:32
+     - ``y0``
+   * - 79:64
+     - ``pitch``
+   * - 95:80
+     - ``phase_step``
+   * - others
+     - reserved, write 0
+
+.. list-table:: Response word (status)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - 0
+   * - 1
+     - BIST done (sticky until the next BIST start or ``rst_n``)
+   * - 2
+     - BIST running
+   * - 3
+     - framing error (sticky)
+   * - 4
+     - idle
+   * - 15:8
+     - abort count
+   * - 33:16
+     - BIST fail: bit 16 + 4L + m for lane L and macro m (0 even echo bank, 1
+       odd echo bank, 2 I accumulator, 3 Q accumulator), bit 32 image 0, bit 33
+       image 1
+   * - 63:48
+     - images streamed out (modulo 2\ :sup:`16`)
+   * - 79:64
+     - views combined (modulo 2\ :sup:`16`)
+   * - 95:80
+     - view number of the last view combined
+
+A configuration write puts ``x0``, ``y0``, ``pitch`` and ``phase_step`` into the
+core's configuration registers and sends one configuration beat down the echo
+chain. The response is the status captured after the command has been served,
+so a BIST start answers with BIST running set.
+
+Crossings
+~~~~~~~~~
+
+Two transfers cross between the clocks and nothing else does. The request is a
+level from a ring register, synchronized into ``clk``. The core serves a
+request while the synchronized request is high (a write or BIST start waits
+for idle), captures the status word into a held register, and one cycle later
+raises its acknowledge, a level that is synchronized into ``ring_clk``. The ring
+then loads the held status into the shift register and drops the request, and
+the core drops the acknowledge when it sees the request low. The ring takes a
+new update only when its synchronized acknowledge is low.
+
+Both held words (the request in the ring, the status in the core) are
+registers without reset, loaded only at an update or a capture. A reset of one
+domain alone therefore never changes a word that the other domain may be
+reading. If ``ring_rst_n`` drops the request before the core has served it, the
+core does not serve it. If ``rst_n`` resets the core during a transfer, the
+request is still high when the core leaves reset and is served again.
+
+Memory BIST
+-----------
+
+The BIST controller runs March C− on all 18 macros in lockstep with solid
+backgrounds and every mask bit set:
+
+.. list-table:: March C− elements
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+   * - M0
+     - either (ascending here)
+     - w0
+   * - M1
+     - ascending
+     - r0, w1
+   * - M2
+     - ascending
+     - r1, w0
+   * - M3
+     - descending
+     - r0, w1
+   * - M4
+     - descending
+     - r1, w0
+   * - M5
+     - either (ascending here)
+     - r0
+
+A two-port macro is written on port A and read on port B through its BIST
+ports, and a single-port macro uses port A for both. A read and the following
+write at one address take two cycles, so a run takes 512 + 4·1,024 + 512 =
+5,120 cycles, plus two cycles before the first and after the last operation
+around the change of ``BIST_EN``, where the macros allow no access.
+
+The controller drives the lanes' ``bist_*`` ports: ``bist_en`` (the macros'
+``*_BIST_EN``), ``bist_wr``, ``bist_rd``, ``bist_addr[8:0]``, ``bist_wdata``
+(replicated over the word), ``bist_expect`` and ``bist_clear``. Each lane
+compares its four macros' registered read data with the expected background two
+cycles after the read and keeps a sticky fail bit for each macro on
+``bist_fail[3:0]``, which ``bist_clear`` resets at the start of a run. The top
+does the same for the image macros. BIST is started over the ring and only while
+the block is idle. ``echo_tready`` is low while it runs. Afterwards the lanes
+clear their accumulators and return their credits, and the block behaves as
+after a reset, but keeps its configuration and status.
+
+Test
+----
+
+Scan replaces every flop. Each lane has eight chains of about 375 flops on
+``scan_in[7:0]`` and ``scan_out[7:0]``. At the top, chain i (0 to 7) runs from
+``scan_in[i]`` through the west strip, lanes 0 to 3 and the east strip to
+``scan_out[i]``, and chain 8 holds the ``ring_clk`` flops and starts and ends on
+the west edge. No chain ends on a synchronizer's first stage. Register banks
+with a common enable are gated through a wrapped ``sg13g2_slgcp_1`` whose test
+enable is ``scan_mode``. The RTL declares the scan ports and ties the scan
+outputs to zero. The flow stitches the chains.
