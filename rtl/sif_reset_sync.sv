@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases two clk edges later
+module sif_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // The tester drives every flop's reset directly in scan mode.
+  assign rst_sync_n = scan_mode ? rst_n : held;
+
+endmodule
