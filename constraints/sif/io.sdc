@@ -1,0 +1,50 @@
+# sif ports
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load -pin_load 0.020 [all_outputs]
+
+# Budgets count from the mean clock arrival at the top's registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+proc port_budget {edge way ports low high} {
+    set_${way}_delay {*}$edge -min $low $ports
+    set_${way}_delay {*}$edge -max $high $ports
+}
+
+set echo_inputs [get_ports {echo_tdata* echo_tvalid echo_tlast echo_tuser}]
+set echo_outputs [get_ports echo_tready]
+set image_inputs [get_ports img_tready]
+set image_outputs [get_ports {img_tdata* img_tvalid img_tlast img_tuser}]
+set scan_inputs [get_ports -regexp {scan_in\[[0-7]\]}]
+set scan_outputs [get_ports -regexp {scan_out\[[0-7]\]}]
+set scan_controls [get_ports {scan_en scan_mode}]
+
+# Configuration ring, and scan chain 8 through the ring's flops
+set ring_inputs [get_ports {ring_din ring_en ring_upd scan_in[8]}]
+set ring_outputs [get_ports {ring_dout scan_out[8]}]
+port_budget $ring_edge input $ring_inputs 0.0 20.0
+port_budget $ring_edge output $ring_outputs 0.0 20.0
+
+if {$scan_shift} {
+    # Scan shift, every port at half the period
+    port_budget $core_edge input [concat $echo_inputs $image_inputs $scan_inputs $scan_controls] 0.0 20.0
+    port_budget $core_edge output [concat $echo_outputs $image_outputs $scan_outputs] 0.0 20.0
+} else {
+    # Echo stream, west edge
+    port_budget $core_edge input $echo_inputs 0.0 3.5
+    port_budget $core_edge output $echo_outputs 0.0 3.5
+
+    # Image stream, east edge
+    port_budget $core_edge input $image_inputs 0.0 3.9
+    port_budget $core_edge output $image_outputs 0.0 3.9
+
+    # Scan chains 0 to 7 carry functional data in this mode, so they take the
+    # budgets of the stream ports on the same edges.
+    port_budget $core_edge input $scan_inputs 0.0 3.5
+    port_budget $core_edge output $scan_outputs 0.0 3.9
+
+    # The scan controls are static outside test. They are timed only where
+    # the flow leaves them free, with room for the corridor to lane 3.
+    port_budget $core_edge input $scan_controls 0.0 1.0
+}

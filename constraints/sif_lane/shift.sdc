@@ -1,0 +1,8 @@
+# sif_lane, scan shift at 25 MHz
+set clk_period 40.0
+set scan_shift 1
+
+# The tester holds both scan controls high for the whole shift, so every flop
+# takes its scan input and every gated bank runs from the free clock.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]

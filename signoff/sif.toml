@@ -1,0 +1,78 @@
+# Corncrake-SIF top level
+include = "signoff/sif.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/sif/synth.v"
+odb = "build/sif/final.odb"
+gds = "build/sif/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sif/func.sdc", "constraints/sif/clocks.sdc", "constraints/sif/io.sdc", "constraints/sif/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sif/shift.sdc", "constraints/sif/clocks.sdc", "constraints/sif/io.sdc", "constraints/sif/crossings.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sif/bist.sdc", "constraints/sif/clocks.sdc", "constraints/sif/io.sdc", "constraints/sif/crossings.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "sif_lane"
+lef = "build/sif_lane/sif_lane.lef"
+gds = "build/sif_lane/final.gds"
+lib = { slow = "build/sif_lane/sif_lane_slow.lib", typical = "build/sif_lane/sif_lane_typ.lib", fast = "build/sif_lane/sif_lane_fast.lib" }
+
+# Ports that the locked budgets leave out of func and bist
+[[timing.port]]
+name = ["clk", "rst_n"]
+driver = "sg13g2_buf_2"
+modes = ["func", "bist"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+modes = ["func", "bist"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.9]
+load_ff = 20
+modes = ["func", "bist"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high each reset synchronizer passes its port straight through, so the tester controls every flop's reset"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by a scan flop and stitches the chains after synthesis, so the RTL only declares the scan ports and ties the outputs low"
+
+# Supply taps on the core ring. These follow the planned 7,050 x 1,440 um die
+# and move to the flow's floorplan once it is fixed.
+[power]
+sources.VDD = [["TopMetal2", 705.0, 1415.0], ["TopMetal2", 3525.0, 1415.0], ["TopMetal2", 6345.0, 1415.0],
+               ["TopMetal2", 2115.0, 25.0], ["TopMetal2", 4935.0, 25.0]]
+sources.VSS = [["TopMetal2", 2115.0, 1415.0], ["TopMetal2", 4935.0, 1415.0],
+               ["TopMetal2", 705.0, 25.0], ["TopMetal2", 3525.0, 25.0], ["TopMetal2", 6345.0, 25.0]]
