@@ -16,8 +16,8 @@ set echo_inputs [get_ports {echo_tdata* echo_tvalid echo_tlast echo_tuser}]
 set echo_outputs [get_ports echo_tready]
 set image_inputs [get_ports img_tready]
 set image_outputs [get_ports {img_tdata* img_tvalid img_tlast img_tuser}]
-set scan_inputs [get_ports -regexp {scan_in\[[0-7]\]}]
-set scan_outputs [get_ports -regexp {scan_out\[[0-7]\]}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set scan_controls [get_ports {scan_en scan_mode}]
 
 # Configuration ring, and scan chain 8 through the ring's flops
