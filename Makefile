@@ -1,0 +1,87 @@
+# Corncrake-SIF implementation flow
+#
+# A stage runs again when the content of its inputs changes: its hash file is
+# rewritten only when the digest differs, and the stage depends on that file.
+
+SHELL := /bin/bash
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+BUILD := build
+RUN := flow/run_stage.sh
+FLOW_COMMON := flow/kit.tcl flow/open.tcl flow/run_stage.sh
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# Levels
+sif_lane_DESIGN := designs/sif_lane.json
+sif_DESIGN := design.json
+sif_lane_SDC := constraints/sif_lane/flow.sdc
+sif_SDC := constraints/sif/flow.sdc
+
+.PHONY: FORCE
+FORCE:
+
+# stamp: hash file, the settings arrays it covers, and its input files
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ tclsh flow/settings.tcl $(2); cat $(3); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Stages of one level
+define level_stages
+$(1)_RTL := $$(call json_files,$$($(1)_DESIGN))
+$(1)_CONSTRAINTS := $$(wildcard constraints/$(1)/*.sdc)
+$(1)_OUT := $(BUILD)/$(1)
+
+$$($(1)_OUT)/synth.hash: FORCE
+	$$(call stamp,$$@,$(1) settings synth,$$($(1)_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(1)/settings.tcl)
+$$($(1)_OUT)/synth.v: $$($(1)_OUT)/synth.hash
+	RTL_FILES="$$($(1)_RTL)" $(RUN) $(1) synth yosys flow/synth.tcl
+
+$$($(1)_OUT)/floorplan.hash: $$($(1)_OUT)/synth.v FORCE
+	$$(call stamp,$$@,$(1) settings floorplan scan,$$< flow/$(1)/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/floorplan.hash
+	SDC=$$($(1)_SDC) $(RUN) $(1) floorplan openroad flow/$(1)/floorplan.tcl $$($(1)_OUT)/synth.v
+
+$$($(1)_OUT)/pdn.hash: $$($(1)_OUT)/2_floorplan.odb FORCE
+	$$(call stamp,$$@,$(1) settings floorplan pdn,$$< flow/$(1)/pdn.tcl $(FLOW_COMMON))
+$$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/pdn.hash
+	SDC=$$($(1)_SDC) $(RUN) $(1) pdn openroad flow/$(1)/pdn.tcl $$($(1)_OUT)/2_floorplan.odb
+
+$$($(1)_OUT)/place.hash: $$($(1)_OUT)/3_pdn.odb FORCE
+	$$(call stamp,$$@,$(1) settings place scan route,$$< flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/4_place.odb: $$($(1)_OUT)/place.hash
+	SDC=$$($(1)_SDC) $(RUN) $(1) place openroad flow/place.tcl $$($(1)_OUT)/3_pdn.odb
+
+$(1)-synth: $$($(1)_OUT)/synth.v
+$(1)-floorplan: $$($(1)_OUT)/2_floorplan.odb
+$(1)-pdn: $$($(1)_OUT)/3_pdn.odb
+$(1)-place: $$($(1)_OUT)/4_place.odb
+
+# Placed-design checks: constraints, macros, supplies, floorplan and scan targets
+$(1)-check-place: $$($(1)_OUT)/4_place.odb
+	SDC=$$($(1)_SDC) $(RUN) $(1) check_place openroad flow/check.tcl $$<
+	$(RUN) $(1) check_floorplan openroad scripts/check_floorplan.tcl $$<
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check-place
+endef
+
+$(eval $(call level_stages,sif_lane))
+
+# Short names
+lane-synth: sif_lane-synth
+lane-floorplan: sif_lane-floorplan
+lane-pdn: sif_lane-pdn
+lane-place: sif_lane-place
+
+# CI: the lane through global placement, and its checks
+ci-lane-place: sif_lane-check-place
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place ci-lane-place
+
+clean-lane:
+	rm -rf $(BUILD)/sif_lane
+
+.PHONY: clean-lane

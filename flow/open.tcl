@@ -1,0 +1,45 @@
+# Design, views and constraints for an OpenROAD stage
+
+source flow/kit.tcl
+set level $::env(LEVEL)
+set out $::env(OUT)
+source flow/$level/settings.tcl
+set_thread_count $::env(NUM_THREADS)
+
+proc open_design {input} {
+  global level kit settings
+  if {[file extension $input] eq ".odb"} {
+    read_db $input
+  } else {
+    read_lef $kit(tech_lef)
+    read_lef $kit(cell_lef)
+    foreach macro $settings(macros) {
+      read_lef [kit_macro_view $macro lef]
+    }
+    read_verilog $input
+    link_design $level
+  }
+
+  define_corners {*}$kit(corners)
+  foreach corner $kit(corners) {
+    read_liberty -corner $corner [kit_cell_lib $corner]
+    foreach macro $settings(macros) {
+      read_liberty -corner $corner [kit_macro_view $macro lib $corner]
+    }
+  }
+
+  # The messages of read_sdc are kept, so that a check can fail on them.
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $::env(SDC)} error]
+  set ::sdc_messages [utl::redirectStringEnd]
+  puts -nonewline $::sdc_messages
+  if {$failed} {
+    error $error
+  }
+  source $kit(platform)/setRC.tcl
+}
+
+proc write_stage {name} {
+  global out
+  write_db $out/$name.odb
+}

@@ -1,0 +1,70 @@
+# Flow settings of the lane, by stage
+
+set settings(macros) {RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# synthesis
+set synth(blackboxes) {}
+set synth(keep_hierarchy) {sif_lane_*}
+set synth(period_ps) 8695
+set synth(abc_driver) sg13g2_buf_4
+set synth(abc_load_ff) 6.0
+
+# floorplan
+# The width follows from two echo banks side by side with a 60 um gap, the
+# height from 54% utilization once the lane is synthesized.
+set floorplan(die) {1440 1260}
+set floorplan(margin) {4.32 3.78}
+set floorplan(utilization_pct) 54.0
+set floorplan(sram) RM_IHPSG13_2P_512x32_c2_bm_bist
+set floorplan(north_macros) {*echo_even* *echo_odd*}
+set floorplan(north_orient) R0
+set floorplan(south_macros) {*acc_i* *acc_q*}
+set floorplan(south_orient) MX
+set floorplan(macro_halo) 10.0
+
+# Chain pins face each other at equal heights on the west and east edges:
+# west ports, east ports and the height of the lowest pair in um.
+set floorplan(pin_pitch) 1.68
+set floorplan(chain_pins) {
+  {drn_i_* drn_o_* 270}
+  {scan_in* scan_out* 420}
+  {ech_i_* ech_o_* 640}
+}
+set floorplan(south_pins) {clk rst_n lane_id* scan_en scan_mode bist_* drn_hold ping_done}
+set floorplan(south_pin_pitch) 0.96
+
+# scan
+set scan(chains) 8
+set scan(flop_pairs) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan(enable) scan_en
+set scan(inputs) scan_in
+set scan(outputs) scan_out
+set scan(synchronizers) {*.meta$*}
+
+# power grid
+# TopMetal1 stripes are the lane's supply pins, and the top's TopMetal2 straps
+# land on them along their length. Cell rows join them through narrow via
+# stacks, which leave most vertical tracks free.
+set pdn(rail_width) 0.44
+set pdn(stripe_width) 8.0
+set pdn(stripe_pitch) 50.4
+set pdn(stripe_offset) 12.6
+set pdn(stack_columns) 4
+set pdn(macro_strap_width) 4.0
+set pdn(macro_strap_pitch) 20.0
+set pdn(macro_strap_offset) 20.0
+
+# placement
+set place(density) 0.55
+set place(timing_driven) 0
+set place(scan_column_um) 40.0
+set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# routing
+set route(signal_layers) Metal2-Metal5
+set route(clock_layers) Metal2-Metal5
