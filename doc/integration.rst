@@ -152,7 +152,7 @@ This list is kept current with the open items of the sign-off configuration.
 - No level has been routed. Every timing, IR, DRC and LVS figure above is an
   estimate or a plan.
 - The make target that collects the hand-off views is not written yet. The
-  LEF, Liberty and GDS paths are those that the top's sign-off configuration
-  reads, and the netlist and SPEF names are planned.
+  lane's LEF, Liberty and GDS paths are those that the top's sign-off
+  configuration reads, and the other names in the table are planned.
 - The supply taps are placed from the planned die, not from the top's
   floorplan.
