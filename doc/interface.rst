@@ -13,8 +13,10 @@ specification, which this document follows.
 Ports of sif
 ------------
 
-Inputs have no reset value. An output marked "not defined" may take any value
-while the qualifying signal in the last column is low.
+The reset column gives an output's value while its own domain is in reset
+(``rst_n`` for ``clk`` ports, ``ring_rst_n`` for ``ring_clk`` ports). An
+output marked "not defined" may take any value while the signal that the last
+column names is low.
 
 .. list-table::
    :header-rows: 1
