@@ -228,7 +228,7 @@ The ring is a 96-bit shift register. A host transfer runs as follows.
 2. Pulse ``ring_upd`` for one cycle with ``ring_en`` low. The ring copies its
    content into the held request word and raises its request to the core.
 3. Poll ``ring_dout`` until it reads 0. It is 1 until the core has served the
-   request and the response is in the ring.
+   request, the response is in the ring and the handshake has finished.
 4. Shift the response out while the next request is shifted in. Before the
    first shift ``ring_dout`` shows response bit 0, which is always 0, and
    after k shifts it shows bit k.
