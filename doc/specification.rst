@@ -13,8 +13,8 @@ ring and the memory BIST controller.
 
 This document is the specification. The port and register view, with the
 outcome wherever two requests meet on one resource, is in the interface
-document (Corncrake-SIF interface). Port budgets are derived in the timing
-section that follows this one.
+document (Corncrake-SIF interface). The lane pipeline, the port budgets and the
+physical design follow in the last sections.
 
 Operation
 ---------
@@ -38,7 +38,8 @@ full one streams out.
 
 A typical survey runs like this: the host writes the grid over the ring, the
 fabric sends 64 pings in two views of 32, the second with ``image_last``, and
-1,024 pixels leave on the image stream about 35,000 cycles later.
+1,024 pixels leave on the image stream about 21,000 cycles after the first
+ping (17,408 cycles of updates, the last drain and the stream-out).
 
 Clocks, resets and modes
 ------------------------
@@ -182,6 +183,11 @@ The distributor checks every beat against the expected framing.
    * - ``echo_tuser`` high on a sample beat
      - abort, and that beat is taken as header beat 0 of the next ping
 
+A sample beat with both ``echo_tuser`` and ``echo_tlast`` high aborts the ping
+and is discarded, with the beats up to the next beat with ``echo_tuser`` high.
+``echo_tlast`` on header beat 0 aborts without an abort beat, since nothing has
+left the distributor and no credit was spent.
+
 An abort sets the sticky error flag and increments the abort counter
 (saturating at 255). It sends an abort beat down the echo chain, on which every
 lane rewinds the partial echo slot and header entry, and the distributor
@@ -195,13 +201,17 @@ any other ping.
 Admission
 ---------
 
-``echo_tready`` is high in the middle of a ping and while discarding. At header
-beat 0 it is high only if all of these hold: every lane has a credit, the
+``echo_tready`` is high in the middle of a ping, and while discarding unless
+BIST runs or the lanes have not finished their clear. At header beat 0 it is
+high only if all of these hold: every lane has a credit, the
 combiner's view FIFO has room, no BIST is running, the lanes have finished
 their clear, and the distributor is not holding for a pending configuration
-write or BIST start. A pending write or BIST start lets traffic run up to and
-including the next ping that carries ``image_last``, and then holds admission
-until the request is served.
+write or BIST start. A pending write or BIST start holds admission at once if no image is open.
+Otherwise it lets traffic run up to and including the next ping that carries
+``image_last`` (a ping aborted with ``image_last`` counts), and then holds
+admission until the request is served. A header beat 0 that arrives in place of
+a sample beat, or while the distributor discards, is kept in the distributor,
+and ``echo_tready`` stays low until the admission conditions hold.
 
 The block is idle when no ping is buffered or in flight (all credits are back),
 no view is open (no ping committed since the last view closed), no image is
@@ -329,8 +339,8 @@ image row R = 16⌊L/2⌋ + ⌊p/16⌋ and image column C = 16 (L mod 2) + p mod
      - v = e\ :sub:`n` + ⌊((e\ :sub:`n+1` − e\ :sub:`n`)·f + 32)/64⌋, for I and Q
      - signed 16 each
    * - rotated echo
-     - a = ⌊(v\ :sub:`I`·c − v\ :sub:`Q`·s + 2\ :sup:`14`)/2\ :sup:`15`⌋,
-       b = ⌊(v\ :sub:`I`·s + v\ :sub:`Q`·c + 2\ :sup:`14`)/2\ :sup:`15`⌋
+     - a = ⌊(v\ :sub:`I`·c − v\ :sub:`Q`·s + 2\ :sup:`14`)/2\ :sup:`15`\ ⌋,
+       b = ⌊(v\ :sub:`I`·s + v\ :sub:`Q`·c + 2\ :sup:`14`)/2\ :sup:`15`\ ⌋
      - signed 18 each
    * - accumulators
      - I += a, Q += b, modulo 2\ :sup:`32`
@@ -402,7 +412,8 @@ full pings, inside the 32-ping minimum view.
 
 Drained words wait in a four-word FIFO and leave on the drain chain ``drn_*``
 (``valid``, ``lane[1:0]``, ``slot``, ``pixel[7:0]``, ``i[31:0]``, ``q[31:0]``),
-a registered bus from lane 0 to lane 3 and on to the combiner. Lane L puts a
+a registered bus from lane 0 to lane 3 and on to the combiner. The top ties
+lane 0's ``drn_i_valid`` low. Lane L puts a
 word on the chain only in cycles whose slot count (cycles since reset, modulo 8)
 equals (3L + 3) mod 8, so words from lanes 0 to 3 reach the combiner's input
 register in cycles 0, 2, 4 and 6 modulo 8, at most one every two cycles. The
@@ -422,9 +433,10 @@ Credits and ping_done
 ``ping_done`` pulses for one cycle when the echo fetch has issued the last read
 of a ping's slot (for an empty ping, when the sequencer takes it), and once a
 cycle for eight cycles after each accumulator clear. The distributor keeps a
-credit count for each lane, which starts at zero, rises on that lane's
-``ping_done``, falls when a ping is admitted, and is restored by the distributor
-after an abort that rewinds.
+credit count for each lane, which starts at zero after ``rst_n`` and at every
+BIST start, rises on that lane's ``ping_done``, falls when a ping is admitted,
+and is restored by the distributor after an abort that rewinds. A return and an
+admission in the same cycle leave the count unchanged.
 
 Top
 ---
@@ -464,7 +476,9 @@ because each write touches only its own half.
 The combiner counts 256 words from each lane for the oldest open view. It raises
 ``drn_hold`` for lane L from the cycle after lane L's 256th word arrives until
 all four lanes have delivered the view, and raises all four while its input
-FIFO (eight words) has fewer than four free entries. After the 1,024th word of
+FIFO (eight words) has fewer than six free entries. A word can still arrive up
+to 10 cycles after a hold is raised, which is at most five words at one word
+every two cycles, so six free entries are enough. After the 1,024th word of
 a view it pops the view FIFO. After the last word of a view with ``image_last``
 the filling image is full. It swaps with the streaming one as soon as that one
 has finished streaming, and the combiner waits for the swap before it takes the
@@ -489,7 +503,12 @@ request to the core. From then until the transfer has finished, ``ring_dout``
 is 1 and the ring ignores ``ring_en`` and ``ring_upd``. At the end the response
 is in the shift register and ``ring_dout`` shows its bit 0, which is always 0.
 The host polls ``ring_dout`` for 0 and then shifts the response out, bit 1
-first, while it shifts its next request in.
+first, while it shifts its next request in. If ``ring_upd`` and ``ring_en`` are
+high in one cycle, the update is taken and the ring does not shift. After
+``ring_rst_n`` the ring also ignores ``ring_en`` and ``ring_upd`` until it has
+seen the acknowledge low, and ``ring_dout`` is 1 until then, so the host polls
+``ring_dout`` for 0 before its first shift. Reserved request bits are ignored,
+and reserved response bits read as 0.
 
 .. list-table:: Request word
    :header-rows: 1
@@ -541,7 +560,9 @@ first, while it shifts its next request in.
 A configuration write puts ``x0``, ``y0``, ``pitch`` and ``phase_step`` into the
 core's configuration registers and sends one configuration beat down the echo
 chain. The response is the status captured after the command has been served,
-so a BIST start answers with BIST running set.
+so a BIST start answers with BIST running set. Command 3 captures the status
+and clears the error flag and the abort counter on the same edge, so an abort in
+that cycle is counted after the clear.
 
 Crossings
 ~~~~~~~~~
@@ -604,7 +625,10 @@ The controller drives the lanes' ``bist_*`` ports: ``bist_en`` (the macros'
 (replicated over the word), ``bist_expect`` and ``bist_clear``. Each lane
 compares its four macros' registered read data with the expected background two
 cycles after the read and keeps a sticky fail bit for each macro on
-``bist_fail[3:0]``, which ``bist_clear`` resets at the start of a run. The top
+``bist_fail[3:0]``, which ``bist_clear`` resets at the start of a run. ``bist_expect`` is valid in
+the cycle of ``bist_rd``. A lane's ``bist_fail`` shows a mismatch at most four
+cycles after ``bist_rd`` at its pins, the controller sets done only after that,
+and the fail bits are final once done is set. The top
 does the same for the image macros. BIST is started over the ring and only while
 the block is idle. ``echo_tready`` is low while it runs. Afterwards the lanes
 clear their accumulators and return their credits, and the block behaves as
@@ -621,3 +645,9 @@ the west edge. No chain ends on a synchronizer's first stage. Register banks
 with a common enable are gated through a wrapped ``sg13g2_slgcp_1`` whose test
 enable is ``scan_mode``. The RTL declares the scan ports and ties the scan
 outputs to zero. The flow stitches the chains.
+
+.. include:: lane_pipeline.rst
+
+.. include:: timing.rst
+
+.. include:: physical.rst
