@@ -495,7 +495,7 @@ After its 256th word of a view a lane sends nothing for 16 cycles and then
 waits until ``drn_hold`` is low. The top raises a lane's ``drn_hold`` from the
 cycle after that lane's 256th word of the oldest open view arrives until all
 four lanes have delivered the view, and raises all four while the combiner's
-input FIFO has fewer than four free entries. The round trip from a lane to the
+input FIFO has fewer than six free entries. The round trip from a lane to the
 combiner and back is at most 10 cycles, inside the 16-cycle guard.
 
 ``ping_done`` and the BIST ports
