@@ -63,6 +63,26 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "with scan_mode high each reset synchronizer passes its port straight through, so the tester controls every flop's reset"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "the ring's request is a level, synchronized into clk by the core's request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge"]
+reason = "the core's acknowledge is a level, synchronized into ring_clk by the ring's acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_word"]
+reason = "the request word is held from the update until the acknowledge, and the core reads it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_word"]
+reason = "the status word is held from its capture until the next request, and the ring loads it only once its synchronized acknowledge is high"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
