@@ -146,7 +146,10 @@ period, and a hop still fits: 40 − 0.26 − 20 + 0.21 = 19.95 ns.
      - [0.2, 4.5]
      - [0.2, 20.0]
 
-``lane_id`` is tied at the top and ``scan_en``, ``scan_mode`` and ``bist_en``
+``rst_n`` reaches the lane from the top's reset synchronizer, released in
+step with ``clk``, so the lane times it as a corridor input even though it
+releases it once more through its own synchronizer. ``lane_id`` is tied at the
+top and ``scan_en``, ``scan_mode`` and ``bist_en``
 are held by case analysis in some modes, but they keep a budget so that the
 flow, which leaves them free, times them.
 
