@@ -1,10 +1,8 @@
 Corncrake-SIF design review
 ===========================
 
-The plan was reviewed before design work by engineers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and kept only the faults they could show with a failing case (rows
-R1 to R11). A second reading of the plan found S1 to S4, and S5 turned up while
+The review of the plan worked concrete cases through the requirements and the
+plan, and kept only the faults that a failing case shows (rows R1 to R11). A second reading of the plan found S1 to S4, and S5 turned up while
 the specification was written. Every fix below is in the specification. The
 last column names the testbench run (``+test=...``) or the check that covers
 the row.
