@@ -1,0 +1,231 @@
+// Sequencer: issues one operation a cycle into the update pipeline. Updates
+// walk the footprint box in raster order, and drain reads of the closed view
+// slot go in after every 16 updates or in any free cycle between pings. An
+// operation waits while an issued one on the same accumulator word is exactly
+// two cycles ahead, and the slot switch at a view end waits for the previous
+// drain to finish.
+module sif_lane_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        restart,
+  input  logic [15:0] pitch,
+
+  input  logic        ready,
+  input  logic [3:0]  first_column,
+  input  logic [3:0]  last_column,
+  input  logic [3:0]  first_row,
+  input  logic [3:0]  last_row,
+  input  logic [17:0] dx_first,
+  input  logic [17:0] dy_first,
+  input  logic [35:0] sz_square,
+  input  logic [2:0]  echo_slot,
+  input  logic        ping_close,
+  input  logic        ping_empty,
+  output logic        take,
+
+  input  logic        drain_sent,
+
+  input  logic        ahead_valid,
+  input  logic [8:0]  ahead_word,
+
+  output logic        issue_update,
+  output logic        issue_drain,
+  output logic        issue_last,
+  output logic [8:0]  issue_word,
+  output logic [2:0]  issue_slot,
+  output logic [17:0] issue_dx,
+  output logic [17:0] issue_dy,
+  output logic [35:0] issue_sz_square
+);
+
+  // Current ping
+  logic        active;
+  logic        empty;
+  logic        close;
+  logic [3:0]  row;
+  logic [3:0]  column;
+  logic [3:0]  column_start;
+  logic [3:0]  column_end;
+  logic [3:0]  row_end;
+  logic [17:0] dx_start;
+  logic [17:0] dx;
+  logic [17:0] dy;
+  logic [35:0] height_square;
+  logic [2:0]  slot;
+
+  // View and drain
+  logic        view_slot;
+  logic        draining;
+  logic [7:0]  drain_pixel;
+  logic        switch_held;
+  logic [2:0]  drain_credit;
+  logic [3:0]  update_count;
+  logic        drain_due;
+
+  logic [8:0]  update_word;
+  logic [8:0]  drain_word;
+  logic        issuing;
+  logic        drain_ready;
+  logic        do_drain;
+  logic        do_update;
+  logic        do_marker;
+  logic        row_done;
+  logic        ping_end;
+  logic        close_view;
+  logic        drain_done;
+  logic        switch_slot;
+
+  assign update_word = {view_slot, row, column};
+  assign drain_word = {~view_slot, drain_pixel};
+
+  // Issue choice
+  assign issuing = active && !switch_held;
+  assign drain_ready = draining && drain_credit != 3'd0 && !(ahead_valid && ahead_word == drain_word);
+  assign do_drain = drain_ready && (!issuing || drain_due);
+  assign do_update = issuing && !empty && !do_drain && !(ahead_valid && ahead_word == update_word);
+  assign do_marker = issuing && empty && !do_drain;
+
+  assign row_done = column == column_end;
+  assign ping_end = (do_update && row_done && row == row_end) || do_marker;
+  assign take = ready && (!active || ping_end);
+
+  // View end
+  assign close_view = ping_end && close;
+  assign drain_done = do_drain && drain_pixel == 8'd255;
+  assign switch_slot = (close_view && !draining) || (switch_held && drain_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      empty <= 1'b0;
+      close <= 1'b0;
+      row <= '0;
+      column <= '0;
+      column_start <= '0;
+      column_end <= '0;
+      row_end <= '0;
+      dx_start <= '0;
+      dx <= '0;
+      dy <= '0;
+      height_square <= '0;
+      slot <= '0;
+    end else if (restart) begin
+      active <= 1'b0;
+    end else begin
+      if (do_update) begin
+        if (row_done) begin
+          row <= row + 4'd1;
+          column <= column_start;
+          dx <= dx_start;
+          dy <= dy + 18'(pitch);
+        end else begin
+          column <= column + 4'd1;
+          dx <= dx + 18'(pitch);
+        end
+      end
+      if (ping_end) begin
+        active <= 1'b0;
+      end
+      if (take) begin
+        active <= 1'b1;
+        empty <= ping_empty;
+        close <= ping_close;
+        row <= first_row;
+        column <= first_column;
+        column_start <= first_column;
+        column_end <= last_column;
+        row_end <= last_row;
+        dx_start <= dx_first;
+        dx <= dx_first;
+        dy <= dy_first;
+        height_square <= sz_square;
+        slot <= echo_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      view_slot <= 1'b0;
+      draining <= 1'b0;
+      drain_pixel <= '0;
+      switch_held <= 1'b0;
+      drain_credit <= 3'd4;
+      update_count <= '0;
+      drain_due <= 1'b0;
+    end else if (restart) begin
+      view_slot <= 1'b0;
+      draining <= 1'b0;
+      drain_pixel <= '0;
+      switch_held <= 1'b0;
+      drain_credit <= 3'd4;
+      update_count <= '0;
+      drain_due <= 1'b0;
+    end else begin
+      drain_credit <= drain_credit - 3'(do_drain) + 3'(drain_sent);
+      if (do_update) begin
+        update_count <= update_count + 4'd1;
+      end
+      if (do_drain) begin
+        drain_due <= 1'b0;
+      end else if (do_update && update_count == 4'd15 && draining) begin
+        drain_due <= 1'b1;
+      end
+      if (do_drain) begin
+        drain_pixel <= drain_pixel + 8'd1;
+      end
+      if (switch_slot) begin
+        view_slot <= ~view_slot;
+        draining <= 1'b1;
+        switch_held <= 1'b0;
+      end else begin
+        if (close_view) begin
+          switch_held <= 1'b1;
+        end
+        if (drain_done) begin
+          draining <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Issue register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_update <= 1'b0;
+      issue_drain <= 1'b0;
+      issue_last <= 1'b0;
+    end else begin
+      issue_update <= do_update;
+      issue_drain <= do_drain;
+      issue_last <= ping_end;
+    end
+  end
+
+  logic issue_clk;
+
+  sif_clock_gate issue_gate (
+    .clk         (clk),
+    .enable      (do_update || do_drain),
+    .test_enable (scan_mode),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_word <= '0;
+      issue_slot <= '0;
+      issue_dx <= '0;
+      issue_dy <= '0;
+      issue_sz_square <= '0;
+    end else begin
+      issue_word <= do_drain ? drain_word : update_word;
+      issue_slot <= slot;
+      issue_dx <= dx;
+      issue_dy <= dy;
+      issue_sz_square <= height_square;
+    end
+  end
+
+endmodule
