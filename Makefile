@@ -36,7 +36,7 @@ $(1)_CONSTRAINTS := $$(wildcard constraints/$(1)/*.sdc)
 $(1)_OUT := $(BUILD)/$(1)
 
 $$($(1)_OUT)/synth.hash: FORCE
-	$$(call stamp,$$@,$(1) settings synth,$$($(1)_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(1)/settings.tcl)
+	$$(call stamp,$$@,$(1) settings synth,$$($(1)_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl)
 $$($(1)_OUT)/synth.v: $$($(1)_OUT)/synth.hash
 	RTL_FILES="$$($(1)_RTL)" $(RUN) $(1) synth yosys flow/synth.tcl
 

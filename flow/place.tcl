@@ -8,17 +8,19 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 # Global placement
 set placement_args [list -density $place(density) -skip_io]
-if {$place(timing_driven)} {
-  lappend placement_args -timing_driven
-}
+lappend placement_args [expr {$place(timing_driven) ? "-timing_driven" : "-disable_timing_driven"}]
 global_placement {*}$placement_args
 
 # Scan chains
 scan_stitch_chains $place(scan_column_um)
 
-# Electrical repair
+# Electrical and setup repair
+# Setup is repaired here against ideal clocks already, since fanout repair
+# leaves long chains of small buffers that the tree stage would inherit.
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 

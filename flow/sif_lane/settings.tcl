@@ -10,15 +10,17 @@ set synth(abc_driver) sg13g2_buf_4
 set synth(abc_load_ff) 6.0
 
 # floorplan
-# The width follows from two echo banks side by side with a 60 um gap, the
-# height from 54% utilization once the lane is synthesized.
-set floorplan(die) {1440 1260}
+# The width follows from two echo banks side by side with a 60 um gap. The
+# height gives 54% utilization for about 465,000 um2 of cells once the tree
+# and hold repair have added theirs to the 423,000 um2 placed from the first
+# synthesis.
+set floorplan(die) {1440 1376}
 set floorplan(margin) {4.32 3.78}
 set floorplan(utilization_pct) 54.0
 set floorplan(sram) RM_IHPSG13_2P_512x32_c2_bm_bist
-set floorplan(north_macros) {*echo_even* *echo_odd*}
+set floorplan(north_macros) {*even_bank* *odd_bank*}
 set floorplan(north_orient) R0
-set floorplan(south_macros) {*acc_i* *acc_q*}
+set floorplan(south_macros) {*i_bank* *q_bank*}
 set floorplan(south_orient) MX
 set floorplan(macro_halo) 10.0
 
@@ -26,9 +28,9 @@ set floorplan(macro_halo) 10.0
 # west ports, east ports and the height of the lowest pair in um.
 set floorplan(pin_pitch) 1.68
 set floorplan(chain_pins) {
-  {drn_i_* drn_o_* 270}
-  {scan_in* scan_out* 420}
-  {ech_i_* ech_o_* 640}
+  {drn_i_* drn_o_* 300}
+  {scan_in* scan_out* 560}
+  {ech_i_* ech_o_* 800}
 }
 set floorplan(south_pins) {clk rst_n lane_id* scan_en scan_mode bist_* drn_hold ping_done}
 set floorplan(south_pin_pitch) 0.96
@@ -61,10 +63,21 @@ set pdn(macro_strap_offset) 20.0
 
 # placement
 set place(density) 0.55
-set place(timing_driven) 0
+set place(timing_driven) 1
 set place(scan_column_um) 40.0
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # routing
 set route(signal_layers) Metal2-Metal5
 set route(clock_layers) Metal2-Metal5
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most eight sinks.
+set cts(root_buffer) sg13g2_buf_16
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(cluster_size) 8
+set cts(cluster_diameter_um) 60
+set cts(buffer_distance_um) 100
+set cts(hold_margin_ns) 0.03
+set cts(setup_margin_ns) 0.0

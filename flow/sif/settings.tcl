@@ -1,0 +1,86 @@
+# Flow settings of the top, by stage
+
+set settings(macros) {RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# hardened levels
+# The top reads an abstract of the lane that its own abstract step writes from
+# the lane's database, until the routed lane brings its own views.
+set settings(blocks) {sif_lane}
+set block_view(sif_lane,lef) build/sif/sif_lane.lef
+foreach corner {slow fast typ} {
+  if {[file exists build/sif/sif_lane_$corner.lib]} {
+    set block_view(sif_lane,$corner) build/sif/sif_lane_$corner.lib
+  }
+}
+
+# synthesis
+# Units keep their hierarchy, so that every cell carries its unit's name into
+# the placement regions.
+set synth(blackboxes) {sif_lane}
+set synth(blackbox_parameters) {sif_lane PHASE_ENTRIES}
+set synth(keep_hierarchy) {sif_distributor* sif_ring* sif_config* sif_bist* sif_combiner* sif_image_out*}
+set synth(period_ps) 8695
+set synth(abc_driver) sg13g2_buf_4
+set synth(abc_load_ff) 6.0
+
+# floorplan
+# Widths are whole sites and heights whole rows. The west strip and the east
+# strip are sized so that no supply strap comes within 5 um of the ring's
+# west and east sides (see the power grid settings).
+set floorplan(margin) 50.4
+set floorplan(west_um) 150.24
+set floorplan(channel_um) 39.84
+set floorplan(east_um) 831.36
+set floorplan(corridor_rows) 21
+set floorplan(lane) sif_lane
+set floorplan(lane_halo) 5.0
+set floorplan(image) RM_IHPSG13_1P_512x64_c2_bm_bist
+set floorplan(image_halo) 10.0
+set floorplan(pin_pitch) 1.68
+
+# Units by region, as instance name patterns
+set floorplan(west_units) {u_distributor/* u_ring/* u_config/* u_bist/* core_reset* ring_reset*}
+set floorplan(east_units) {u_combiner/* u_image_out/*}
+
+# scan
+set scan(chains) 9
+set scan(flop_pairs) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan(enable) scan_en
+set scan(inputs) scan_in
+set scan(outputs) scan_out
+set scan(synchronizers) {*.meta$*}
+
+# power grid
+# Straps lie on the lane's TopMetal1 supply pins and on a pair in every
+# channel, so the pattern repeats at the lane pitch across the die.
+set pdn(rail_width) 0.44
+set pdn(stripe_width) 8.0
+set pdn(strap_width) 10.0
+set pdn(channel_straps) {VDD 12.0 VSS 28.0}
+set pdn(stack_columns) 4
+set pdn(ring_width) 20.0
+set pdn(ring_spacing) 5.0
+set pdn(ring_offset) 2.7
+set pdn(tm2_clearance) 5.0
+set pdn(tap_width) 20.0
+set pdn(tap_count) 5
+set pdn(north_taps) {VDD VSS VDD VSS VDD}
+set pdn(south_taps) {VSS VDD VSS VDD VSS}
+set pdn(macro_strap_width) 4.0
+set pdn(macro_strap_pitch) 20.0
+set pdn(macro_strap_offset) 20.0
+
+# placement
+set place(density) 0.45
+set place(timing_driven) 0
+set place(scan_column_um) 40.0
+set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# routing
+set route(signal_layers) Metal2-Metal5
+set route(clock_layers) Metal2-Metal5
