@@ -1,0 +1,130 @@
+# Clock insertion and spread at the slow corner (sta -exit scripts/clock_tree.tcl, inputs as in scripts/flat_design.tcl)
+source scripts/flat_design.tcl
+
+set check clock_tree
+read_flat_design $check slow
+set clock_name [expr {[info exists ::env(CLOCK)] ? $::env(CLOCK) : "clk"}]
+if {[get_clocks -quiet $clock_name] eq ""} {
+  check_fail $check "no clock $clock_name"
+}
+set clock_port [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
+
+# The tree is measured as built, so the timing derates are taken off.
+unset_timing_derate
+sta::worst_slack_cmd max
+
+# Latest rise of the named clock at a pin, or "" where it does not arrive
+proc rise_arrival {pin} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock ne $::clock_name} {
+      continue
+    }
+    set time [expr {1e9 * [$path arrival]}]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# A clock gate's clock pin is no sink: it drives the clock on.
+proc is_clock_gate {pin} {
+  foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sinks: every flop and macro clock pin
+set arrivals {}
+set gates 0
+set other_clocks 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[is_clock_gate $pin]} {
+    incr gates
+    continue
+  }
+  set time [rise_arrival $pin]
+  if {$time eq ""} {
+    incr other_clocks
+    continue
+  }
+  lappend arrivals [list $time [get_full_name $pin]]
+}
+if {![llength $arrivals]} {
+  check_fail $check "no flop or macro is clocked by $clock_name"
+}
+set arrivals [lsort -real -index 0 $arrivals]
+lassign [lindex $arrivals 0] earliest earliest_pin
+lassign [lindex $arrivals end] latest latest_pin
+set spread [expr {$latest - $earliest}]
+puts [format "clock_tree: %d sinks of %s, %d clock gates, %d pins of other clocks" \
+  [llength $arrivals] $clock_name $gates $other_clocks]
+puts [format "  earliest %.3f ns at %s" $earliest $earliest_pin]
+puts [format "  latest %.3f ns at %s" $latest $latest_pin]
+
+set failures {}
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
+set block_limit 3.0
+set spread_limit 0.7
+if {[llength $blocks]} {
+  set insertion_limit 5.1
+} else {
+  set insertion_limit $block_limit
+}
+
+# Insertion from the level's own clock pin
+lappend figures [format "insertion %.3f ns from %s (limit %.1f)" $latest $clock_port $insertion_limit]
+if {$latest > $insertion_limit} {
+  lappend failures "insertion"
+}
+
+# Insertion inside each block, from the first loads of its clock pin
+foreach block $blocks {
+  set entry ""
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $block/$clock_name] -filter "direction == input"] {
+    if {![$load is_hierarchical]} {
+      set time [rise_arrival $load]
+      if {$time ne "" && ($entry eq "" || $time < $entry)} {
+        set entry $time
+      }
+    }
+  }
+  if {$entry eq ""} {
+    check_fail $check "no clock reaches $block/$clock_name"
+  }
+  set inside {}
+  foreach item $arrivals {
+    if {[string match $block/* [lindex $item 1]]} {
+      lappend inside [lindex $item 0]
+    }
+  }
+  if {![llength $inside]} {
+    check_fail $check "no sink of $clock_name inside $block"
+  }
+  set block_latest [tcl::mathfunc::max {*}$inside]
+  set block_insertion [expr {$block_latest - $entry}]
+  puts [format "  %s: pin %.3f ns, %d sinks from %.3f to %.3f ns, insertion %.3f ns" \
+    $block $entry [llength $inside] [tcl::mathfunc::min {*}$inside] $block_latest $block_insertion]
+  lappend figures [format "%s insertion %.3f ns (limit %.1f)" $block $block_insertion $block_limit]
+  if {$block_insertion > $block_limit} {
+    lappend failures "$block insertion"
+  }
+}
+
+# Spread over every sink
+lappend figures [format "spread %.3f ns (limit %.1f)" $spread $spread_limit]
+if {$spread > $spread_limit} {
+  lappend failures spread
+}
+
+if {[llength $failures]} {
+  check_fail $check "[join $figures {, }]; over: [join $failures {, }]"
+}
+puts "PASS $check: [join $figures {, }]"

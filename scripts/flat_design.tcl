@@ -1,0 +1,126 @@
+# Flat design in sta from every level's netlist and SPEF, for the project's own timing scripts
+
+source flow/kit.tcl
+
+proc check_fail {check message} {
+  puts "FAIL $check: $message"
+  exit 1
+}
+
+proc require_env {check names} {
+  foreach name $names {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+      check_fail $check "$name is not set"
+    }
+  }
+}
+
+proc require_file {check path} {
+  if {![file readable $path]} {
+    check_fail $check "missing $path"
+  }
+}
+
+proc corner_spef {pattern corner} {
+  return [string map [list "{corner}" $::kit(corner_name,$corner)] $pattern]
+}
+
+# One corner: TOP, NETLISTS (blocks first), SPEF, and BLOCKS with BLOCK_SPEF
+# for a top; SPEF paths hold {corner}.
+proc read_flat_design {check corner} {
+  require_env $check {TOP NETLISTS SPEF SDC}
+  set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
+  if {[llength $blocks]} {
+    require_env $check BLOCK_SPEF
+  }
+  set spefs [list {} [corner_spef $::env(SPEF) $corner]]
+  foreach block $blocks {
+    lappend spefs $block [corner_spef $::env(BLOCK_SPEF) $corner]
+  }
+  foreach path [concat $::env(NETLISTS) $::env(SDC)] {
+    require_file $check $path
+  }
+  foreach {block path} $spefs {
+    require_file $check $path
+  }
+
+  # Views
+  read_liberty [kit_cell_lib $corner]
+  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_liberty [kit_macro_view $macro lib $corner]
+  }
+  foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+  }
+  if {![link_design $::env(TOP)]} {
+    check_fail $check "cannot link $::env(TOP)"
+  }
+  foreach block $blocks {
+    if {[get_cells -quiet $block] eq ""} {
+      check_fail $check "no instance $block in $::env(TOP)"
+    }
+  }
+
+  # Parasitics, constraints, then parasitics again
+  # The SPEF is read once more after the SDC because OpenSTA times a load set
+  # after the parasitics wrongly until they are read again. The first reading
+  # lets the port budgets find the mean clock arrival on the extracted tree.
+  read_flat_spefs $spefs
+  set ::clock_tree_built 1
+  foreach path $::env(SDC) {
+    read_sdc $path
+  }
+  set_propagated_clock [all_clocks]
+  read_flat_spefs $spefs
+  check_annotation $check
+}
+
+proc read_flat_spefs {spefs} {
+  foreach {block path} $spefs {
+    if {$block eq ""} {
+      read_spef $path
+    } else {
+      read_spef -path $block $path
+    }
+  }
+}
+
+# A loaded net left without parasitics would time as an ideal wire. Drivers
+# without loads (unused macro outputs) are listed by the report too, and pass.
+proc check_annotation {check} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report] || ![regexp {Found (\d+) partially unannotated drivers} $report]} {
+    check_fail $check "cannot read report_parasitic_annotation"
+  }
+  set missing {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    if {[get_ports -quiet $name] ne ""} {
+      lappend missing $name
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      check_fail $check "cannot find $name of report_parasitic_annotation"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![$load is_hierarchical]} {
+        lappend missing $name
+        break
+      }
+    }
+  }
+  if {[llength $missing]} {
+    puts [join [lrange $missing 0 19] "\n"]
+    check_fail $check "[llength $missing] loaded drivers without parasitics"
+  }
+}
