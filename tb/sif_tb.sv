@@ -1,0 +1,816 @@
+// Self-checking top-level testbench of the image former
+`timescale 1ns/1ps
+
+module sif_tb;
+
+  localparam real RING_PERIOD = 40.0;
+  localparam string CASES = "tests/cases";
+  localparam int PING_BEATS = 130;
+  localparam longint CLEAR_CYCLES = 520;
+  localparam longint BIST_CYCLES = 5120;
+  localparam int AT_ONCE = 16;
+  localparam int FULL_WAIT = 16;
+
+  // Clocks
+  real clk_period;
+  logic clk;
+  logic ring_clk;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.695;
+    clk = 1'b0;
+    forever #(clk_period / 2) clk = ~clk;
+  end
+
+  // The ring clock starts at an odd phase, so its edges walk across those of clk
+  initial begin
+    ring_clk = 1'b0;
+    #(7.31);
+    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Design
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic [127:0] echo_tdata;
+  logic         echo_tvalid;
+  logic         echo_tready;
+  logic         echo_tlast;
+  logic         echo_tuser;
+  logic [31:0]  img_tdata;
+  logic         img_tvalid;
+  logic         img_tready;
+  logic         img_tlast;
+  logic         img_tuser;
+  logic         ring_din;
+  logic         ring_en;
+  logic         ring_upd;
+  logic         ring_dout;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  initial begin
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+  end
+
+  sif dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .echo_tdata  (echo_tdata),
+    .echo_tvalid (echo_tvalid),
+    .echo_tready (echo_tready),
+    .echo_tlast  (echo_tlast),
+    .echo_tuser  (echo_tuser),
+    .img_tdata   (img_tdata),
+    .img_tvalid  (img_tvalid),
+    .img_tready  (img_tready),
+    .img_tlast   (img_tlast),
+    .img_tuser   (img_tuser),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_din    (ring_din),
+    .ring_en     (ring_en),
+    .ring_upd    (ring_upd),
+    .ring_dout   (ring_dout),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  sif_tb_echo_source source (
+    .clk         (clk),
+    .cycle       (cycle),
+    .echo_tready (echo_tready),
+    .echo_tdata  (echo_tdata),
+    .echo_tvalid (echo_tvalid),
+    .echo_tlast  (echo_tlast),
+    .echo_tuser  (echo_tuser)
+  );
+
+  sif_tb_image_sink sink (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cycle      (cycle),
+    .img_tdata  (img_tdata),
+    .img_tvalid (img_tvalid),
+    .img_tlast  (img_tlast),
+    .img_tuser  (img_tuser),
+    .img_tready (img_tready)
+  );
+
+  sif_tb_ring_host ring (
+    .ring_clk  (ring_clk),
+    .ring_dout (ring_dout),
+    .ring_din  (ring_din),
+    .ring_en   (ring_en),
+    .ring_upd  (ring_upd)
+  );
+
+  // Verdict
+  bit armed;
+
+  // The caller never resumes, since the simulation ends with this time step
+  task automatic fail(input string text);
+    $display("BENCH FAIL: %s", text);
+    $finish;
+    @(posedge clk);
+  endtask
+
+  // Outputs in reset are judged from the second edge of the reset on, since
+  // a synchronizer that starts at 0 in simulation passes on no falling edge.
+  bit core_reset_seen;
+  bit ring_reset_seen;
+
+  always @(posedge clk) begin
+    if (sink.errors != 0)
+      fail("the image stream differs from the model or breaks its rules");
+    if (ring.errors != 0)
+      fail("the ring broke its protocol");
+    if (armed && core_reset_seen && !rst_n && echo_tready !== 1'b0)
+      fail("echo_tready is not low during rst_n");
+    if (armed && rst_n && echo_tready === 1'bx)
+      fail("echo_tready is unknown");
+    core_reset_seen <= !rst_n;
+  end
+
+  always @(posedge ring_clk) begin
+    if (armed && ring_reset_seen && !ring_rst_n && ring_dout !== 1'b1)
+      fail("ring_dout is not 1 during ring_rst_n");
+    ring_reset_seen <= !ring_rst_n;
+  end
+
+  // Resets
+  task automatic power_on();
+    #(1.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(1.0);
+    armed = 1'b1;
+    sink.armed = 1'b1;
+    #(5 * RING_PERIOD);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Called at a falling edge of clk, returns at the one where rst_n rises
+  task automatic core_reset(input int cycles);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input real length);
+    ring_rst_n = 1'b0;
+    ring.pending = 1'b0;
+    #(length);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Ring words
+  logic [31:0] config_words [0:3];
+  logic [15:0] status_words [0:4];
+  logic [31:0] repeat_words [0:0];
+
+  function automatic logic [95:0] write_request();
+    logic [95:0] word;
+    word = '0;
+    word[1:0] = 2'd1;
+    word[25:8] = config_words[0][17:0];
+    word[49:32] = config_words[1][17:0];
+    word[79:64] = config_words[2][15:0];
+    word[95:80] = config_words[3][15:0];
+    return word;
+  endfunction
+
+  function automatic logic [95:0] read_request(input bit clear);
+    return {94'd0, clear, clear};
+  endfunction
+
+  function automatic string describe(input logic [95:0] status);
+    return $sformatf("done %0d running %0d error %0d idle %0d aborts %0d fails %05h images %0d views %0d last view %04h",
+                     status[1], status[2], status[3], status[4], status[15:8], status[33:16],
+                     status[63:48], status[79:64], status[95:80]);
+  endfunction
+
+  task automatic read_config(input string folder);
+    $readmemh({folder, "/config.hex"}, config_words);
+  endtask
+
+  task automatic configure(input string folder);
+    logic [95:0] response;
+    int busy;
+    read_config(folder);
+    ring.command(write_request(), response, busy);
+    $display("configuration of %s written, served after %0d ring cycles", folder, busy);
+  endtask
+
+  task automatic read_status(input bit clear, output logic [95:0] response, output int busy);
+    ring.command(read_request(clear), response, busy);
+  endtask
+
+  // Counters against the model, with views and images offset by what earlier
+  // phases of the run added
+  task automatic check_counts(input logic [95:0] status, input string folder, input int views_before,
+                              input int images_before);
+    $readmemh({folder, "/status.hex"}, status_words);
+    if (status[15:8] != status_words[0][7:0] || status[3] != status_words[1][0]
+        || status[79:64] != 16'(views_before + int'(status_words[2]))
+        || status[63:48] != 16'(images_before + int'(status_words[3]))
+        || status[95:80] != status_words[4])
+      fail($sformatf("status is %s, expected aborts %0d error %0d views %0d images %0d last view %04h",
+                     describe(status), status_words[0], status_words[1], views_before + status_words[2],
+                     images_before + status_words[3], status_words[4]));
+  endtask
+
+  task automatic check_final(input string folder, input int views_before, input int images_before);
+    logic [95:0] status;
+    int busy;
+    read_status(1'b0, status, busy);
+    $display("status %s", describe(status));
+    check_counts(status, folder, views_before, images_before);
+    if (!status[4])
+      fail("the block is not idle after its last image");
+    if (status[33:16] != 0 || status[2])
+      fail("BIST fail bits or BIST running set without a BIST");
+  endtask
+
+  // Traffic
+  task automatic wait_images(input int count);
+    while (sink.received < count)
+      @(negedge clk);
+  endtask
+
+  task automatic run_phase(input string folder, input int views_before, input int images_before);
+    source.load(folder);
+    sink.load(folder);
+    @(negedge clk);
+    source.play_all();
+    wait_images(sink.expected_images);
+    $display("%s: %0d beats sent, %0d images equal to the model", folder, source.count, sink.received);
+    check_final(folder, views_before, images_before);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    string folder;
+    int longest;
+    int shortest;
+    int measured;
+    int pings;
+    folder = {CASES, "/workload/survey"};
+    power_on();
+    configure(folder);
+    source.load(folder);
+    sink.load(folder);
+    @(negedge clk);
+    source.play_all();
+    wait_images(1);
+    $display("workload: image out %0d cycles after the last beat", sink.last_pixel[0] - source.accepted[source.count - 1]);
+    check_final(folder, 0, 0);
+
+    // Once eight pings wait in the lanes, header beat 0 of the next ping is
+    // taken when the last lane returns a credit on ping_done, that is when
+    // the echo fetch has issued the last read of the oldest ping in all four
+    // lanes. Two such handshakes in a row, both after a long wait, are
+    // therefore as far apart as two ping completions, as long as the delay
+    // from the credit to echo_tready is the same every time.
+    pings = source.count / PING_BEATS;
+    longest = 0;
+    shortest = 1 << 30;
+    measured = 0;
+    for (int ping = 1; ping < pings; ping++) begin
+      int here;
+      int prior;
+      here = ping * PING_BEATS;
+      prior = here - PING_BEATS;
+      if (source.accepted[here] >= source.offered[here] + FULL_WAIT
+          && source.accepted[prior] >= source.offered[prior] + FULL_WAIT) begin
+        int interval;
+        interval = int'(source.accepted[here] - source.accepted[prior]);
+        measured++;
+        if (interval > longest)
+          longest = interval;
+        if (interval < shortest)
+          shortest = interval;
+      end
+    end
+    if (measured < 24)
+      fail($sformatf("only %0d ping intervals were taken at a full ping buffer", measured));
+    $display("workload: %0d ping intervals at a full buffer, %0d to %0d cycles", measured, shortest, longest);
+    $display("FIGURE ping_cycles %0d", longest);
+  endtask
+
+  task automatic run_footprint();
+    string folder;
+    folder = {CASES, "/footprint/survey"};
+    power_on();
+    configure(folder);
+    sink.ready_percent = 80;
+    run_phase(folder, 0, 0);
+  endtask
+
+  task automatic run_saturate();
+    string long_view;
+    string close;
+    long_view = {CASES, "/saturate/long_view"};
+    close = {CASES, "/saturate/close"};
+    power_on();
+    configure(long_view);
+    $readmemh({long_view, "/repeat.hex"}, repeat_words);
+    source.load(long_view);
+    sink.load(close);
+    @(negedge clk);
+    for (int round = 0; round < int'(repeat_words[0]); round++)
+      source.play_all();
+    source.load(close);
+    source.play_all();
+    wait_images(1);
+    $display("saturate: %0d pings in one view, image equal to the model", repeat_words[0] + source.count / PING_BEATS);
+    check_final(close, 0, 0);
+  endtask
+
+  task automatic run_framing();
+    string stray;
+    string errors;
+    string storm;
+    logic [95:0] status;
+    int busy;
+    stray = {CASES, "/framing/stray"};
+    errors = {CASES, "/framing/errors"};
+    storm = {CASES, "/framing/abort_storm"};
+    power_on();
+    configure(stray);
+    sink.ready_percent = 70;
+
+    // A stray beat sets the flag alone, and command 3 answers, then clears
+    source.load(stray);
+    sink.load(stray);
+    @(negedge clk);
+    source.play_all();
+    wait_images(1);
+    read_status(1'b1, status, busy);
+    $display("after a stray beat: %s", describe(status));
+    check_counts(status, stray, 0, 0);
+    read_status(1'b0, status, busy);
+    if (status[3] || status[15:8] != 0)
+      fail($sformatf("command 3 did not clear the error flag and abort count: %s", describe(status)));
+
+    // Every framing error, ten bad pings in a row and aborted pings with flags
+    source.load(errors);
+    sink.load(errors);
+    @(negedge clk);
+    source.play_all();
+    wait_images(sink.expected_images);
+    $display("after the framing errors: %0d images equal to the model", sink.received);
+    check_final(errors, 0, 0);
+
+    // The abort counter saturates
+    source.load(storm);
+    sink.load(storm);
+    @(negedge clk);
+    source.play_all();
+    wait_images(1);
+    read_status(1'b1, status, busy);
+    $display("after %0d aborts: %s", 260, describe(status));
+    check_counts(status, storm, 0, 0);
+    read_status(1'b0, status, busy);
+    if (status[3] || status[15:8] != 0)
+      fail($sformatf("command 3 did not clear the error flag and abort count: %s", describe(status)));
+  endtask
+
+  task automatic run_backpressure();
+    string folder;
+    int quiet;
+    int last_sent;
+    longint held;
+    folder = {CASES, "/backpressure/survey"};
+    power_on();
+    configure(folder);
+    source.load(folder);
+    sink.load(folder);
+    sink.hold_low = 1'b1;
+    held = cycle;
+    fork
+      begin
+        @(negedge clk);
+        source.play_all();
+      end
+    join_none
+
+    // Hold img_tready low until the echo stream has stopped
+    quiet = 0;
+    last_sent = 0;
+    while (quiet < 3000 || !img_tvalid) begin
+      @(negedge clk);
+      if (source.sent != last_sent) begin
+        last_sent = source.sent;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    $display("backpressure: img_tready low for %0d cycles, the echo stream stopped at beat %0d of %0d",
+             cycle - held, source.sent, source.count);
+    if (source.sent == source.count)
+      fail("the echo stream never stalled, so the backpressure did not reach the lanes");
+    sink.hold_low = 1'b0;
+    sink.ready_percent = 60;
+    wait_images(sink.expected_images);
+    while (source.sent < source.count)
+      @(negedge clk);
+    $display("backpressure: %0d images equal to the model after the release", sink.received);
+    check_final(folder, 0, 0);
+  endtask
+
+  task automatic run_ring();
+    string first;
+    string second;
+    string third;
+    logic [95:0] status;
+    logic [95:0] previous;
+    int busy;
+    int first_end;
+    int second_end;
+    longint served;
+    first = {CASES, "/ring/before_write"};
+    second = {CASES, "/ring/before_bist"};
+    third = {CASES, "/ring/after_bist"};
+    power_on();
+
+    // A status read in the first ring cycles after the resets
+    read_status(1'b0, status, busy);
+    $display("ring: first status %s", describe(status));
+    if (status[1] || status[2] || status[3] || status[15:8] != 0 || status[33:16] != 0
+        || status[63:48] != 0 || status[79:64] != 0)
+      fail($sformatf("status after reset is %s", describe(status)));
+    configure(first);
+
+    // Three images back to back. A write, then a BIST start, is requested
+    // during the first and the second, each before its image_last ping.
+    source.load(first);
+    first_end = source.count;
+    source.append(second);
+    second_end = source.count;
+    source.append(third);
+    sink.load(first);
+    sink.append(second);
+    sink.append(third);
+    sink.ready_percent = 90;
+    source.hold_beat = first_end - PING_BEATS;
+    fork
+      begin
+        @(negedge clk);
+        source.play_all();
+      end
+    join_none
+
+    while (source.sent < PING_BEATS)
+      @(negedge clk);
+    read_status(1'b0, status, busy);
+    $display("ring: status during traffic after %0d ring cycles: %s", busy, describe(status));
+    if (busy > AT_ONCE || status[4])
+      fail("a status read during traffic was not answered at once, or showed idle");
+    read_config(second);
+    ring.start(write_request());
+    #(10 * clk_period);
+    source.released = 1'b1;
+    ring.finish(status, busy);
+    $display("ring: write served after %0d ring cycles: %s", busy, describe(status));
+    if (sink.received < 1 || status[63:48] != 1)
+      fail("the write was served before the image of its view had left");
+
+    // BIST during the second image
+    while (source.sent < first_end + PING_BEATS)
+      @(negedge clk);
+    if (source.accepted[first_end] <= sink.last_pixel[0])
+      fail("a ping was admitted while a write was pending");
+    source.released = 1'b0;
+    source.hold_beat = second_end - PING_BEATS;
+    ring.start(96'd2);
+    #(10 * clk_period);
+    source.released = 1'b1;
+    ring.finish(status, busy);
+    served = cycle;
+    $display("ring: BIST start served after %0d ring cycles: %s", busy, describe(status));
+    if (!status[2] || status[63:48] != 2 || sink.received < 2)
+      fail("BIST start was served before the image had left, or BIST is not running");
+    read_status(1'b0, status, busy);
+    $display("ring: during BIST: %s", describe(status));
+    if (!status[2] || status[1])
+      fail("BIST is not running after its start");
+    do begin
+      read_status(1'b0, status, busy);
+    end while (!status[1] && cycle - served < 100000);
+    $display("ring: after BIST: %s", describe(status));
+    if (!status[1] || status[2] || status[33:16] != 0)
+      fail($sformatf("BIST did not end with done and no fail bit set: fail bits %05h", status[33:16]));
+    check_counts(status, second, 0, 0);
+
+    // Traffic after BIST keeps the written configuration
+    wait_images(3);
+    if (source.accepted[second_end] < sink.last_pixel[1] + BIST_CYCLES + CLEAR_CYCLES)
+      fail("a ping was admitted before BIST and the accumulator clear had finished");
+    $display("ring: first ping after BIST taken %0d cycles after the image before it",
+             source.accepted[second_end] - sink.last_pixel[1]);
+    check_final(third, 0, 0);
+  endtask
+
+  task automatic run_reset_core();
+    string streaming;
+    string cleared;
+    string written;
+    logic [95:0] status;
+    int busy;
+    longint released_at;
+    streaming = {CASES, "/reset_core/before_reset"};
+    cleared = {CASES, "/reset_core/after_reset"};
+    written = {CASES, "/reset_core/after_write"};
+    power_on();
+    configure(streaming);
+    source.load(streaming);
+    sink.load(streaming);
+    sink.ready_percent = 25;
+    fork
+      begin
+        @(negedge clk);
+        source.play_all();
+      end
+    join_none
+
+    // rst_n alone for its minimum length while an image streams out and pings are in flight
+    while (sink.pixel < 200 || sink.received != 0)
+      @(negedge clk);
+    $display("reset_core: rst_n at pixel %0d of image 0, with beat %0d of %0d sent",
+             sink.pixel, source.sent, source.count);
+    source.halt = 1'b1;
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    source.load(cleared);
+    sink.load(cleared);
+    source.halt = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    released_at = cycle;
+
+    // echo_tvalid is high in the first cycle after the release
+    source.play_all();
+    if (source.accepted[0] - released_at < CLEAR_CYCLES)
+      fail($sformatf("echo_tready rose %0d cycles after rst_n, before the accumulators were clear",
+                     source.accepted[0] - released_at));
+    $display("reset_core: first beat taken %0d cycles after rst_n", source.accepted[0] - released_at);
+    wait_images(1);
+    check_final(cleared, 0, 0);
+
+    // rst_n in each clk cycle of a status read
+    for (int offset = 0; offset <= 16; offset++) begin
+      fork
+        ring.start(read_request(1'b0));
+        begin
+          wait (ring_upd);
+          @(posedge ring_clk);
+          @(negedge clk);
+          repeat (offset) @(negedge clk);
+          core_reset(4);
+        end
+      join
+      ring.finish(status, busy);
+      if (status[79:64] != 0 && status[79:64] != 2 || status[63:48] != 0 && status[63:48] != 1)
+        fail($sformatf("status read cut by rst_n %0d cycles after ring_upd: %s", offset, describe(status)));
+    end
+    read_status(1'b0, status, busy);
+    if (status[79:64] != 0 || status[63:48] != 0 || status[3] || status[1])
+      fail($sformatf("status after rst_n is %s", describe(status)));
+    $display("reset_core: status reads cut by rst_n in 17 cycles, all answered");
+
+    // A write cut by rst_n is served once the core leaves reset
+    read_config(written);
+    fork
+      ring.start(write_request());
+      begin
+        wait (ring_upd);
+        @(posedge ring_clk);
+        @(negedge clk);
+        core_reset(4);
+      end
+    join
+    ring.finish(status, busy);
+    $display("reset_core: write cut by rst_n served after %0d ring cycles", busy);
+    run_phase(written, 0, 0);
+  endtask
+
+  task automatic run_reset_ring();
+    string config_a;
+    string config_b;
+    string traffic;
+    logic [31:0] words [0:1][0:3];
+    logic [95:0] status;
+    logic [95:0] previous;
+    int busy;
+    int transfer;
+    int current;
+    int images;
+    bit error_flag;
+    config_a = {CASES, "/reset_ring/config_a"};
+    config_b = {CASES, "/reset_ring/config_b"};
+    traffic = {CASES, "/reset_ring/traffic"};
+    power_on();
+    read_config(config_b);
+    words[1] = config_words;
+    configure(config_a);
+    words[0] = config_words;
+    current = 0;
+    read_status(1'b0, status, busy);
+    transfer = busy;
+    $display("reset_ring: a status read at idle takes %0d ring cycles", transfer);
+    images = 0;
+    error_flag = 1'b0;
+    sink.load_either(config_a, config_b);
+
+    for (int offset = -1; offset <= transfer + 2; offset++) begin
+      int target;
+      target = 1 - current;
+      config_words = words[target];
+
+      // A write cut by ring_rst_n, in the shift or in the given cycle after ring_upd
+      if (offset < 0) begin
+        ring.shift_part(write_request(), 50);
+        ring_reset(4 * RING_PERIOD);
+      end else begin
+        fork
+          ring.start(write_request());
+          begin
+            wait (ring_upd);
+            @(posedge ring_clk);
+            #(offset * RING_PERIOD + 2.0);
+            ring_reset(4 * RING_PERIOD);
+          end
+        join
+        wait (ring_rst_n);
+      end
+
+      // A command 3 in the first ring cycle after the release
+      ring.issue(read_request(1'b1), previous, busy);
+      ring.issue(read_request(1'b0), previous, busy);
+      if (previous[3] != error_flag || previous[15:8] != 0 || previous[63:48] != 16'(images))
+        fail($sformatf("command 3 after ring_rst_n answered %s", describe(previous)));
+      ring.collect(status);
+      if (status[3])
+        fail("command 3 after ring_rst_n did not clear the error flag");
+
+      // One image, with a status read cut by ring_rst_n during it
+      source.load(config_a);
+      fork
+        begin
+          @(negedge clk);
+          source.play_all();
+        end
+        begin
+          fork
+            ring.start(read_request(1'b0));
+            begin
+              wait (ring_upd);
+              @(posedge ring_clk);
+              #((offset < 0 ? 0 : offset) * RING_PERIOD + 2.0);
+              ring_reset(4 * RING_PERIOD);
+            end
+          join
+          wait (ring_rst_n);
+          read_status(1'b0, status, busy);
+          if (status[15:8] != 0 || status[63:48] != 16'(images) && status[63:48] != 16'(images + 1))
+            fail($sformatf("status read after ring_rst_n during traffic: %s", describe(status)));
+        end
+      join
+      wait_images(images + 1);
+      current = sink.matched[images % 8];
+      $display("reset_ring: ring_rst_n %0d cycles after ring_upd: the write was %s",
+               offset, current == target ? "applied" : "dropped");
+      images++;
+      error_flag = 1'b1;
+    end
+
+    // Known configuration, and traffic across several ring resets
+    read_status(1'b1, status, busy);
+    configure(traffic);
+    source.load(traffic);
+    sink.load(traffic);
+    fork
+      begin
+        @(negedge clk);
+        source.play_all();
+      end
+      begin
+        for (int offset = 0; offset < 4; offset++) begin
+          fork
+            ring.start(read_request(1'b0));
+            begin
+              wait (ring_upd);
+              @(posedge ring_clk);
+              #(offset * RING_PERIOD + 2.0);
+              ring_reset(4 * RING_PERIOD);
+            end
+          join
+          wait (ring_rst_n);
+        end
+      end
+    join
+    wait_images(sink.expected_images);
+    $display("reset_ring: traffic across four ring resets gives the model's image");
+    check_final(traffic, images, images);
+  endtask
+
+  task automatic run_reset_both();
+    string folder;
+    real start;
+    folder = {CASES, "/reset_both/survey"};
+
+    // Random inputs with neither reset ever asserted
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    sink.ready_percent = 50;
+    fork
+      source.scramble(300);
+      ring.scramble(60);
+    join
+    start = real'($urandom % 4000) / 100.0;
+    #(start);
+
+    // Both resets together, each for its own minimum length
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring.pending = 1'b0;
+    #(0.5);
+    armed = 1'b1;
+    sink.armed = 1'b1;
+    fork
+      begin
+        #(4 * clk_period - 0.5);
+        rst_n = 1'b1;
+      end
+      begin
+        #(4 * RING_PERIOD - 0.5);
+        ring_rst_n = 1'b1;
+      end
+    join
+    $display("reset_both: both resets at %0.2f ns after random inputs", 300 * clk_period + start);
+    sink.ready_percent = 75;
+    configure(folder);
+    run_phase(folder, 0, 0);
+  endtask
+
+  // Test selection
+  string test;
+  longint watchdog_us;
+
+  initial begin
+    int seed;
+    armed = 1'b0;
+    core_reset_seen = 1'b0;
+    ring_reset_seen = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    case (test)
+      "workload": watchdog_us = 600;
+      "reset_ring": watchdog_us = 1500;
+      "saturate": watchdog_us = 1000;
+      default: watchdog_us = 800;
+    endcase
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0d us", test, watchdog_us));
+      end
+    join_none
+    $display("test %s, clk period %0.3f ns", test, clk_period);
+    case (test)
+      "workload": run_workload();
+      "footprint": run_footprint();
+      "saturate": run_saturate();
+      "framing": run_framing();
+      "backpressure": run_backpressure();
+      "ring": run_ring();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      default: fail($sformatf("no test is named %s", test));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
