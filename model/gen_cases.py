@@ -183,6 +183,27 @@ def case_footprint(root):
     near = [0, 0, 0, 0]
     wide = [1930] * 4
 
+    def ending_box(row, column, drop):
+        """A box of at least 24 pixels in every lane that ends on (row, column)."""
+        word = row * TILE_SIDE + column
+        for _ in range(20000):
+            spot = tile_spot(row, column, -rng.randint(14000, 32000), -rng.randint(14000, 32000))
+            sz = rng.randint(0, 20000)
+            starts = [rng.randint(350, 900)] * 4
+            probe, _ = ping(*spot, sz, 0, 0, starts, flat_windows([(0, 0)] * 4))
+            boxes = [model.box_pixels(config, probe, lane) for lane in range(LANES)]
+            if all(len(box) >= 24 and box[-1] == word for box in boxes) and all(
+                    passing(config, probe, lane, word) != drop for lane in range(LANES)):
+                return spot, sz, starts
+        raise AssertionError(f"no box ends on word {word}")
+
+    def two_pixel(row, column):
+        """Sonar for a box of (row, column - 1) and (row, column), both passing."""
+        return tile_spot(row, column, -8196, 0), 0, [10] * 4
+
+    backlog = [tile_spot(rng.randint(0, 15), rng.randint(0, 15), jitter(3000), jitter(3000))
+               for _ in range(3)]
+
     # A backlog of full boxes, so the short pings behind it issue back to back
     for _ in range(7):
         add(tile_spot(rng.randint(0, 15), rng.randint(0, 15), jitter(3000), jitter(3000)),
@@ -192,6 +213,19 @@ def case_footprint(root):
     for _ in range(6):
         add(tile_spot(5, 7, jitter(400) + 64, jitter(400) + 64), rng.randint(-3000, 3000), near, expect=1,
             drop=False)
+
+    # A long box that ends on a word, then a ping that starts on it one cycle
+    # later (through the bypass, or past a dropped sum) or two cycles later
+    # (held). A backlog of full boxes makes each pair wait, so the second
+    # ping is set up while the first one issues.
+    for row, column in ((6, 9), (10, 9), (12, 12)):
+        for drop in (False, True):
+            for spot in backlog:
+                add(spot, rng.randint(0, 4000), wide, expect=256)
+            add(*ending_box(row, column, drop), drop=drop)
+            add(tile_spot(row, column, 64, 64), 600, near, expect=1, drop=False)
+            add(*ending_box(row, column, drop), drop=drop)
+            add(*two_pixel(row, column), expect=2, drop=False)
 
     # A dropped one-pixel ping, then one on the same word that passes
     add(tile_spot(5, 8, 6000, 6000), 0, near, expect=1, drop=True)
