@@ -7,16 +7,7 @@ cd "$root"
 out=build/tb
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-
-# The kit's clock gate takes its inputs through the delayed wires of its
-# timing checks, which only an event simulator with specify support drives,
-# so the build reads a copy in which those wires are the pins themselves.
-{
-  sed -n '/^primitive ihp_latch (/,/^endprimitive/p' "$cells/sg13g2_udp.v"
-  sed -n '/^module sg13g2_slgcp_1 /,/^endmodule/p' "$cells/sg13g2_stdcell.v" |
-    sed -e '/specify/,/endspecify/d' -e '/wire delayed_/d' -e 's/delayed_\(GATE\|SCE\|CLK\)/\1/g'
-} > "$out/sg13g2_slgcp_1.v"
+tb/kit_cells.sh "$out/sg13g2_slgcp_1.v"
 
 design() {
   python3 -c "import json, sys; d = json.load(open('design.json')); print(sys.argv[2].join(eval(sys.argv[1])))" "$1" "${2:- }"
