@@ -100,15 +100,14 @@ proc check_annotation {check} {
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
+    # A port's net carries its name.
     if {[get_ports -quiet $name] ne ""} {
-      lappend missing $name
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+      set net [get_nets -quiet $name]
+    } elseif {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
       check_fail $check "cannot find $name of report_parasitic_annotation"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
     }
