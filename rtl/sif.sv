@@ -86,7 +86,7 @@ module sif (
   logic [15:0] view_number;
   logic        view_image_last;
   logic [2:0]  views_queued;
-  logic        combiner_empty;
+  logic        combiner_idle;
   logic        view_done;
   logic [15:0] done_view_number;
   logic        fill_image;
@@ -130,9 +130,7 @@ module sif (
     .bist_start       (bist_start),
     .error_clear      (error_clear),
     .distributor_idle (distributor_idle),
-    .views_queued     (views_queued),
-    .combiner_empty   (combiner_empty),
-    .stream_busy      (stream_busy),
+    .combiner_idle    (combiner_idle),
     .error_flag       (error_flag),
     .abort_count      (abort_count),
     .bist_running     (bist_running),
@@ -396,8 +394,8 @@ module sif (
     .fill_read_data   (fill_read_data),
     .stream_start     (stream_start),
     .stream_busy      (stream_busy),
-    .bist_start       (bist_start),
-    .empty            (combiner_empty),
+    .bist_running     (bist_running),
+    .idle             (combiner_idle),
     .view_done        (view_done),
     .done_view_number (done_view_number)
   );

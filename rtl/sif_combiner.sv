@@ -35,8 +35,8 @@ module sif_combiner
   output logic        stream_start,
   input  logic        stream_busy,
 
-  input  logic        bist_start,
-  output logic        empty,
+  input  logic        bist_running,
+  output logic        idle,
   output logic        view_done,
   output logic [15:0] done_view_number
 );
@@ -539,10 +539,19 @@ module sif_combiner
 
   // Saturating add and masked write
   logic [31:0] old_pixel;
+  logic [16:0] sum_low;
+  logic [16:0] sum_high;
+  logic [16:0] sum_high_carried;
   logic [32:0] sum;
 
   assign old_pixel = t3_tag.half ? fill_read_data[63:32] : fill_read_data[31:0];
-  assign sum = {1'b0, old_pixel} + {1'b0, contribution};
+
+  // The read data arrives late in the cycle, so both upper sums are formed
+  // before the lower carry is known.
+  assign sum_low = {1'b0, old_pixel[15:0]} + {1'b0, contribution[15:0]};
+  assign sum_high = {1'b0, old_pixel[31:16]} + {1'b0, contribution[31:16]};
+  assign sum_high_carried = {1'b0, old_pixel[31:16]} + {1'b0, contribution[31:16]} + 17'd1;
+  assign sum = {sum_low[16] ? sum_high_carried : sum_high, sum_low[15:0]};
 
   assign fill_write = age[6];
   assign fill_address = age[6] ? t3_tag.address : t1_tag.address;
@@ -575,7 +584,7 @@ module sif_combiner
       end else if (swap) begin
         swap_pending <= 1'b0;
       end
-      if (bist_start) begin
+      if (bist_running) begin
         fill_image <= 1'b0;
       end else if (swap) begin
         fill_image <= ~fill_image;
@@ -583,6 +592,15 @@ module sif_combiner
     end
   end
 
-  assign empty = ~in_valid & fifo_count == 4'd0 & age == 7'd0 & ~swap_pending & ~stream_start;
+  // Idle for the configuration, registered because it crosses the die. The
+  // image side only gets busy after the distributor has taken pings, so one
+  // cycle of delay never shows it idle too early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= ~in_valid & fifo_count == 4'd0 & views_queued == 3'd0 & age == 7'd0 & ~swap_pending & ~stream_start & ~stream_busy;
+    end
+  end
 
 endmodule

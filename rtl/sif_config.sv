@@ -24,9 +24,7 @@ module sif_config (
   output logic        error_clear,
 
   input  logic        distributor_idle,
-  input  logic [2:0]  views_queued,
-  input  logic        combiner_empty,
-  input  logic        stream_busy,
+  input  logic        combiner_idle,
   input  logic        error_flag,
   input  logic [7:0]  abort_count,
   input  logic        bist_running,
@@ -72,7 +70,7 @@ module sif_config (
   // The held request word is stable while the synchronized request is high.
   assign needs_idle = request_word[1:0] == COMMAND_WRITE || request_word[1:0] == COMMAND_BIST;
 
-  assign idle = distributor_idle & views_queued == 3'd0 & combiner_empty & ~stream_busy & ~bist_running;
+  assign idle = distributor_idle & combiner_idle & ~bist_running;
 
   assign serve = state == WAIT_REQUEST && request_sync && (!needs_idle || (idle && admission_held));
 

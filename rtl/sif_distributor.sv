@@ -59,7 +59,7 @@ module sif_distributor
   logic         view_last;
   logic         image_last;
   logic         image_open;
-  logic [3:0]   credit [4];
+  logic [3:0]   credit [LANES];
   logic         credits_full;
   logic         credits_available;
   logic         cleared;

@@ -163,6 +163,7 @@ module sif_image_out (
   logic        take;
   logic        refill;
   logic [63:0] word;
+  logic        stream_end;
 
   assign word = read_data[stream_image];
   assign output_free = ~img_tvalid | img_tready;
@@ -173,7 +174,7 @@ module sif_image_out (
   // time the read lands.
   assign stream_read = stream_busy & ~stream_address[9] & ~fetch_pending & (~fetched | refill);
 
-  assign image_done = img_tvalid & img_tready & img_tlast;
+  assign stream_end = img_tvalid & img_tready & img_tlast;
 
   always_comb begin
     for (int image = 0; image < 2; image++) begin
@@ -184,6 +185,7 @@ module sif_image_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_busy <= 1'b0;
+      image_done <= 1'b0;
       stream_address <= '0;
       fetch_pending <= 1'b0;
       fetched <= 1'b0;
@@ -195,12 +197,13 @@ module sif_image_out (
       img_tuser <= 1'b0;
       img_tlast <= 1'b0;
     end else begin
+      image_done <= stream_end;
       if (stream_start) begin
         stream_busy <= 1'b1;
         stream_address <= '0;
         pixel <= '0;
       end else begin
-        if (image_done) begin
+        if (stream_end) begin
           stream_busy <= 1'b0;
         end
         if (stream_read) begin
