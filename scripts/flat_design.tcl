@@ -1,25 +1,7 @@
 # Flat design in sta from every level's netlist and SPEF, for the project's own timing scripts
 
 source flow/kit.tcl
-
-proc check_fail {check message} {
-  puts "FAIL $check: $message"
-  exit 1
-}
-
-proc require_env {check names} {
-  foreach name $names {
-    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-      check_fail $check "$name is not set"
-    }
-  }
-}
-
-proc require_file {check path} {
-  if {![file readable $path]} {
-    check_fail $check "missing $path"
-  }
-}
+source scripts/check_common.tcl
 
 proc corner_spef {pattern corner} {
   return [string map [list "{corner}" $::kit(corner_name,$corner)] $pattern]
