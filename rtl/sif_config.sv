@@ -40,8 +40,9 @@ module sif_config (
   localparam logic [1:0] COMMAND_BIST = 2'd2;
   localparam logic [1:0] COMMAND_READ_CLEAR = 2'd3;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WAIT_REQUEST,
+    SERVE,
     CAPTURE,
     RAISE,
     WAIT_RELEASE
@@ -67,12 +68,13 @@ module sif_config (
     .q     (request_sync)
   );
 
-  // The held request word is stable while the synchronized request is high.
-  assign needs_idle = request_word[1:0] == COMMAND_WRITE || request_word[1:0] == COMMAND_BIST;
+  // The held request word is stable while the synchronized request is high,
+  // so the command is taken from it once and every decision uses the copy.
+  assign needs_idle = command == COMMAND_WRITE || command == COMMAND_BIST;
 
   assign idle = distributor_idle & combiner_idle & ~bist_running;
 
-  assign serve = state == WAIT_REQUEST && request_sync && (!needs_idle || (idle && admission_held));
+  assign serve = state == SERVE && request_sync && (!needs_idle || (idle && admission_held));
 
   // Handshake
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,9 +85,16 @@ module sif_config (
     end else begin
       case (state)
         WAIT_REQUEST: begin
-          if (serve) begin
-            state <= CAPTURE;
+          if (request_sync) begin
+            state <= SERVE;
             command <= request_word[1:0];
+          end
+        end
+        SERVE: begin
+          if (!request_sync) begin
+            state <= WAIT_REQUEST;
+          end else if (serve) begin
+            state <= CAPTURE;
           end
         end
         CAPTURE: begin
@@ -107,9 +116,9 @@ module sif_config (
 
   // The write's configuration beat leaves one cycle after the serve, so the
   // distributor keeps admission closed until then.
-  assign hold_request = (state == WAIT_REQUEST && request_sync && needs_idle) || (state == CAPTURE && command == COMMAND_WRITE);
+  assign hold_request = (state == SERVE && request_sync && needs_idle) || (state == CAPTURE && command == COMMAND_WRITE);
 
-  assign bist_start = serve && request_word[1:0] == COMMAND_BIST;
+  assign bist_start = serve && command == COMMAND_BIST;
 
   // The read that clears takes its status first, so the clear lands on the
   // capture edge.
@@ -119,14 +128,14 @@ module sif_config (
     if (!rst_n) begin
       config_send <= 1'b0;
     end else begin
-      config_send <= serve && request_word[1:0] == COMMAND_WRITE;
+      config_send <= serve && command == COMMAND_WRITE;
     end
   end
 
   // Configuration registers
   sif_clock_gate config_gate (
     .clk         (clk),
-    .enable      (serve && request_word[1:0] == COMMAND_WRITE),
+    .enable      (serve && command == COMMAND_WRITE),
     .test_enable (scan_mode),
     .gated_clk   (config_clk)
   );
