@@ -172,8 +172,8 @@ The distributor checks every beat against the expected framing.
    * - case
      - action
    * - a beat with ``echo_tuser`` low where header beat 0 is expected
-     - discarded, error flag set (not after an abort, where discarding is
-       expected)
+     - discarded, error flag set (also right after an early ``echo_tlast``
+       abort, but not while discarding up to the next header)
    * - ``echo_tlast`` on a header beat, or ``echo_tuser`` low on header beat 1
      - abort, discard up to the next beat with ``echo_tuser`` high
    * - ``echo_tlast`` on sample beat 0 to 126
@@ -216,9 +216,14 @@ and ``echo_tready`` stays low until the admission conditions hold.
 The block is idle when no ping is buffered or in flight (all credits are back),
 no view is open (no ping committed since the last view closed), no image is
 partly filled, no view waits to drain or is draining, the combiner is empty, no
-image is waiting or streaming, and BIST is not running. A configuration write
-or a BIST start is served only while the block is idle. Status reads are served
-at once.
+image is waiting or streaming, BIST is not running, and the echo chain has
+been quiet for seven cycles (so every lane has acted on an abort or
+configuration beat). A header beat 0 that waits in the distributor is not a
+buffered ping, so a write or BIST start is served with it waiting and the ping
+is admitted afterwards. A configuration write or a BIST start is served only
+while the block is idle. Status reads are served at once. The core copies the
+command from the held request word once, one cycle after the synchronized
+request rises, and every decision uses that copy.
 
 Echo chain
 ----------
@@ -478,8 +483,10 @@ The combiner counts 256 words from each lane for the oldest open view. It raises
 all four lanes have delivered the view, and raises all four while its input
 FIFO (eight words) has fewer than six free entries. A word can still arrive up
 to 10 cycles after a hold is raised, which is at most five words at one word
-every two cycles, so six free entries are enough. After the 1,024th word of
-a view it pops the view FIFO. After the last word of a view with ``image_last``
+every two cycles, so six free entries are enough. A word arrives when it enters
+the combiner's input register. After the 1,024th word of a view enters the
+combiner it pops the view FIFO. The views-combined counter and the last view
+number change when that view's last image write is issued. After the last word of a view with ``image_last``
 the filling image is full. It swaps with the streaming one as soon as that one
 has finished streaming, and the combiner waits for the swap before it takes the
 next view's words.
@@ -543,7 +550,7 @@ and reserved response bits read as 0.
    * - 3
      - framing error (sticky)
    * - 4
-     - idle
+     - idle, at the capture (so a BIST start answers with idle 0)
    * - 15:8
      - abort count
    * - 33:16
