@@ -32,7 +32,7 @@ endef
 # Stages of one level
 define level_stages
 $(1)_RTL := $$(call json_files,$$($(1)_DESIGN))
-$(1)_CONSTRAINTS := $$(wildcard constraints/$(1)/*.sdc)
+$(1)_CONSTRAINTS := $$($(1)_SDC) constraints/$(1)/clocks.sdc constraints/$(1)/io.sdc
 $(1)_OUT := $(BUILD)/$(1)
 
 $$($(1)_OUT)/synth.hash: FORCE
@@ -41,31 +41,43 @@ $$($(1)_OUT)/synth.v: $$($(1)_OUT)/synth.hash
 	RTL_FILES="$$($(1)_RTL)" $(RUN) $(1) synth yosys flow/synth.tcl
 
 $$($(1)_OUT)/floorplan.hash: $$($(1)_OUT)/synth.v FORCE
-	$$(call stamp,$$@,$(1) settings floorplan scan,$$< flow/$(1)/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings floorplan scan,$$< flow/$(1)/floorplan.tcl flow/scan.tcl $(FLOW_COMMON))
 $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/floorplan.hash
-	SDC=$$($(1)_SDC) $(RUN) $(1) floorplan openroad flow/$(1)/floorplan.tcl $$($(1)_OUT)/synth.v
+	$(RUN) $(1) floorplan openroad flow/$(1)/floorplan.tcl $$($(1)_OUT)/synth.v
 
 $$($(1)_OUT)/pdn.hash: $$($(1)_OUT)/2_floorplan.odb FORCE
 	$$(call stamp,$$@,$(1) settings floorplan pdn,$$< flow/$(1)/pdn.tcl $(FLOW_COMMON))
 $$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/pdn.hash
-	SDC=$$($(1)_SDC) $(RUN) $(1) pdn openroad flow/$(1)/pdn.tcl $$($(1)_OUT)/2_floorplan.odb
+	$(RUN) $(1) pdn openroad flow/$(1)/pdn.tcl $$($(1)_OUT)/2_floorplan.odb
 
 $$($(1)_OUT)/place.hash: $$($(1)_OUT)/3_pdn.odb FORCE
 	$$(call stamp,$$@,$(1) settings place scan route,$$< flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/4_place.odb: $$($(1)_OUT)/place.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) place openroad flow/place.tcl $$($(1)_OUT)/3_pdn.odb
 
+$$($(1)_OUT)/cts.hash: $$($(1)_OUT)/4_place.odb FORCE
+	$$(call stamp,$$@,$(1) settings place cts route,$$< flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/5_cts.odb: $$($(1)_OUT)/cts.hash
+	SDC=$$($(1)_SDC) $(RUN) $(1) cts openroad flow/cts.tcl $$($(1)_OUT)/4_place.odb
+
+$$($(1)_OUT)/route.hash: $$($(1)_OUT)/5_cts.odb FORCE
+	$$(call stamp,$$@,$(1) settings place route,$$< flow/route.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/6_route.odb: $$($(1)_OUT)/route.hash
+	SDC=$$($(1)_SDC) $(RUN) $(1) route openroad flow/route.tcl $$($(1)_OUT)/5_cts.odb
+
 $(1)-synth: $$($(1)_OUT)/synth.v
 $(1)-floorplan: $$($(1)_OUT)/2_floorplan.odb
 $(1)-pdn: $$($(1)_OUT)/3_pdn.odb
 $(1)-place: $$($(1)_OUT)/4_place.odb
+$(1)-cts: $$($(1)_OUT)/5_cts.odb
+$(1)-route: $$($(1)_OUT)/6_route.odb
 
 # Placed-design checks: constraints, macros, supplies, floorplan and scan targets
 $(1)-check-place: $$($(1)_OUT)/4_place.odb
 	SDC=$$($(1)_SDC) $(RUN) $(1) check_place openroad flow/check.tcl $$<
 	$(RUN) $(1) check_floorplan openroad scripts/check_floorplan.tcl $$<
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-check-place
 endef
 
 $(eval $(call level_stages,sif_lane))
@@ -75,11 +87,13 @@ lane-synth: sif_lane-synth
 lane-floorplan: sif_lane-floorplan
 lane-pdn: sif_lane-pdn
 lane-place: sif_lane-place
+lane-cts: sif_lane-cts
+lane-route: sif_lane-route
 
 # CI: the lane through global placement, and its checks
 ci-lane-place: sif_lane-check-place
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place ci-lane-place
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route ci-lane-place
 
 clean-lane:
 	rm -rf $(BUILD)/sif_lane

@@ -33,4 +33,4 @@ write_stage 5_cts
 source flow/report.tcl
 report_stage cts
 report_clock_skew -setup -corner slow > $out/cts_skew.rpt
-report_clock_latency -corner slow >> $out/cts_skew.rpt
+report_clock_min_period >> $out/cts_skew.rpt

@@ -6,7 +6,7 @@ set out $::env(OUT)
 source flow/$level/settings.tcl
 set_thread_count $::env(NUM_THREADS)
 
-proc open_design {input} {
+proc open_design {input {constraints 1}} {
   global level kit settings
   if {[file extension $input] eq ".odb"} {
     read_db $input
@@ -28,6 +28,11 @@ proc open_design {input} {
     }
   }
 
+  source $kit(platform)/setRC.tcl
+  if {!$constraints} {
+    return
+  }
+
   # The messages of read_sdc are kept, so that a check can fail on them.
   utl::redirectStringBegin
   set failed [catch {read_sdc $::env(SDC)} error]
@@ -36,7 +41,6 @@ proc open_design {input} {
   if {$failed} {
     error $error
   }
-  source $kit(platform)/setRC.tcl
 }
 
 proc write_stage {name} {

@@ -41,15 +41,16 @@ if {[llength $lanes] != 4} {
   error "expected four lanes, found [llength $lanes]"
 }
 set lane_pitch [expr {$lane_width + $floorplan(channel_um)}]
-set margin $floorplan(margin)
+lassign $floorplan(margin) margin_x margin_y
 set core_width [expr {$floorplan(west_um) + 4 * $lane_pitch + $floorplan(channel_um) + $floorplan(east_um)}]
 set corridor [expr {$floorplan(corridor_rows) * $row_height}]
 set core_height [expr {ceil(($corridor + $lane_height) / $row_height - 1e-6) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set core_top [expr {$margin_y + $core_height}]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -61,8 +62,8 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Lanes
 # In order of their names from west to east, all at R0, so that every chain
 # output faces the next lane's input at the same height.
-set lane_x0 [expr {$margin + $floorplan(west_um) + $floorplan(channel_um)}]
-set lane_y [expr {$margin + $corridor}]
+set lane_x0 [expr {$margin_x + $floorplan(west_um) + $floorplan(channel_um)}]
+set lane_y [expr {$margin_y + $corridor}]
 set index 0
 foreach lane $lanes {
   set x [expr {$lane_x0 + $index * $lane_pitch}]
@@ -83,7 +84,7 @@ if {[llength $images] != 2} {
 set image_master [$db findMaster $floorplan(image)]
 set east_x0 [expr {$lane_x0 + 4 * $lane_pitch}]
 set image_x [expr {round(($east_x0 + ($floorplan(east_um) - [um [$image_master getWidth]]) / 2) / $site_width) * $site_width}]
-set north_y [expr {$margin + $core_height - [um [$image_master getHeight]]}]
+set north_y [expr {$margin_y + $core_height - [um [$image_master getHeight]]}]
 foreach image $images orient {R0 MX} y [list $north_y $lane_y] {
   $image setOrient $orient
   $image setLocation [dbu $image_x] [dbu $y]
@@ -92,53 +93,11 @@ foreach image $images orient {R0 MX} y [list $north_y $lane_y] {
 }
 
 # Keep-outs
-# Rows are cut under the lanes and memories. Hard blockages cover each lane
-# and each memory with its wider halo, so repair buffers stay off them too.
-# Soft blockages over the channels keep the placer's logic out of the chain
-# hops but leave room for buffers.
-cut_rows -halo_width_x $floorplan(lane_halo) -halo_width_y $floorplan(lane_halo)
-foreach lane $lanes {
-  set box [$lane getBBox]
-  odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-set halo [dbu $floorplan(image_halo)]
-foreach image $images {
-  set box [$image getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-}
-for {set channel 0} {$channel < 5} {incr channel} {
-  set x [expr {$lane_x0 - $floorplan(channel_um) + $channel * $lane_pitch}]
-  set blockage [odb::dbBlockage_create $block [dbu $x] [dbu $lane_y] \
-    [dbu [expr {$x + $floorplan(channel_um)}]] [dbu [expr {$lane_y + $lane_height}]]]
-  $blockage setSoft
-}
-
-# Regions
-# The distributor, ring, configuration and BIST controller are fenced into
-# the west strip, the combiner and image output into the east strip between
-# the memories. The lanes' neighbours then sit at the chain ends.
-set west_box [list [dbu $margin] [dbu $margin] [dbu [expr {$margin + $floorplan(west_um)}]] [dbu [expr {$margin + $core_height}]]]
-set east_box [list [dbu $east_x0] [dbu $margin] [dbu [expr {$margin + $core_width}]] [dbu [expr {$margin + $core_height}]]]
-foreach side {west east} {
-  set region [odb::dbRegion_create $block $side]
-  odb::dbBox_create $region {*}[set ${side}_box]
-  set group [odb::dbGroup_create $region $side]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pattern $floorplan(${side}_units) {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts "region $side holds $members cells"
-}
+# Rows are cut under the lanes and memories and a halo around them, so no
+# cell or repair buffer can land there. There are no placement blockages,
+# because the global placer counts every blockage against each fence region
+# and then diverges (GPL-0305).
+cut_rows -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
 
 # Pins
 # Echo ports line up with lane 0's echo chain inputs and the scan inputs with
@@ -194,12 +153,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   place_edge_pin "scan_in\[$chain\]" west [pin_height $lane0 "scan_in\[$chain\]"]
   place_edge_pin "scan_out\[$chain\]" east [pin_height $lane3 "scan_out\[$chain\]"]
 }
-set ring_y [expr {round(($margin + $core_height - 200) / 0.42) * 0.42}]
+set ring_y [expr {round(($core_top - 200) / 0.42) * 0.42}]
 place_edge_group west {ring_clk ring_rst_n ring_din ring_en ring_upd ring_dout scan_in?8? scan_out?8?} $ring_y $pitch
 set south_y [expr {round(($lane_y + 20) / 0.42) * 0.42}]
 place_edge_group west {rst_n scan_en scan_mode} $south_y $pitch
 set image_ports [concat [ports_matching img_tdata*] [ports_matching img_t?????]]
-set image_y [expr {round(($margin + $core_height / 2 - [llength $image_ports] * $pitch / 2) / 0.42) * 0.42}]
+set image_y [expr {round(($margin_y + $core_height / 2 - [llength $image_ports] * $pitch / 2) / 0.42) * 0.42}]
 place_edge_group east {img_tdata* img_tvalid img_tready img_tlast img_tuser} $image_y $pitch
 set clock_x [expr {round($die_width / 2 / $site_width) * $site_width}]
 place_pin -pin_name clk -layer Metal2 -location [list $clock_x 0] -pin_size {0.2 0.6} -force_to_die_boundary
@@ -241,6 +200,32 @@ puts "removed [llength $buffers] synthesis buffers"
 # Scan flops
 # Swapped here because scan_replace crashes once the grid is built.
 scan_swap_flops
+
+# Regions
+# The distributor, ring, configuration and BIST controller are fenced into
+# the west strip, the combiner and image output into the east strip with the
+# memories. The flops are swapped first, since a swap makes new instances.
+set west_box [list [dbu $margin_x] [dbu $margin_y] [dbu [expr {$margin_x + $floorplan(west_um)}]] [dbu $core_top]]
+set east_box [list [dbu $east_x0] [dbu $margin_y] [dbu [expr {$margin_x + $core_width}]] [dbu $core_top]]
+foreach side {west east} {
+  set region [odb::dbRegion_create $block $side]
+  odb::dbBox_create $region {*}[set ${side}_box]
+  set group [odb::dbGroup_create $region $side]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $floorplan(lane)} {
+      continue
+    }
+    foreach pattern $floorplan(${side}_units) {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "region $side holds $members instances"
+}
 
 write_stage 2_floorplan
 report_design_area

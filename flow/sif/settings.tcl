@@ -24,21 +24,22 @@ set synth(abc_driver) sg13g2_buf_4
 set synth(abc_load_ff) 6.0
 
 # floorplan
-# Widths are whole sites and heights whole rows. The west strip and the east
+# Widths are whole sites and heights whole rows, margins included, so that
+# the rows line up with the lanes. The west strip and the east
 # strip are sized so that no supply strap comes within 5 um of the ring's
 # west and east sides (see the power grid settings).
-set floorplan(margin) 50.4
+set floorplan(margin) {50.4 52.92}
 set floorplan(west_um) 150.24
 set floorplan(channel_um) 39.84
 set floorplan(east_um) 831.36
 set floorplan(corridor_rows) 21
 set floorplan(lane) sif_lane
-set floorplan(lane_halo) 5.0
 set floorplan(image) RM_IHPSG13_1P_512x64_c2_bm_bist
-set floorplan(image_halo) 10.0
+set floorplan(macro_halo) 5.0
 set floorplan(pin_pitch) 1.68
 
-# Units by region, as instance name patterns
+# Units by region, as instance name patterns. The image memories join the
+# east region, so that the placer counts their area there.
 set floorplan(west_units) {u_distributor/* u_ring/* u_config/* u_bist/* core_reset* ring_reset*}
 set floorplan(east_units) {u_combiner/* u_image_out/*}
 
@@ -65,7 +66,7 @@ set pdn(channel_straps) {VDD 12.0 VSS 28.0}
 set pdn(stack_columns) 4
 set pdn(ring_width) 20.0
 set pdn(ring_spacing) 5.0
-set pdn(ring_offset) 2.7
+set pdn(ring_offset) 4.0
 set pdn(tm2_clearance) 5.0
 set pdn(tap_width) 20.0
 set pdn(tap_count) 5

@@ -1,7 +1,7 @@
 # Lane floorplan: outline, memories, pins and scan flops
 source flow/open.tcl
 source flow/scan.tcl
-open_design $::env(INPUT)
+open_design $::env(INPUT) 0
 
 # Outline
 # The core is rounded down to whole sites and rows, and the die follows it.

@@ -1,6 +1,6 @@
 # Lane power grid
 source flow/open.tcl
-open_design $::env(INPUT)
+open_design $::env(INPUT) 0
 
 # Supplies
 # Memories bring VDD!, VDDARRAY! and VSS! on upright Metal4 pins.

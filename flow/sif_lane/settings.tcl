@@ -75,9 +75,13 @@ set route(clock_layers) Metal2-Metal5
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
 # most eight sinks.
 set cts(root_buffer) sg13g2_buf_16
-set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(buffers) {sg13g2_buf_8}
 set cts(cluster_size) 8
-set cts(cluster_diameter_um) 60
-set cts(buffer_distance_um) 100
+set cts(cluster_diameter_um) 100
+set cts(buffer_distance_um) 200
 set cts(hold_margin_ns) 0.03
 set cts(setup_margin_ns) 0.0
+# Metal2 carries most cell pin access and crowds first, so global routing
+# keeps more of it in reserve than of the upper layers.
+set route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route(seed) 1
