@@ -90,10 +90,16 @@ lane-place: sif_lane-place
 lane-cts: sif_lane-cts
 lane-route: sif_lane-route
 
-# CI: the lane through global placement, and its checks
+# CI: the lane through global placement, its checks, and sign-off's early
+# checks of its constraints on the placed database
 ci-lane-place: sif_lane-check-place
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route ci-lane-place
+ci-lane-early: sif_lane-place
+	signoff run signoff/sif_lane.toml --early $(BUILD)/sif_lane/4_place.odb
+
+ci: ci-lane-place ci-lane-early
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route ci-lane-place ci-lane-early ci
 
 clean-lane:
 	rm -rf $(BUILD)/sif_lane
