@@ -24,8 +24,11 @@ proc um {dbu} {
 
 # Targets
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+# A placed lane may sit up to 3 points under the target, since the tree and
+# hold repair add about 2 points after placement.
 set utilization_target 54.0
-set utilization_tolerance 2.0
+set utilization_below 3.0
+set utilization_above 1.0
 set memory_gap_um 60.0
 set min_halo_um 5.0
 set chains 8
@@ -52,8 +55,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-expect {abs($utilization - $utilization_target) <= $utilization_tolerance} \
-  [format "utilization %.1f%% within %.0f of %.0f%%" $utilization $utilization_tolerance $utilization_target]
+expect {$utilization >= $utilization_target - $utilization_below && $utilization <= $utilization_target + $utilization_above} \
+  [format "utilization %.1f%% within %.0f%% -%.0f +%.0f" $utilization $utilization_target $utilization_below $utilization_above]
 expect {abs($floorplan(utilization_pct) - $utilization_target) < 0.01} \
   "settings aim at $utilization_target% utilization"
 

@@ -11,10 +11,10 @@ set synth(abc_load_ff) 6.0
 
 # floorplan
 # The width follows from two echo banks side by side with a 60 um gap. The
-# height gives 54% utilization for about 465,000 um2 of cells once the tree
-# and hold repair have added theirs to the 423,000 um2 placed from the first
+# height gives 54% utilization for about 476,000 um2 of cells once the tree
+# and hold repair have added theirs to the 433,000 um2 placed from the first
 # synthesis.
-set floorplan(die) {1440 1376}
+set floorplan(die) {1440 1403}
 set floorplan(margin) {4.32 3.78}
 set floorplan(utilization_pct) 54.0
 set floorplan(sram) RM_IHPSG13_2P_512x32_c2_bm_bist
