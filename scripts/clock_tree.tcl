@@ -86,6 +86,8 @@ if {$latest > $insertion_limit} {
 }
 
 # Insertion inside each block, from the first loads of its clock pin
+# The pin is timed at its first loads inside the block, which leaves out the
+# few microns of wire between the pin and them.
 foreach block $blocks {
   set entry ""
   foreach load [get_pins -quiet -of_objects [get_nets -quiet $block/$clock_name] -filter "direction == input"] {

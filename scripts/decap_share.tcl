@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 }
 set trunk [clock_trunk_buffers $block]
 foreach inst $trunk {
-  lappend targets [concat trunk [inst_box $inst]]
+  lappend targets [concat [list "trunk [$inst getName]"] [inst_box $inst]]
 }
 puts [format "  %d SRAMs, %d clock trunk buffers" [llength $macros] [llength $trunk]]
 
@@ -106,11 +106,11 @@ foreach macro $macros {
     lappend failures "no decap beside $macro"
   }
 }
-set trunk_area [expr {[dict exists $owner_area trunk] ? [dict get $owner_area trunk] : 0.0}]
-puts [format "  clock trunk: %.0f um2 within %.0f um of its buffers" $trunk_area $near_um]
+set covered [llength [dict keys $owner_area "trunk *"]]
+puts [format "  clock trunk: %d of %d buffers have decap within %.0f um" $covered [llength $trunk] $near_um]
 if {![llength $trunk]} {
   lappend failures "no clock trunk buffer found"
-} elseif {$trunk_area <= 0} {
+} elseif {!$covered} {
   lappend failures "no decap beside the clock trunk"
 }
 set near_share [expr {$decap_area > 0 ? 100.0 * $near_area / $decap_area : 0.0}]
