@@ -61,6 +61,18 @@ module sif_lane #(
     .rst_sync_n (reset_n)
   );
 
+  // The lane number is tied at the top but comes in along the corridor with
+  // the other corridor inputs, so it is registered before any logic uses it.
+  logic [1:0] lane;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      lane <= '0;
+    end else begin
+      lane <= lane_id;
+    end
+  end
+
   // Echo chain register
   logic chain_clk;
 
@@ -146,7 +158,7 @@ module sif_lane #(
     .clk            (clk),
     .rst_n          (reset_n),
     .scan_mode      (scan_mode),
-    .lane_id        (lane_id),
+    .lane_id        (lane),
     .chain_valid    (ech_o_valid),
     .chain_kind     (ech_o_kind),
     .chain_data     (ech_o_data),
@@ -187,7 +199,7 @@ module sif_lane #(
   sif_lane_setup setup (
     .clk            (clk),
     .rst_n          (reset_n),
-    .lane_id        (lane_id),
+    .lane_id        (lane),
     .commit_pointer (commit_pointer),
     .entry          (setup_entry),
     .sx             (header_sx),
@@ -215,8 +227,6 @@ module sif_lane #(
 
   // Sequencer
   logic        drain_sent;
-  logic        ahead_valid;
-  logic [8:0]  ahead_word;
   logic        issue_update;
   logic        issue_drain;
   logic        issue_last;
@@ -245,8 +255,6 @@ module sif_lane #(
     .ping_empty      (ping_empty),
     .take            (take),
     .drain_sent      (drain_sent),
-    .ahead_valid     (ahead_valid),
-    .ahead_word      (ahead_word),
     .issue_update    (issue_update),
     .issue_drain     (issue_drain),
     .issue_last      (issue_last),
@@ -277,8 +285,6 @@ module sif_lane #(
     .issue_dx        (issue_dx),
     .issue_dy        (issue_dy),
     .issue_sz_square (issue_sz_square),
-    .ahead_valid     (ahead_valid),
-    .ahead_word      (ahead_word),
     .range_update    (range_update),
     .range_drain     (range_drain),
     .range_last      (range_last),
@@ -453,7 +459,7 @@ module sif_lane #(
     .rst_n           (reset_n),
     .scan_mode       (scan_mode),
     .restart         (macro_bist_en),
-    .lane_id         (lane_id),
+    .lane_id         (lane),
     .push            (drain_push),
     .push_i          (drain_i),
     .push_q          (drain_q),

@@ -92,16 +92,36 @@ module sif_lane_accumulate (
   end
 
   // Accumulate step. Both sums are formed and the hazard picks one at the
-  // end, so the select is off the adder path.
+  // end, so the select is off the adder path. Each sum is a carry-select adder
+  // of 9, 9 and 14 bits, because the addend is 18 bits wide and the upper 14
+  // bits only gain the middle carry less the addend's sign.
+  function automatic logic [31:0] accumulate(input logic [31:0] old, input logic signed [17:0] addend);
+    logic [9:0]  low;
+    logic [9:0]  middle;
+    logic [13:0] high;
+    low = {1'b0, old[8:0]} + {1'b0, addend[8:0]};
+    if (low[9]) begin
+      middle = {1'b0, old[17:9]} + {1'b0, addend[17:9]} + 10'd1;
+    end else begin
+      middle = {1'b0, old[17:9]} + {1'b0, addend[17:9]};
+    end
+    case ({middle[9], addend[17]})
+      2'b10: high = old[31:18] + 14'd1;
+      2'b01: high = old[31:18] - 14'd1;
+      default: high = old[31:18];
+    endcase
+    return {high, middle[8:0], low[8:0]};
+  endfunction
+
   logic [31:0] read_sum_i;
   logic [31:0] read_sum_q;
   logic [31:0] ahead_sum_i;
   logic [31:0] ahead_sum_q;
 
-  assign read_sum_i = accumulator_i + 32'(rotated_i);
-  assign read_sum_q = accumulator_q + 32'(rotated_q);
-  assign ahead_sum_i = sum_i + 32'(rotated_i);
-  assign ahead_sum_q = sum_q + 32'(rotated_q);
+  assign read_sum_i = accumulate(accumulator_i, rotated_i);
+  assign read_sum_q = accumulate(accumulator_q, rotated_q);
+  assign ahead_sum_i = accumulate(sum_i, rotated_i);
+  assign ahead_sum_q = accumulate(sum_q, rotated_q);
   assign write_i = rotated_update ? (hazard ? ahead_sum_i : read_sum_i) : '0;
   assign write_q = rotated_update ? (hazard ? ahead_sum_q : read_sum_q) : '0;
   assign old_i = hazard ? sum_i : accumulator_i;

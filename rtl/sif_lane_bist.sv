@@ -25,42 +25,41 @@ module sif_lane_bist (
 );
 
   // The command crosses the corridor from the top, so it is registered here
-  // before it reaches the macros. Every field is delayed alike, which keeps the
-  // compare two cycles after the read.
+  // before it reaches the macros. The expected background comes with the read
+  // and follows it for the two cycles until the read data is registered.
   logic       data_bit;
-  logic       expect_bit;
   logic       clear;
-  logic [1:0] read_history;
+  logic [2:0] read_history;
+  logic [2:0] expect_history;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_en <= 1'b0;
       macro_write <= 1'b0;
-      macro_read <= 1'b0;
       macro_addr <= '0;
       data_bit <= 1'b0;
-      expect_bit <= 1'b0;
       clear <= 1'b0;
       read_history <= '0;
+      expect_history <= '0;
     end else begin
       macro_en <= bist_en;
       macro_write <= bist_wr;
-      macro_read <= bist_rd;
       macro_addr <= bist_addr;
       data_bit <= bist_wdata;
-      expect_bit <= bist_expect;
       clear <= bist_clear;
-      read_history <= {read_history[0], macro_read};
+      read_history <= {read_history[1:0], bist_rd};
+      expect_history <= {expect_history[1:0], bist_expect};
     end
   end
 
+  assign macro_read = read_history[0];
   assign macro_data = {32{data_bit}};
 
   // Compare against the background
   logic [31:0] background;
   logic [3:0]  mismatch;
 
-  assign background = {32{expect_bit}};
+  assign background = {32{expect_history[2]}};
   assign mismatch[0] = even_sample != background;
   assign mismatch[1] = odd_sample != background;
   assign mismatch[2] = accumulator_i != background;
@@ -71,7 +70,7 @@ module sif_lane_bist (
       bist_fail <= '0;
     end else if (clear) begin
       bist_fail <= '0;
-    end else if (read_history[1]) begin
+    end else if (read_history[2]) begin
       bist_fail <= bist_fail | mismatch;
     end
   end

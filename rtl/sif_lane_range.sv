@@ -17,9 +17,6 @@ module sif_lane_range (
   input  logic [17:0] issue_dy,
   input  logic [35:0] issue_sz_square,
 
-  output logic        ahead_valid,
-  output logic [8:0]  ahead_word,
-
   output logic        range_update,
   output logic        range_drain,
   output logic        range_last,
@@ -80,9 +77,6 @@ module sif_lane_range (
     assign word[stage] = stage_word;
     assign slot[stage] = stage_slot;
   end
-
-  assign ahead_valid = update[1] || drain[1];
-  assign ahead_word = word[1];
 
   // Stage 1: partial products of both squares
   logic signed [8:0]  dx_high;

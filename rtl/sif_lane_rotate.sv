@@ -1,7 +1,7 @@
 // Complex multiply: rotates the interpolated echo by {cos, sin} with rounding
-// half up. Each 16 x 16 product is split at bit 8 of the table value, the four
-// low and four high halves are paired into cross sums in the first stage, and
-// the second stage joins them and rounds.
+// half up. Each of the four 16 x 16 products is split at bit 8 of the table
+// value into two 16 x 8 halves, which the first stage forms and registers. The
+// second stage adds the eight halves with their signs and shifts, and rounds.
 module sif_lane_rotate (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,7 +24,7 @@ module sif_lane_rotate (
   output logic signed [17:0] rotated_q
 );
 
-  // Stage 18: cross sums of the half products
+  // Stage 18: half products
   logic signed [8:0]  cosine_low;
   logic signed [7:0]  cosine_high;
   logic signed [8:0]  sine_low;
@@ -33,10 +33,14 @@ module sif_lane_rotate (
   logic               cross_update;
   logic               cross_drain;
   logic               cross_valid;
-  logic signed [24:0] real_low;
-  logic signed [24:0] real_high;
-  logic signed [24:0] imaginary_low;
-  logic signed [24:0] imaginary_high;
+  logic signed [23:0] i_cosine_low;
+  logic signed [23:0] i_sine_low;
+  logic signed [23:0] q_cosine_low;
+  logic signed [23:0] q_sine_low;
+  logic signed [23:0] i_cosine_high;
+  logic signed [23:0] i_sine_high;
+  logic signed [23:0] q_cosine_high;
+  logic signed [23:0] q_sine_high;
 
   assign cosine_low = {1'b0, echo_cosine[7:0]};
   assign cosine_high = echo_cosine[15:8];
@@ -63,16 +67,24 @@ module sif_lane_rotate (
   always_ff @(posedge cross_clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_word <= '0;
-      real_low <= '0;
-      real_high <= '0;
-      imaginary_low <= '0;
-      imaginary_high <= '0;
+      i_cosine_low <= '0;
+      i_sine_low <= '0;
+      q_cosine_low <= '0;
+      q_sine_low <= '0;
+      i_cosine_high <= '0;
+      i_sine_high <= '0;
+      q_cosine_high <= '0;
+      q_sine_high <= '0;
     end else begin
       cross_word <= echo_word;
-      real_low <= echo_i * cosine_low - echo_q * sine_low;
-      real_high <= echo_i * cosine_high - echo_q * sine_high;
-      imaginary_low <= echo_i * sine_low + echo_q * cosine_low;
-      imaginary_high <= echo_i * sine_high + echo_q * cosine_high;
+      i_cosine_low <= echo_i * cosine_low;
+      i_sine_low <= echo_i * sine_low;
+      q_cosine_low <= echo_q * cosine_low;
+      q_sine_low <= echo_q * sine_low;
+      i_cosine_high <= echo_i * cosine_high;
+      i_sine_high <= echo_i * sine_high;
+      q_cosine_high <= echo_q * cosine_high;
+      q_sine_high <= echo_q * sine_high;
     end
   end
 
@@ -83,8 +95,8 @@ module sif_lane_rotate (
   logic signed [32:0] imaginary_sum;
   logic               rotated_clk;
 
-  assign real_sum = (33'(real_high) <<< 8) + 33'(real_low) + 33'sd16384;
-  assign imaginary_sum = (33'(imaginary_high) <<< 8) + 33'(imaginary_low) + 33'sd16384;
+  assign real_sum = (33'(i_cosine_high) <<< 8) - (33'(q_sine_high) <<< 8) + 33'(i_cosine_low) - 33'(q_sine_low) + 33'sd16384;
+  assign imaginary_sum = (33'(i_sine_high) <<< 8) + (33'(q_cosine_high) <<< 8) + 33'(i_sine_low) + 33'(q_cosine_low) + 33'sd16384;
 
   sif_clock_gate rotated_gate (
     .clk         (clk),

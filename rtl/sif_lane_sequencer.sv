@@ -3,7 +3,9 @@
 // slot go in after every 16 updates or in any free cycle between pings. An
 // operation waits while an issued one on the same accumulator word is exactly
 // two cycles ahead, and the slot switch at a view end waits for the previous
-// drain to finish.
+// drain to finish. The word two cycles ahead is compared a cycle early, while
+// it is still in the issue register, against every candidate that the next
+// cycle can have.
 module sif_lane_sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,9 +27,6 @@ module sif_lane_sequencer (
   output logic        take,
 
   input  logic        drain_sent,
-
-  input  logic        ahead_valid,
-  input  logic [8:0]  ahead_word,
 
   output logic        issue_update,
   output logic        issue_drain,
@@ -78,15 +77,63 @@ module sif_lane_sequencer (
 
   assign update_word = {view_slot, row, column};
   assign drain_word = {~view_slot, drain_pixel};
+  assign row_done = column == column_end;
+
+  // Word two cycles ahead
+  logic [7:0] next_pixel;
+  logic       ahead_valid;
+  logic       ahead_slot;
+  logic       ahead_held;
+  logic       ahead_next;
+  logic       ahead_first;
+  logic       ahead_drain_held;
+  logic       ahead_drain_next;
+  logic       update_took;
+  logic       update_advanced;
+  logic       drain_advanced;
+  logic       update_hazard;
+  logic       drain_hazard;
+
+  assign next_pixel = row_done ? {row + 4'd1, column_start} : {row, column + 4'd1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+      ahead_slot <= 1'b0;
+      ahead_held <= 1'b0;
+      ahead_next <= 1'b0;
+      ahead_first <= 1'b0;
+      ahead_drain_held <= 1'b0;
+      ahead_drain_next <= 1'b0;
+      update_took <= 1'b0;
+      update_advanced <= 1'b0;
+      drain_advanced <= 1'b0;
+    end else begin
+      ahead_valid <= issue_update || issue_drain;
+      ahead_slot <= issue_word[8];
+      ahead_held <= issue_word[7:0] == {row, column};
+      ahead_next <= issue_word[7:0] == next_pixel;
+      ahead_first <= issue_word[7:0] == {first_row, first_column};
+      ahead_drain_held <= issue_word[7:0] == drain_pixel;
+      ahead_drain_next <= issue_word[7:0] == drain_pixel + 8'd1;
+      update_took <= take;
+      update_advanced <= do_update;
+      drain_advanced <= do_drain;
+    end
+  end
+
+  assign update_hazard = ahead_valid && ahead_slot == view_slot &&
+                         (update_took ? ahead_first : update_advanced ? ahead_next : ahead_held);
+  assign drain_hazard = ahead_valid && ahead_slot != view_slot &&
+                        (drain_advanced ? ahead_drain_next : ahead_drain_held);
 
   // Issue choice
   assign issuing = active && !switch_held;
-  assign drain_ready = draining && drain_credit != 3'd0 && !(ahead_valid && ahead_word == drain_word);
+  assign drain_ready = draining && drain_credit != 3'd0 && !drain_hazard;
   assign do_drain = drain_ready && (!issuing || drain_due);
-  assign do_update = issuing && !empty && !do_drain && !(ahead_valid && ahead_word == update_word);
+  assign do_update = issuing && !empty && !do_drain && !update_hazard;
   assign do_marker = issuing && empty && !do_drain;
 
-  assign row_done = column == column_end;
   assign ping_end = (do_update && row_done && row == row_end) || do_marker;
   assign take = ready && (!active || ping_end);
 
@@ -98,18 +145,10 @@ module sif_lane_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      empty <= 1'b0;
-      close <= 1'b0;
       row <= '0;
       column <= '0;
-      column_start <= '0;
-      column_end <= '0;
-      row_end <= '0;
-      dx_start <= '0;
       dx <= '0;
       dy <= '0;
-      height_square <= '0;
-      slot <= '0;
     end else if (restart) begin
       active <= 1'b0;
     end else begin
@@ -129,19 +168,43 @@ module sif_lane_sequencer (
       end
       if (take) begin
         active <= 1'b1;
-        empty <= ping_empty;
-        close <= ping_close;
         row <= first_row;
         column <= first_column;
-        column_start <= first_column;
-        column_end <= last_column;
-        row_end <= last_row;
-        dx_start <= dx_first;
         dx <= dx_first;
         dy <= dy_first;
-        height_square <= sz_square;
-        slot <= echo_slot;
       end
+    end
+  end
+
+  // Constants of the current ping
+  logic ping_clk;
+
+  sif_clock_gate ping_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_mode),
+    .gated_clk   (ping_clk)
+  );
+
+  always_ff @(posedge ping_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty <= 1'b0;
+      close <= 1'b0;
+      column_start <= '0;
+      column_end <= '0;
+      row_end <= '0;
+      dx_start <= '0;
+      height_square <= '0;
+      slot <= '0;
+    end else begin
+      empty <= ping_empty;
+      close <= ping_close;
+      column_start <= first_column;
+      column_end <= last_column;
+      row_end <= last_row;
+      dx_start <= dx_first;
+      height_square <= sz_square;
+      slot <= echo_slot;
     end
   end
 

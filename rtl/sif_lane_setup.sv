@@ -1,9 +1,9 @@
 // Ping setup: prepares the next committed ping while the sequencer issues the
-// current one. After a cycle that loads the header entry, it steps through
-// the 16 tile columns and rows over the next 18 cycles,
-// keeping the first and last whose offset the window can reach, and squares the
-// sonar height by shift and add. The result waits in the output registers until
-// the sequencer takes it.
+// current one. It fetches the header entry in one cycle and forms the offsets
+// of column and row 0 in the next, then steps through the 16 tile columns and
+// rows over 18 cycles, keeping the first and last whose offset the window can
+// reach, and squares the sonar height by shift and add. The result waits in
+// the output registers until the sequencer takes it.
 module sif_lane_setup (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,7 +37,8 @@ module sif_lane_setup (
 );
 
   logic [3:0]  read_pointer;
-  logic        loading;
+  logic        fetching;
+  logic        preparing;
   logic        busy;
   logic [4:0]  step;
   logic        begin_ping;
@@ -63,7 +64,7 @@ module sif_lane_setup (
   logic [17:0] sz_magnitude;
 
   assign entry = echo_slot;
-  assign begin_ping = !loading && !busy && !ready && read_pointer != commit_pointer;
+  assign begin_ping = !fetching && !preparing && !busy && !ready && read_pointer != commit_pointer;
 
   // Tile origin: lane 1 and 3 start at image column 16, lanes 2 and 3 at row 16.
   assign x_offset = lane_id[0] ? {pitch[13:0], 4'b0000} : '0;
@@ -74,13 +75,14 @@ module sif_lane_setup (
   assign column_in = {1'b0, dx_magnitude} <= reach;
   assign row_in = {1'b0, dy_magnitude} <= reach;
 
-  assign sz_magnitude = sz[17] ? -sz : sz;
+  assign sz_magnitude = multiplicand[17] ? -multiplicand : multiplicand;
   assign product_sum = {1'b0, product[35:18]} + (product[0] ? {1'b0, multiplicand} : '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
-      loading <= 1'b0;
+      fetching <= 1'b0;
+      preparing <= 1'b0;
       busy <= 1'b0;
       ready <= 1'b0;
       step <= '0;
@@ -102,23 +104,28 @@ module sif_lane_setup (
       ping_close <= 1'b0;
     end else if (begin_ping) begin
       read_pointer <= read_pointer + 4'd1;
-      loading <= 1'b1;
+      fetching <= 1'b1;
       echo_slot <= read_pointer[2:0];
-      dx <= x0 + x_offset;
-      dy <= y0 + y_offset;
-    end else if (loading) begin
-      loading <= 1'b0;
+    end else if (fetching) begin
+      fetching <= 1'b0;
+      preparing <= 1'b1;
+      dx <= sx;
+      dy <= sy;
+      reach <= {1'b0, start, 6'b111111};
+      multiplicand <= sz;
+      header_empty <= empty;
+      ping_close <= close;
+    end else if (preparing) begin
+      preparing <= 1'b0;
       busy <= 1'b1;
       step <= '0;
-      dx <= dx - sx;
-      dy <= dy - sy;
-      reach <= {13'(start) + 13'd126, 6'b111111};
+      dx <= x0 + x_offset - dx;
+      dy <= y0 + y_offset - dy;
+      reach <= {reach[18:6] + 13'd126, 6'b111111};
       multiplicand <= sz_magnitude;
       product <= {18'b0, sz_magnitude};
-      header_empty <= empty;
       column_found <= 1'b0;
       row_found <= 1'b0;
-      ping_close <= close;
     end else if (busy) begin
       step <= step + 5'd1;
       product <= {product_sum, product[17:1]};
