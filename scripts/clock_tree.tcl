@@ -88,7 +88,12 @@ if {$latest > $insertion_limit} {
 # Insertion inside each block, from the first loads of its clock pin
 # The pin is timed at its first loads inside the block, which leaves out the
 # few microns of wire between the pin and them.
+# A clock that has no pin on the blocks (ring_clk) is measured at the top only.
 foreach block $blocks {
+  if {[get_pins -quiet $block/$clock_name] eq ""} {
+    puts "  $block has no $clock_name pin"
+    continue
+  }
   set entry ""
   foreach load [get_pins -quiet -of_objects [get_nets -quiet $block/$clock_name] -filter "direction == input"] {
     if {![$load is_hierarchical]} {
