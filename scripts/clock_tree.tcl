@@ -13,16 +13,18 @@ set clock_port [get_full_name [lindex [get_property [get_clocks $clock_name] sou
 unset_timing_derate
 sta::worst_slack_cmd max
 
-# Latest rise of the named clock at a pin, or "" where it does not arrive
+# Latest rise at a pin after the named clock's edge, or "" where the clock
+# does not arrive. An inverted branch counts from the clock's fall.
 proc rise_arrival {pin} {
   set found ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] || $clock ne $::clock_name} {
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark] || $clock ne $::clock_name} {
       continue
     }
-    set time [expr {1e9 * [$path arrival]}]
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time $edge])}]
     if {$found eq "" || $time > $found} {
       set found $time
     }
@@ -64,7 +66,7 @@ set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set spread [expr {$latest - $earliest}]
-puts [format "clock_tree: %d sinks of %s, %d clock gates, %d pins of other clocks" \
+puts [format "clock_tree: %d sinks of %s, %d clock gates, %d register pins that it does not reach" \
   [llength $arrivals] $clock_name $gates $other_clocks]
 puts [format "  earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "  latest %.3f ns at %s" $latest $latest_pin]
