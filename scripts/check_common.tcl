@@ -1,4 +1,4 @@
-# Failure and input helpers of the project's own checks
+# Failure and input procedures of the project's own checks
 
 proc check_fail {check message} {
   puts "FAIL $check: $message"

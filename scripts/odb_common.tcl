@@ -1,4 +1,4 @@
-# Database helpers of the project's own placement checks
+# Database procedures of the project's own placement checks
 source scripts/check_common.tcl
 
 proc open_input {check} {
