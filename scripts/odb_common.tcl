@@ -1,4 +1,4 @@
-# Database procedures of the project's own placement checks
+# Database procedures of the project's own layout checks
 source scripts/check_common.tcl
 
 proc open_input {check} {
