@@ -63,6 +63,7 @@ module sif_lane #(
 
   // The lane number is tied at the top but comes in along the corridor with
   // the other corridor inputs, so it is registered before any logic uses it.
+  // Setup keeps its own copy.
   logic [1:0] lane;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -199,7 +200,7 @@ module sif_lane #(
   sif_lane_setup setup (
     .clk            (clk),
     .rst_n          (reset_n),
-    .lane_id        (lane),
+    .lane_id        (lane_id),
     .commit_pointer (commit_pointer),
     .entry          (setup_entry),
     .sx             (header_sx),

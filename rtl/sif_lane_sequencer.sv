@@ -69,7 +69,8 @@ module sif_lane_sequencer (
   logic        do_drain;
   logic        do_update;
   logic        do_marker;
-  logic        row_done;
+  logic        at_row_end;
+  logic        on_last_row;
   logic        ping_end;
   logic        close_view;
   logic        drain_done;
@@ -77,7 +78,6 @@ module sif_lane_sequencer (
 
   assign update_word = {view_slot, row, column};
   assign drain_word = {~view_slot, drain_pixel};
-  assign row_done = column == column_end;
 
   // Word two cycles ahead
   logic [7:0] next_pixel;
@@ -94,7 +94,7 @@ module sif_lane_sequencer (
   logic       update_hazard;
   logic       drain_hazard;
 
-  assign next_pixel = row_done ? {row + 4'd1, column_start} : {row, column + 4'd1};
+  assign next_pixel = at_row_end ? {row + 4'd1, column_start} : {row, column + 4'd1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,7 +134,7 @@ module sif_lane_sequencer (
   assign do_update = issuing && !empty && !do_drain && !update_hazard;
   assign do_marker = issuing && empty && !do_drain;
 
-  assign ping_end = (do_update && row_done && row == row_end) || do_marker;
+  assign ping_end = (do_update && at_row_end && on_last_row) || do_marker;
   assign take = ready && (!active || ping_end);
 
   // View end
@@ -147,20 +147,25 @@ module sif_lane_sequencer (
       active <= 1'b0;
       row <= '0;
       column <= '0;
+      at_row_end <= 1'b0;
+      on_last_row <= 1'b0;
       dx <= '0;
       dy <= '0;
     end else if (restart) begin
       active <= 1'b0;
     end else begin
       if (do_update) begin
-        if (row_done) begin
+        if (at_row_end) begin
           row <= row + 4'd1;
           column <= column_start;
           dx <= dx_start;
           dy <= dy + 18'(pitch);
+          at_row_end <= column_start == column_end;
+          on_last_row <= row + 4'd1 == row_end;
         end else begin
           column <= column + 4'd1;
           dx <= dx + 18'(pitch);
+          at_row_end <= column + 4'd1 == column_end;
         end
       end
       if (ping_end) begin
@@ -170,6 +175,8 @@ module sif_lane_sequencer (
         active <= 1'b1;
         row <= first_row;
         column <= first_column;
+        at_row_end <= first_column == last_column;
+        on_last_row <= first_row == last_row;
         dx <= dx_first;
         dy <= dy_first;
       end

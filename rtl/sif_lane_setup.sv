@@ -66,9 +66,21 @@ module sif_lane_setup (
   assign entry = echo_slot;
   assign begin_ping = !fetching && !preparing && !busy && !ready && read_pointer != commit_pointer;
 
-  // Tile origin: lane 1 and 3 start at image column 16, lanes 2 and 3 at row 16.
-  assign x_offset = lane_id[0] ? {pitch[13:0], 4'b0000} : '0;
-  assign y_offset = lane_id[1] ? {pitch[13:0], 4'b0000} : '0;
+  // Tile origin: lanes 1 and 3 start at image column 16, lanes 2 and 3 at row
+  // 16. The lane number is copied here so that it does not fan out from the
+  // corridor pins across the lane.
+  logic [1:0] tile;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile <= '0;
+    end else begin
+      tile <= lane_id;
+    end
+  end
+
+  assign x_offset = tile[0] ? {pitch[13:0], 4'b0000} : '0;
+  assign y_offset = tile[1] ? {pitch[13:0], 4'b0000} : '0;
 
   assign dx_magnitude = dx[17] ? -dx : dx;
   assign dy_magnitude = dy[17] ? -dy : dy;
