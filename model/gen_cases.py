@@ -326,6 +326,12 @@ def case_framing(root):
         ping_data = good()
         cut = ping_data[:2 + early] + [Beat(ping_data[2 + early].data, last=True)]
         beats += cut + [stray()] + good()
+    # tlast on sample beat 126, then a header beat 0 and at once a beat with
+    # tuser low and tlast high in place of header beat 1
+    ping_data = good()
+    beats += ping_data[:2 + 126] + [Beat(ping_data[2 + 126].data, last=True)]
+    ping_data = good()
+    beats += [ping_data[0], Beat(ping_data[1].data, last=True)] + ping_data[2:6] + good()
     # tlast missing on sample beat 127
     ping_data = good()
     beats += ping_data[:-1] + [Beat(ping_data[-1].data), stray()] + good()
@@ -347,10 +353,15 @@ def case_framing(root):
     beats += good()
     ping_data = good(view_last=True)
     beats += ping_data[:2 + 100] + [Beat(ping_data[2 + 100].data, last=True)]
-    # An image closed by an aborted ping with image_last (tlast missing)
+    # An image closed by an aborted ping with image_last (tlast missing). The
+    # bench requests a write before it, which must hold the next ping.
     beats += good() + good()
     ping_data = good(view_last=True, image_last=True)
     beats += ping_data[:-1] + [Beat(ping_data[-1].data)]
+    case.phase("errors_a", beats)
+    case.block.configure(Config(x0=-8600, y0=-7400, pitch=480, phase_step=0x0D37))
+
+    beats = []
     # A view and an image closed by aborted pings with the flags, tuser on a sample beat
     beats += good()
     ping_data = good(view_last=True)
@@ -359,7 +370,7 @@ def case_framing(root):
     ping_data = good(view_last=True, image_last=True)
     beats += ping_data[:2 + 64]
     beats += good() + good(view_last=True, image_last=True, gap=1)
-    case.phase("errors", beats)
+    case.phase("errors_b", beats)
 
     # Enough aborts to saturate the counter, then a good image
     beats = []
@@ -422,6 +433,17 @@ def case_ring(root):
     case.block.configure(second)
     case.phase("before_bist", small_survey(rng, second, 2, 3, 0x0510, 25000, 80))
     case.phase("after_bist", small_survey(rng, second, 2, 3, 0x0520, 25000, 80))
+    third = Config(x0=-4400, y0=-4700, pitch=290, phase_step=0x0F0F)
+    case.block.configure(third)
+    case.phase("at_idle", small_survey(rng, third, 1, 2, 0x0530, 25000, 80))
+
+    # A ping aborted with image_last (tlast missing), then slow junk that is
+    # discarded before and after a BIST run, then a good image
+    beats = small_survey(rng, third, 1, 2, 0x0540, 25000, 80)
+    beats[-1] = Beat(beats[-1].data)
+    beats += [Beat(rng.getrandbits(128), gap=200) for _ in range(40)]
+    beats += small_survey(rng, third, 1, 2, 0x0550, 25000, 80)
+    case.phase("bist_discard", beats)
     return case
 
 

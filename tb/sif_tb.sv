@@ -10,6 +10,9 @@ module sif_tb;
   localparam longint BIST_CYCLES = 5120;
   localparam int AT_ONCE = 16;
   localparam int FULL_WAIT = 16;
+  localparam int FULL_PING = 272;
+  localparam longint BIST_ENTRY_EXIT = 4;
+  localparam longint ADMIT_MARGIN = 100;
 
   // Clocks
   real clk_period;
@@ -310,6 +313,8 @@ module sif_tb;
       fail($sformatf("only %0d ping intervals were taken at a full ping buffer", measured));
     $display("workload: %0d ping intervals at a full buffer, %0d to %0d cycles", measured, shortest, longest);
     $display("FIGURE ping_cycles %0d", longest);
+    if (longest > FULL_PING)
+      fail($sformatf("a ping at full footprint took %0d cycles, over %0d", longest, FULL_PING));
   endtask
 
   task automatic run_footprint();
@@ -343,12 +348,15 @@ module sif_tb;
 
   task automatic run_framing();
     string stray;
-    string errors;
+    string errors_a;
+    string errors_b;
     string storm;
     logic [95:0] status;
     int busy;
+    int hold;
     stray = {CASES, "/framing/stray"};
-    errors = {CASES, "/framing/errors"};
+    errors_a = {CASES, "/framing/errors_a"};
+    errors_b = {CASES, "/framing/errors_b"};
     storm = {CASES, "/framing/abort_storm"};
     power_on();
     configure(stray);
@@ -367,14 +375,36 @@ module sif_tb;
     if (status[3] || status[15:8] != 0)
       fail($sformatf("command 3 did not clear the error flag and abort count: %s", describe(status)));
 
-    // Every framing error, ten bad pings in a row and aborted pings with flags
-    source.load(errors);
-    sink.load(errors);
-    @(negedge clk);
-    source.play_all();
+    // Every framing error, ten bad pings in a row and aborted pings with
+    // flags. A write is requested before a ping that is aborted with
+    // image_last, so admission must close after that ping and the next
+    // header, which comes while the rest of the broken ping is discarded,
+    // must wait for the write.
+    source.load(errors_a);
+    hold = source.count - PING_BEATS;
+    source.hold_beat = hold;
+    source.append(errors_b);
+    sink.load(errors_a);
+    sink.append(errors_b);
+    fork
+      begin
+        @(negedge clk);
+        source.play_all();
+      end
+    join_none
+    while (source.sent < hold)
+      @(negedge clk);
+    read_config(errors_b);
+    ring.start(write_request());
+    #(10 * clk_period);
+    source.released = 1'b1;
+    ring.finish(status, busy);
+    $display("framing: write served after %0d ring cycles: %s", busy, describe(status));
     wait_images(sink.expected_images);
+    while (source.sent < source.count)
+      @(negedge clk);
     $display("after the framing errors: %0d images equal to the model", sink.received);
-    check_final(errors, 0, 0);
+    check_final(errors_b, 0, 0);
 
     // The abort counter saturates
     source.load(storm);
@@ -438,15 +468,19 @@ module sif_tb;
     string first;
     string second;
     string third;
+    string at_idle;
+    string bist_discard;
     logic [95:0] status;
-    logic [95:0] previous;
     int busy;
+    int waited;
     int first_end;
     int second_end;
     longint served;
     first = {CASES, "/ring/before_write"};
     second = {CASES, "/ring/before_bist"};
     third = {CASES, "/ring/after_bist"};
+    at_idle = {CASES, "/ring/at_idle"};
+    bist_discard = {CASES, "/ring/bist_discard"};
     power_on();
 
     // A status read in the first ring cycles after the resets
@@ -476,9 +510,12 @@ module sif_tb;
       end
     join_none
 
+    // The status read's update comes with ring_en high
     while (source.sent < PING_BEATS)
       @(negedge clk);
+    ring.with_shift = 1'b1;
     read_status(1'b0, status, busy);
+    ring.with_shift = 1'b0;
     $display("ring: status during traffic after %0d ring cycles: %s", busy, describe(status));
     if (busy > AT_ONCE || status[4])
       fail("a status read during traffic was not answered at once, or showed idle");
@@ -486,8 +523,9 @@ module sif_tb;
     ring.start(write_request());
     #(10 * clk_period);
     source.released = 1'b1;
-    ring.finish(status, busy);
-    $display("ring: write served after %0d ring cycles: %s", busy, describe(status));
+    ring.finish_noisy(status, busy);
+    $display("ring: write served after %0d ring cycles, ring_en and ring_upd toggling meanwhile: %s",
+             busy, describe(status));
     if (sink.received < 1 || status[63:48] != 1)
       fail("the write was served before the image of its view had left");
 
@@ -510,21 +548,85 @@ module sif_tb;
     $display("ring: during BIST: %s", describe(status));
     if (!status[2] || status[1])
       fail("BIST is not running after its start");
-    do begin
-      read_status(1'b0, status, busy);
-    end while (!status[1] && cycle - served < 100000);
-    $display("ring: after BIST: %s", describe(status));
+
+    // A write during BIST waits for the run and the clear
+    ring.command(write_request(), status, busy);
+    $display("ring: write during BIST served after %0d ring cycles: %s", busy, describe(status));
     if (!status[1] || status[2] || status[33:16] != 0)
       fail($sformatf("BIST did not end with done and no fail bit set: fail bits %05h", status[33:16]));
     check_counts(status, second, 0, 0);
 
-    // Traffic after BIST keeps the written configuration
-    wait_images(3);
+    // Traffic after BIST keeps the written configuration. Its image is held
+    // at the port, and a write then waits for it while no image is open.
+    sink.hold_low = 1'b1;
+    while (!img_tvalid)
+      @(negedge clk);
+    // The run and the clear have fixed lengths, so the first ping after them
+    // must come within a small margin
     if (source.accepted[second_end] < sink.last_pixel[1] + BIST_CYCLES + CLEAR_CYCLES)
       fail("a ping was admitted before BIST and the accumulator clear had finished");
+    if (source.accepted[second_end] > sink.last_pixel[1] + BIST_CYCLES + BIST_ENTRY_EXIT + CLEAR_CYCLES + ADMIT_MARGIN)
+      fail("BIST and the accumulator clear took longer than their specified lengths");
     $display("ring: first ping after BIST taken %0d cycles after the image before it",
              source.accepted[second_end] - sink.last_pixel[1]);
-    check_final(third, 0, 0);
+    while (source.sent < source.count)
+      @(negedge clk);
+    read_config(at_idle);
+    ring.start(write_request());
+    #(4 * RING_PERIOD);
+    source.load(at_idle);
+    sink.append(at_idle);
+    fork
+      begin
+        @(negedge clk);
+        source.play_all();
+      end
+    join_none
+    repeat (2000) @(negedge clk);
+    if (source.sent != 0)
+      fail("a ping was admitted while a write was pending and no image was open");
+    sink.hold_low = 1'b0;
+    ring.finish(status, busy);
+    $display("ring: write behind a held image served after %0d ring cycles: %s", busy, describe(status));
+    wait_images(4);
+    if (source.accepted[0] <= sink.last_pixel[2])
+      fail("the ping after the write was admitted before the held image had left");
+    $display("ring: %0d images equal to the model, the last one on the grid written before it", sink.received);
+    check_final(at_idle, 0, 0);
+
+    // BIST requested before a ping that is aborted with image_last runs
+    // while the rest of that ping is being discarded. No beat may be taken
+    // during the run, and the discard goes on after it.
+    source.load(bist_discard);
+    sink.load(bist_discard);
+    source.hold_beat = PING_BEATS;
+    fork
+      begin
+        @(negedge clk);
+        source.play_all();
+      end
+    join_none
+    while (source.sent < PING_BEATS)
+      @(negedge clk);
+    ring.start(96'd2);
+    #(10 * clk_period);
+    source.released = 1'b1;
+    ring.finish(status, busy);
+    served = cycle;
+    if (!status[2])
+      fail($sformatf("BIST is not running after its start: %s", describe(status)));
+    wait_images(sink.expected_images);
+    waited = 0;
+    for (int index = 2 * PING_BEATS; index < source.count - 2 * PING_BEATS; index++) begin
+      if (source.accepted[index] > served && source.accepted[index] < served + BIST_CYCLES - 100)
+        fail("a beat was taken while BIST ran");
+      if (source.offered[index] < served + BIST_CYCLES - 100 && source.accepted[index] > served + BIST_CYCLES)
+        waited++;
+    end
+    if (waited == 0)
+      fail("no discarded beat was offered during the BIST run");
+    $display("ring: %0d discarded beats waited for BIST, %0d images equal to the model", waited, sink.received);
+    check_final(bist_discard, 0, 0);
   endtask
 
   task automatic run_reset_core();

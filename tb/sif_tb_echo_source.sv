@@ -74,8 +74,13 @@ module sif_tb_echo_source (
         while (!released && !halt)
           @(negedge clk);
       end
-      for (int gap = 0; gap < int'(word[139:132]) && !halt; gap++)
+      // The data lines carry junk while echo_tvalid is low
+      for (int gap = 0; gap < int'(word[139:132]) && !halt; gap++) begin
+        echo_tdata = {$urandom, $urandom, $urandom, $urandom};
+        echo_tlast = 1'($urandom);
+        echo_tuser = 1'($urandom);
         @(negedge clk);
+      end
       if (halt)
         break;
       echo_tdata = word[127:0];

@@ -26,6 +26,7 @@ module sif_tb_ring_host (
     pending = 1'b0;
     update_time = 0;
     falling_edge = -1.0;
+    with_shift = 1'b0;
   end
 
   task automatic error(input string text);
@@ -70,12 +71,20 @@ module sif_tb_ring_host (
     ring_din = 1'b0;
   endtask
 
+  // With with_shift set, ring_en is high in the update cycle too, which the
+  // ring must take as an update alone.
+  bit with_shift;
+
   task automatic update();
     ring_upd = 1'b1;
+    ring_en = with_shift;
+    ring_din = 1'b1;
     @(posedge ring_clk);
     update_time = $time;
     @(negedge ring_clk);
     ring_upd = 1'b0;
+    ring_en = 1'b0;
+    ring_din = 1'b0;
   endtask
 
   // Shifts a request in, reading out the response that waits in the ring,
@@ -125,6 +134,28 @@ module sif_tb_ring_host (
   // The end of a transfer that start began
   task automatic finish(output logic [WORD-1:0] response, output int busy);
     wait_ready(busy);
+    pending = 1'b1;
+    collect(response);
+  endtask
+
+  // The end of a transfer, with ring_en and ring_upd toggling until
+  // ring_dout reads 0, all of which the ring must ignore
+  task automatic finish_noisy(output logic [WORD-1:0] response, output int busy);
+    busy = 0;
+    while (ring_dout !== 1'b0) begin
+      ring_en = 1'($urandom);
+      ring_din = 1'($urandom);
+      ring_upd = busy % 5 == 4;
+      @(negedge ring_clk);
+      busy++;
+      if (busy == ready_limit) begin
+        error($sformatf("ring_dout stayed busy for %0d cycles", busy));
+        break;
+      end
+    end
+    ring_en = 1'b0;
+    ring_din = 1'b0;
+    ring_upd = 1'b0;
     pending = 1'b1;
     collect(response);
   endtask
