@@ -1,10 +1,4 @@
-"""Bit-exact reference model of the Corncrake-SIF image former.
-
-The model takes the configuration and the accepted beats of the echo stream
-and gives the images and the status counters, exactly as the specification
-defines them. It has no notion of time: the order of the beats decides
-everything, because hazards, stalls and drain timing never change a result.
-"""
+"""Bit-exact reference model of the Corncrake-SIF image former."""
 
 import math
 from dataclasses import dataclass, field
@@ -211,6 +205,8 @@ class Status:
         return [self.aborts, int(self.error), self.views & 0xFFFF, self.images & 0xFFFF, self.last_view]
 
 
+# The model has no notion of time. Hazards, stalls and drain timing never
+# change a result, so the order of the accepted beats decides everything.
 @dataclass
 class Block:
     """The block between two core resets: framing, lanes, views, combiner."""
