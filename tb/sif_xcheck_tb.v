@@ -76,8 +76,8 @@ module sif_xcheck_tb;
 
   always @(posedge clk) begin
     core_edges = core_edges + 1;
-    if (core_edges > 2 && (echo_tready === 1'bx || img_tvalid === 1'bx
-                           || img_tvalid !== 1'b0 && (img_tlast === 1'bx || img_tuser === 1'bx))) begin
+    if (core_edges > 2 && (echo_tready === 1'bx || img_tvalid === 1'bx || img_tlast === 1'bx
+                           || img_tuser === 1'bx)) begin
       unknown = unknown + 1;
       if (unknown <= 5)
         $display("unknown at %0.1f ns: echo_tready %b img_tvalid %b img_tlast %b img_tuser %b",
