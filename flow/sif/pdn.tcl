@@ -119,6 +119,7 @@ foreach net {VDD VSS} {
     if {[$box getDX] > [$core dx] / 2} {
       set edge [expr {[$box yMin] > [$core yMax] ? "north" : "south"}]
       set side($edge,$net) $box
+      set side_y($edge,$net) [list [$box yMin] [$box yMax]]
       set gap($edge,$net) [expr {$edge eq "north" ? [$box yMin] - [$core yMax] : [$core yMin] - [$box yMax]}]
     } elseif {[$box getDY] > [$box getDX] && [$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]} {
       lappend strap_boxes [list $net $box]
@@ -337,6 +338,8 @@ foreach net {VDD VSS} {
   $bterm setIoType INOUT
   set pins($net) $bterm
 }
+set sources(VDD) {}
+set sources(VSS) {}
 foreach tap $taps {
   lassign $tap net edge box
   set pin [odb::dbBPin_create $pins($net)]
@@ -345,6 +348,14 @@ foreach tap $taps {
   lassign $box x0 y0 x1 y1
   puts [format "tap %s %s at x %.2f um, pin %.2f to %.2f um high" $net $edge \
     [um [expr {($x0 + $x1) / 2}]] [um $y0] [um $y1]]
+
+  # Sign-off feeds each tap where it crosses the outer ring side.
+  lassign $side_y($edge,$outer($edge)) outer_y0 outer_y1
+  lappend sources($net) [format {["TopMetal2", %.2f, %.2f]} [um [expr {($x0 + $x1) / 2}]] \
+    [um [expr {($outer_y0 + $outer_y1) / 2}]]]
+}
+foreach net {VDD VSS} {
+  puts "sources.$net = \[[join $sources($net) {, }]\]"
 }
 
 # Checks
