@@ -326,9 +326,9 @@ def case_framing(root):
         ping_data = good()
         cut = ping_data[:2 + early] + [Beat(ping_data[2 + early].data, last=True)]
         beats += cut + [stray()] + good()
-    # tlast on sample beat 126, then a header beat 0 and at once a beat with
-    # tuser low and tlast high in place of header beat 1
-    ping_data = good()
+    # tlast on sample beat 126 of a ping with view_last, then a header beat 0
+    # and at once a beat with tuser low and tlast high in place of header beat 1
+    ping_data = good(view_last=True)
     beats += ping_data[:2 + 126] + [Beat(ping_data[2 + 126].data, last=True)]
     ping_data = good()
     beats += [ping_data[0], Beat(ping_data[1].data, last=True)] + ping_data[2:6] + good()
