@@ -374,6 +374,13 @@ r\ :sub:`max` = 64·(start + 127) − 1 and dx, dy wrapped as above. The box is
 conservative. Pixels inside it that the window cannot reach are dropped by the
 window test. A ping with no column or no row in the box is empty.
 
+Setup takes 21 cycles a ping and hands a new ping to the sequencer at most once
+every 22 cycles. Pings with boxes of fewer than 22 pixels are therefore issued
+at the setup's rate, and two pings can only meet on a word within two cycles if
+the first one's box has 22 pixels or more and the second one's box starts on
+the first one's last pixel. A one-pixel box needs a pitch of about 8,130 to
+8,730 u, since the window reaches at least 8,127 u.
+
 Sequencer and hazards
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -391,7 +398,9 @@ An operation on the same word two cycles behind would read the word in the
 cycle in which it is written, which the macro leaves undefined. So the
 sequencer holds an operation while any issued operation on the same word
 (slot bit and pixel) is exactly two cycles ahead, and checks again every cycle.
-Three one-pixel pings on one word therefore issue at n, n + 1 and n + 4.
+For example, an update of word w at n, a drain read of w at n + 1 (after the
+view closes on w) and an update of w in the next view are issued at n, n + 1
+and n + 4.
 
 Drain reads take part in the same comparison and their sum is zero, so an
 update that follows the drain of its word reads zero, and a drain that follows
@@ -403,14 +412,15 @@ Views and drain
 Each accumulator holds two view slots of 256 words, and the slot is address
 bit 8. The first ping after a reset or BIST opens slot 0 with nothing to drain.
 A view closes when the lane has issued the last update of the ping that carries
-``view_last`` (for an empty ping, when the sequencer takes it). The lane then
+``view_last`` (for an empty ping, when the sequencer issues its ping-end
+mark). The lane then
 switches slots and drains the closed one, reading each of its 256 words in
 order and writing zero to it two cycles later. If the previous drain has not
 finished when a view closes, the lane holds the slot switch, and issues no
 update of the next ping, until it has.
 
 While a ping is being issued, the sequencer inserts one drain read after every
-16 updates, at most 16 a ping. Between pings it issues a drain read in every
+16 updates, at most 16 a ping. The count of 16 runs on across pings. Between pings it issues a drain read in every
 cycle that the drain FIFO has room. A full-footprint ping therefore takes 256
 cycles, or 272 while a drain runs, and a drain of 256 words finishes within 16
 full pings, inside the 32-ping minimum view.
@@ -423,7 +433,8 @@ word on the chain only in cycles whose slot count (cycles since reset, modulo 8)
 equals (3L + 3) mod 8, so words from lanes 0 to 3 reach the combiner's input
 register in cycles 0, 2, 4 and 6 modulo 8, at most one every two cycles. The
 slot counters of all lanes are equal because every lane leaves reset in the
-same cycle.
+same cycle. Each lane passes its ``rst_n`` through its own reset synchronizer,
+so it leaves reset two cycles after its ``rst_n`` rises.
 
 After its 256th word of a view a lane sends nothing for 16 cycles and then waits
 until its ``drn_hold`` is low. ``drn_hold`` is also high while the combiner has
@@ -436,7 +447,8 @@ Credits and ping_done
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``ping_done`` pulses for one cycle when the echo fetch has issued the last read
-of a ping's slot (for an empty ping, when the sequencer takes it), and once a
+of a ping's slot (for an empty ping, 14 cycles after the sequencer takes it,
+when its ping-end mark passes the echo fetch), and once a
 cycle for eight cycles after each accumulator clear. The distributor keeps a
 credit count for each lane, which starts at zero after ``rst_n`` and at every
 BIST start, rises on that lane's ``ping_done``, falls when a ping is admitted,
