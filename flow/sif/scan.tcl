@@ -1,9 +1,4 @@
-# Top scan chains through the lanes
-#
-# Chains 0 to 7 run from scan_in[k] through the clk flops of the west strip
-# into lane 0, through the lanes, and from lane 3 through the clk flops of the
-# east strip to scan_out[k]. Chain 8 holds the ring_clk flops and starts and
-# ends on the west edge. This replaces the common stitcher at the top.
+# Top scan chains through the lanes, in place of the common stitcher
 
 # The clock port behind a flop, through clock gates and buffers
 proc clock_source {inst} {
@@ -71,6 +66,10 @@ proc scan_link {previous flops} {
   return $previous
 }
 
+# Chains 0 to 7 run from scan_in[k] through the clk flops of the west strip
+# into lane 0, along the lanes, and from lane 3 through the clk flops of the
+# east strip to scan_out[k]. Chain 8 holds the ring_clk flops and starts and
+# ends on the west edge.
 proc scan_stitch_chains {column_um} {
   global scan floorplan
   set block [ord::get_db_block]

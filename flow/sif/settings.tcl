@@ -25,9 +25,8 @@ set synth(abc_load_ff) 6.0
 
 # floorplan
 # Widths are whole sites and heights whole rows, margins included, so that
-# the rows line up with the lanes. The west strip and the east
-# strip are sized so that no supply strap comes within 5 um of the ring's
-# west and east sides (see the power grid settings).
+# the rows line up with the lanes. The west and east strips are sized so that
+# no supply strap comes within 5 um of the ring's west and east sides.
 set floorplan(margin) {50.4 52.92}
 set floorplan(west_um) 150.24
 set floorplan(channel_um) 39.84
@@ -44,6 +43,7 @@ set floorplan(west_units) {u_distributor/* u_ring/* u_config/* u_bist/* core_res
 set floorplan(east_units) {u_combiner/* u_image_out/*}
 
 # scan
+# Chains 0 to 7 pass through the lanes, chain 8 holds the ring_clk flops.
 set scan(chains) 9
 set scan(flop_pairs) {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
@@ -66,6 +66,8 @@ set pdn(channel_straps) {VDD 12.0 VSS 28.0}
 set pdn(stack_columns) 4
 set pdn(ring_width) 20.0
 set pdn(ring_spacing) 5.0
+# The ring keeps 4 um off the core, since pdngen cuts it back where it comes
+# within TopMetal1 spacing of a lane's blockage.
 set pdn(ring_offset) 4.0
 set pdn(tm2_clearance) 5.0
 set pdn(tap_width) 20.0

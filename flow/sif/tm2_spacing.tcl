@@ -1,8 +1,4 @@
 # TopMetal2 spacing of the supply wiring (the kit's TM2.bR) and shorts
-#
-# Lines wider than 5 um keep 5 um from every other line where the two run
-# side by side for more than 50 um. Boxes of one net that touch are one line,
-# so only their distance to other lines is judged.
 
 proc tm2_shapes {} {
   set shapes {}
@@ -30,6 +26,9 @@ proc tm2_shapes {} {
   return $shapes
 }
 
+# Lines wider than 5 um keep 5 um from every other line where the two run
+# side by side for more than 50 um. Boxes that overlap are one line, and only
+# a short when their nets differ.
 proc tm2_spacing_violations {} {
   set wide [ord::microns_to_dbu 5.0]
   set space [ord::microns_to_dbu 5.0]
