@@ -398,9 +398,10 @@ An operation on the same word two cycles behind would read the word in the
 cycle in which it is written, which the macro leaves undefined. So the
 sequencer holds an operation while any issued operation on the same word
 (slot bit and pixel) is exactly two cycles ahead, and checks again every cycle.
-For example, an update of word w at n, a drain read of w at n + 1 (after the
-view closes on w) and an update of w in the next view are issued at n, n + 1
-and n + 4.
+For example, if a long box ends on word w at n and the next ping's box
+starts on w, the next update of w takes the sum of the first through the
+hazard select when it issues at n + 1, and is held to n + 3 if a bubble or a
+drain read was issued at n + 1.
 
 Drain reads take part in the same comparison and their sum is zero, so an
 update that follows the drain of its word reads zero, and a drain that follows
