@@ -1,6 +1,8 @@
 # Flow settings of the top, by stage
 
-set settings(macros) {RM_IHPSG13_1P_512x64_c2_bm_bist}
+# The lane's memory is listed too, since elaboration reads the lane's memory
+# wrapper although the lane itself is a black box.
+set settings(macros) {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 # hardened levels
 # The top reads an abstract of the lane that its own abstract step writes from
