@@ -1,5 +1,9 @@
 # sif_lane ports
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The hand-off timing views are written without the driver, because
+# write_timing_model would count it into every arc.
+if {![info exists ::lane_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load -pin_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at the lane's registers
