@@ -12,9 +12,25 @@ foreach line [split $sdc_messages "\n"] {
     lappend failures "constraints: $line"
   }
 }
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
-  lappend failures "constraints: check_setup found unconstrained or unclocked points"
+# Spare flops have their clock tied low, so they are unclocked by design and
+# are left out here. Any other pin that check_setup lists fails.
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_messages [utl::redirectStringEnd]
+set spare_pins 0
+foreach line [split $setup_messages "\n"] {
+  if {[regexp {^\s+(\S+)} $line -> pin]} {
+    if {[string match spare_* $pin]} {
+      incr spare_pins
+    } else {
+      lappend failures "constraints: check_setup lists $pin"
+    }
+  } elseif {[string match Warning* $line] && ![string match *unclocked* $line]} {
+    lappend failures "constraints: $line"
+  }
 }
+puts "check_setup: $spare_pins spare flop pins left out"
+
 
 # Placement
 if {[catch {check_placement -verbose} error]} {

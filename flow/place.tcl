@@ -1,6 +1,7 @@
 # Global placement, scan stitching, electrical repair and legal placement
 source flow/open.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 open_design $::env(INPUT)
 
 set_dont_use $place(dont_use)
@@ -14,15 +15,36 @@ global_placement {*}$placement_args
 # Scan chains
 scan_stitch_chains $place(scan_column_um)
 
+# Port buffers
+# Every chain input gets a delay cell in place of its buffer, because a hop
+# between lanes sees the derate on the clock paths that the two lanes do not
+# share. Setup repair runs without buffer removal, so that it keeps them.
+buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
+set delay_master [[ord::get_db] findMaster $place(chain_delay_cell)]
+set chain_delays 0
+foreach port [get_ports $place(chain_inputs)] {
+  foreach iterm [[[sta::sta_to_db_port $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst swapMaster $delay_master
+      incr chain_delays
+    }
+  }
+}
+puts "chain input delay cells: $chain_delays"
+
 # Electrical and setup repair
 # Setup is repaired here against ideal clocks already, since fanout repair
 # leaves long chains of small buffers that the tree stage would inherit.
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# Spares
+spare_groups_place
 
 # Legal placement
 detailed_placement

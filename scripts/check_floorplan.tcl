@@ -212,8 +212,12 @@ foreach setting {signal_layers clock_layers} {
 }
 
 # Scan chains: every flop on one of eight balanced chains from scan_in to scan_out
+# Spare flops stay off the chains, with every input tied.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm Q] ne "NULL" && ![[$inst getMaster] isBlock]} {
     lappend flops $inst
   }
