@@ -8,6 +8,8 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 
 BUILD := build
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RUN := flow/run_stage.sh
 FLOW_COMMON := flow/kit.tcl flow/open.tcl flow/run_stage.sh
 
@@ -51,7 +53,7 @@ $$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/pdn.hash
 	$(RUN) $(1) pdn openroad flow/$(1)/pdn.tcl $$($(1)_OUT)/2_floorplan.odb
 
 $$($(1)_OUT)/place.hash: $$($(1)_OUT)/3_pdn.odb FORCE
-	$$(call stamp,$$@,$(1) settings place scan route,$$< flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place scan spare route,$$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/4_place.odb: $$($(1)_OUT)/place.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) place openroad flow/place.tcl $$($(1)_OUT)/3_pdn.odb
 
@@ -60,27 +62,60 @@ $$($(1)_OUT)/cts.hash: $$($(1)_OUT)/4_place.odb FORCE
 $$($(1)_OUT)/5_cts.odb: $$($(1)_OUT)/cts.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) cts openroad flow/cts.tcl $$($(1)_OUT)/4_place.odb
 
-$$($(1)_OUT)/route.hash: $$($(1)_OUT)/5_cts.odb FORCE
-	$$(call stamp,$$@,$(1) settings place route,$$< flow/route.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
-$$($(1)_OUT)/6_route.odb: $$($(1)_OUT)/route.hash
-	SDC=$$($(1)_SDC) $(RUN) $(1) route openroad flow/route.tcl $$($(1)_OUT)/5_cts.odb
+$$($(1)_OUT)/groute.hash: $$($(1)_OUT)/5_cts.odb FORCE
+	$$(call stamp,$$@,$(1) settings place route decap,$$< flow/groute.tcl flow/decap.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/6_groute.odb: $$($(1)_OUT)/groute.hash
+	SDC=$$($(1)_SDC) $(RUN) $(1) groute openroad flow/groute.tcl $$($(1)_OUT)/5_cts.odb
+
+$$($(1)_OUT)/droute.hash: $$($(1)_OUT)/6_groute.odb FORCE
+	$$(call stamp,$$@,$(1) settings route,$$< flow/droute.tcl $(FLOW_COMMON))
+$$($(1)_OUT)/6_route.odb: $$($(1)_OUT)/droute.hash
+	$(RUN) $(1) droute openroad flow/droute.tcl $$($(1)_OUT)/6_groute.odb
+
+$$($(1)_OUT)/finish.hash: $$($(1)_OUT)/6_route.odb FORCE
+	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl $(FLOW_COMMON))
+$$($(1)_OUT)/final.odb: $$($(1)_OUT)/finish.hash
+	$(RUN) $(1) finish openroad flow/finish.tcl $$($(1)_OUT)/6_route.odb
+
+# Stream: the kit's layer map, with the LEF paths counted from the DEF's folder
+$$($(1)_OUT)/klayout.lyt: flow/kit.tcl
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $$@ \
+	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM)/lef/$(2).lef \
+	  --reference-dir $$($(1)_OUT) --map-files $(KIT)/sg13g2.map
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt
+	flow/stream.sh $(1) $$($(1)_OUT) "$(KIT)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(2).gds"
+
+# Hand-off views, each corner in a session of its own
+$$($(1)_OUT)/views.hash: $$($(1)_OUT)/final.odb FORCE
+	$$(call stamp,$$@,$(1) settings views,$$< flow/views.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/views.hash
+	VIEW=abstract SDC=$$($(1)_SDC) $(RUN) $(1) views_abstract openroad flow/views.tcl $$($(1)_OUT)/final.odb
+$$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/views.hash
+	VIEW=$$* $(RUN) $(1) views_$$* openroad flow/views.tcl $$($(1)_OUT)/final.odb
+$$($(1)_OUT)/$(1)_%.sdc: $$($(1)_OUT)/views.hash
+	VIEW=$$* $(RUN) $(1) views_$$* openroad flow/views.tcl $$($(1)_OUT)/final.odb
 
 $(1)-synth: $$($(1)_OUT)/synth.v
 $(1)-floorplan: $$($(1)_OUT)/2_floorplan.odb
 $(1)-pdn: $$($(1)_OUT)/3_pdn.odb
 $(1)-place: $$($(1)_OUT)/4_place.odb
 $(1)-cts: $$($(1)_OUT)/5_cts.odb
+$(1)-groute: $$($(1)_OUT)/6_groute.odb
 $(1)-route: $$($(1)_OUT)/6_route.odb
+$(1)-finish: $$($(1)_OUT)/final.odb
+$(1)-gds: $$($(1)_OUT)/final.gds
+$(1)-views: $$($(1)_OUT)/final.gds $$($(1)_OUT)/$(1).lef $$($(1)_OUT)/$(1)_slow.lib $$($(1)_OUT)/$(1)_typ.lib $$($(1)_OUT)/$(1)_fast.lib \
+  $$($(1)_OUT)/$(1)_func.sdc $$($(1)_OUT)/$(1)_shift.sdc $$($(1)_OUT)/$(1)_bist.sdc
 
 # Placed-design checks: constraints, macros, supplies, floorplan and scan targets
 $(1)-check-place: $$($(1)_OUT)/4_place.odb
 	SDC=$$($(1)_SDC) $(RUN) $(1) check_place openroad flow/check.tcl $$<
 	$(RUN) $(1) check_floorplan openroad scripts/check_floorplan.tcl $$<
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-check-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds $(1)-views $(1)-check-place
 endef
 
-$(eval $(call level_stages,sif_lane))
+$(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))
 
 # Short names
 lane-synth: sif_lane-synth
@@ -88,7 +123,11 @@ lane-floorplan: sif_lane-floorplan
 lane-pdn: sif_lane-pdn
 lane-place: sif_lane-place
 lane-cts: sif_lane-cts
+lane-groute: sif_lane-groute
 lane-route: sif_lane-route
+lane-finish: sif_lane-finish
+lane-gds: sif_lane-gds
+lane-views: sif_lane-views
 
 # CI: the lane through global placement, its checks, and sign-off's early
 # checks of its constraints on the placed database
@@ -99,7 +138,7 @@ ci-lane-early: sif_lane-place
 
 ci: ci-lane-place ci-lane-early
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route ci-lane-place ci-lane-early ci
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-groute lane-route lane-finish lane-gds lane-views ci-lane-place ci-lane-early ci
 
 clean-lane:
 	rm -rf $(BUILD)/sif_lane

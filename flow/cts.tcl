@@ -21,7 +21,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # Timing repair
-repair_timing -setup -setup_margin $cts(setup_margin_ns) -repair_tns 100
+repair_timing -setup -setup_margin $cts(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $cts(hold_margin_ns)
 detailed_placement
 check_placement -verbose
@@ -32,5 +32,6 @@ estimate_parasitics -placement
 write_stage 5_cts
 source flow/report.tcl
 report_stage cts
-report_clock_skew -setup -corner slow > $out/cts_skew.rpt
-report_clock_min_period >> $out/cts_skew.rpt
+report_delay_cells $out/cts_delay.rpt
+report_chain_delays $out/cts_delay.rpt $place(chain_inputs)
+report_clock_arrivals $out/cts_clock.rpt

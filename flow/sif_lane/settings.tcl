@@ -65,7 +65,30 @@ set pdn(macro_strap_offset) 20.0
 set place(density) 0.55
 set place(timing_driven) 1
 set place(scan_column_um) 40.0
+set place(port_buffer) sg13g2_buf_2
+set place(chain_inputs) {ech_i_* drn_i_* scan_in*}
+set place(chain_delay_cell) sg13g2_dlygate4sd3_1
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# spares
+# A group of about 240 um2 on a grid of 7 by 5 over the middle band leaves no
+# point of it more than 140 um from a group, and the 37 groups make about 1.8%
+# of the cell area.
+set spare(cells) {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_1 2
+  sg13g2_mux2_1 2
+  sg13g2_buf_2 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+}
+set spare(tie) sg13g2_tielo
+set spare(tie_pin) L_LO
+set spare(tie_fanout) 8
+set spare(columns) 7
+set spare(rows) 5
 
 # routing
 set route(signal_layers) Metal2-Metal5
@@ -85,3 +108,26 @@ set cts(setup_margin_ns) 0.0
 # keeps more of it in reserve than of the upper layers.
 set route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(seed) 1
+set route(setup_margin_ns) 0.05
+set route(hold_margin_ns) 0.03
+set route(end_iteration) 64
+
+# decap
+# The share is taken above the 3% target, so that rounding in short runs
+# cannot leave it under.
+set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
+set decap(share_pct) 3.3
+set decap(reach_um) 20.0
+
+# finish
+set finish(fill_free_layers) TopMetal2
+set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# views
+set views(rc_rules) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set views(rc_factor,slow) 1.12
+set views(rc_factor,typ) 1.0
+set views(rc_factor,fast) 0.88
+foreach mode {func shift bist} {
+  set views(sdc,$mode) [list constraints/sif_lane/$mode.sdc constraints/sif_lane/clocks.sdc constraints/sif_lane/io.sdc]
+}

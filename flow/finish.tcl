@@ -1,0 +1,34 @@
+# Fill cells, metal fill and the final database, DEF and netlist
+source flow/open.tcl
+open_design $::env(INPUT) 0
+
+# Fill cells
+# Decap is placed before routing, so only plain fill goes in here.
+filler_placement $finish(fill_cells)
+check_placement -verbose
+global_connect
+
+# Metal fill within the kit's density windows
+density_fill -rules $kit(platform)/fill.json
+
+# TopMetal2 belongs to the top, whose straps cross the lane, so its fill goes.
+set removed 0
+foreach fill [[ord::get_db_block] getFills] {
+  if {[[$fill getTechLayer] getName] in $finish(fill_free_layers)} {
+    odb::dbFill_destroy $fill
+    incr removed
+  }
+}
+puts "removed $removed fill shapes on $finish(fill_free_layers)"
+
+write_db $out/final.odb
+write_def $out/final.def
+
+# Netlist without the cells that have no logic
+set physical {}
+foreach pattern {sg13g2_fill_* sg13g2_decap_*} {
+  foreach cell [get_lib_cells -quiet */$pattern] {
+    lappend physical [get_name $cell]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $out/final.v

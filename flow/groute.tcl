@@ -1,0 +1,45 @@
+# Global route, timing repair on routed parasitics, antenna repair and decap
+source flow/open.tcl
+source flow/decap.tcl
+open_design $::env(INPUT)
+set_dont_use $place(dont_use)
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Global route
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+foreach {layer adjustment} $route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $out/groute_congestion.rpt
+estimate_parasitics -global_routing
+
+# Timing repair
+# Moved and new cells are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $route(hold_margin_ns)
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+
+# Decap
+# Placed before detailed routing, so that the router sees their Metal1.
+decap_place
+check_placement -verbose
+global_connect
+
+write_stage 6_groute
+estimate_parasitics -global_routing
+source flow/report.tcl
+report_stage groute
+report_delay_cells $out/groute_delay.rpt
+report_chain_delays $out/groute_delay.rpt $place(chain_inputs)
+report_clock_arrivals $out/groute_clock.rpt
