@@ -1,7 +1,7 @@
 Corncrake-SIF integration notes
 ===============================
 
-``sif`` is a hard block of 7,050 x 1,440 um (planned) that contains four
+``sif`` is a hard block of 7,041.60 x 1,587.60 um that contains four
 hardened ``sif_lane`` blocks and two image macros. It sits between the
 range-compression fabric on its west side and the image consumer on its east
 side, on the same clock tree as its neighbours. These notes cover what the chip

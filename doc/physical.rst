@@ -24,28 +24,33 @@ Floorplan
    * - west strip
      - ports, distributor, ring, configuration, BIST controller, reset
        synchronizers
-     - 160 x 1,260
+     - 150.24 x 1,402.38
    * - lanes 0 to 3
      - ``sif_lane`` at R0
-     - 1,440 x 1,260 each
+     - 1,440 x 1,402.38 each
    * - channels
      - chain hops between neighbours, five in all
-     - 40 x 1,260 each
+     - 39.84 x 1,402.38 each
    * - east strip
      - image 0 at the north edge (R0), combiner, image 1 at the south edge
        (MX), image port
-     - 830 x 1,260
+     - 831.36 x 1,402.38
    * - south corridor
      - clock trunk, BIST bus, ``drn_hold`` and ``ping_done`` of each lane,
        ``rst_n``
-     - 6,950 x 80
+     - 6,940.80 x 79.38
    * - die
-     - the above and a 50 um margin for the core ring
-     - 7,050 x 1,440
+     - the above, with margins of 50.40 um east and west and 52.92 um north
+       and south for the core ring
+     - 7,041.60 x 1,587.60
 
-The core is 160 + 5 x 40 + 4 x 1,440 + 830 = 6,950 um wide and 1,260 + 80 =
-1,340 um high, and the ring margin brings the die to 7,050 x 1,440 um. The
-channels are at the specification's 40 um limit. They hold only straight
+The core is 150.24 + 5 x 39.84 + 4 x 1,440 + 831.36 = 6,940.80 um wide and
+1,402.38 + 79.38 = 1,481.76 um high. Every width is a whole number of sites and
+every height a whole number of rows, so the lanes sit on the top's row grid,
+and that puts the channels at 39.84 um, inside the specification's 40 um limit.
+The west strip is 150.24 um rather than 160 um so that no TopMetal2 strap
+comes within 5 um of the ring's west side. The lanes are at x = 240.48,
+1,720.32, 3,200.16 and 4,680.00 um and y = 132.30 um. The channels They hold only straight
 Metal3 wires from one lane's east pins to the next lane's west pins at the same
 height, so a hop is 40 um long.
 
@@ -89,7 +94,8 @@ The width comes from two macros side by side with a 60 um gap between them:
 
 The height comes from the utilization. Utilization counts standard cells
 (without fill, decap and spares) and macros over the core. The macros take
-4 x 685.49 x 219.77 = 602,600 um². The cells are estimated at 375,000 um²:
+4 x 685.49 x 219.77 = 602,600 um². Before synthesis the cells were estimated
+at 375,000 um²:
 
 .. list-table:: Lane cell estimate
    :header-rows: 1
@@ -110,11 +116,13 @@ The height comes from the utilization. Utilization counts standard cells
      -
      - 375,000
 
-At 54% the core must be (602,600 + 375,000) / 0.54 = 1,810,000 um², or
-1,265 um high at 1,431.36 um. We take 331 rows (1,251.18 um) in a 1,260 um die,
-which gives 54.6% with this estimate, and set the height again from the first
-synthesis. The band between the macro rows is 1,251.18 − 2 x 219.77 = 812 um
-high. Decap and spares are placed inside this outline, which never grows for
+The first synthesis of the lane (``PHASE_ENTRIES`` 512) gave 26,563 cells and
+381,000 um², placement with its repairs 28,093 instances and 433,800 um², and
+the clock tree and hold repair about 475,000 um² (flow runs on the lane RTL of
+commit 29020f6). At 54% the core must then be (602,600 + 475,000) / 0.54 =
+1,995,600 um², or 1,394 um high at 1,431.36 um. We take 369 rows
+(1,394.82 um) in a 1,402.38 um die. The band between the macro rows is
+1,394.82 − 2 x 219.77 = 955 um high. Decap and spares are placed inside this outline, which never grows for
 them.
 
 .. list-table:: Lane pins

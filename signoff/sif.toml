@@ -89,10 +89,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by a scan flop and stitches the chains after synthesis, so the RTL only declares the scan ports and ties the outputs low"
 
-# Supply taps on the core ring. These follow the planned 7,050 x 1,440 um die
-# and move to the flow's floorplan once it is fixed.
+# Supply taps, as the top's power grid stage prints them
 [power]
-sources.VDD = [["TopMetal2", 705.0, 1415.0], ["TopMetal2", 3525.0, 1415.0], ["TopMetal2", 6345.0, 1415.0],
-               ["TopMetal2", 2115.0, 25.0], ["TopMetal2", 4935.0, 25.0]]
-sources.VSS = [["TopMetal2", 2115.0, 1415.0], ["TopMetal2", 4935.0, 1415.0],
-               ["TopMetal2", 705.0, 25.0], ["TopMetal2", 3525.0, 25.0], ["TopMetal2", 6345.0, 25.0]]
+sources.VDD = [["TopMetal2", 685.80, 1573.68], ["TopMetal2", 3544.68, 1573.68], ["TopMetal2", 6353.16, 1573.68],
+               ["TopMetal2", 2115.24, 13.92], ["TopMetal2", 4923.72, 13.92]]
+sources.VSS = [["TopMetal2", 2090.04, 1573.68], ["TopMetal2", 4948.92, 1573.68],
+               ["TopMetal2", 711.00, 13.92], ["TopMetal2", 3519.48, 13.92], ["TopMetal2", 6327.96, 13.92]]
