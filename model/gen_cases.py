@@ -54,7 +54,7 @@ def issued(config, header):
 
 def passing(config, header, lane, pixel):
     window = [(0, 0)] * model.WINDOW
-    table = [(0, 0)] * 512
+    table = [(0, 0)] * model.PHASE_ENTRIES
     return model.pixel_update(config, header, lane, pixel, window, table) is not None
 
 
@@ -519,7 +519,7 @@ def case_saturate(root):
     short_pings = 8
     spot = tile_spot(6, 9, 64, 64)
     pixel = 6 * TILE_SIDE + 9
-    table = model.phase_table(512)
+    table = model.phase_table()
     probe, _ = ping(*spot, 500, 0, 0, [0] * 4, flat_windows([(0, 0)] * 4))
 
     def contribution(lane, level, pings):

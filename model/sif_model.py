@@ -13,6 +13,7 @@ SAMPLE_BEATS = 128
 PING_BEATS = 130
 PHASE_BITS = 20
 FULL_TABLE = 1024
+PHASE_ENTRIES = 256
 PIXEL_MAX = (1 << 32) - 1
 
 
@@ -31,7 +32,7 @@ def round_half_up(value):
     return math.floor(value + 0.5)
 
 
-def phase_table(entries=512):
+def phase_table(entries=PHASE_ENTRIES):
     """{c, s} pairs of a PHASE_ENTRIES table, taken from the 1,024-entry one."""
     if entries not in (256, 512, 1024):
         raise ValueError(f"PHASE_ENTRIES {entries} is not 256, 512 or 1,024")
@@ -211,7 +212,7 @@ class Status:
 class Block:
     """The block between two core resets: framing, lanes, views, combiner."""
     config: Config = field(default_factory=Config)
-    phase_entries: int = 512
+    phase_entries: int = PHASE_ENTRIES
     status: Status = field(default_factory=Status)
     images: list = field(default_factory=list)
     views: list = field(default_factory=list)

@@ -4,7 +4,7 @@
 // range, index, echo fetch, interpolation and rotation to the accumulators with
 // a fixed latency and no stall.
 module sif_lane #(
-  parameter int PHASE_ENTRIES = 512
+  parameter int PHASE_ENTRIES = 256
 ) (
   input  logic         clk,
   input  logic         rst_n,

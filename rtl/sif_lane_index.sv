@@ -2,7 +2,7 @@
 // fraction, the two echo bank addresses and the phase table index. Updates
 // whose sample pair lies outside the window leave the pipeline here.
 module sif_lane_index #(
-  parameter int PHASE_ENTRIES = 512
+  parameter int PHASE_ENTRIES = 256
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // swapped when the sample index is odd, because sample n is then in the odd
 // bank.
 module sif_lane_interpolate #(
-  parameter int PHASE_ENTRIES = 512
+  parameter int PHASE_ENTRIES = 256
 ) (
   input  logic        clk,
   input  logic        rst_n,
