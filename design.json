@@ -56,13 +56,16 @@
   "bench": {
     "top": "sif_tb",
     "files": [
+      "tb/sif_tb_faults.sv",
       "tb/sif_tb_echo_source.sv",
       "tb/sif_tb_image_sink.sv",
       "tb/sif_tb_ring_host.sv",
       "tb/sif_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -73,7 +76,8 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,13 +44,16 @@
       "rtl/sif_combiner.sv",
       "rtl/sif_image_out.sv",
       "rtl/sif.sv",
+      "tb/sif_tb_faults.sv",
       "tb/sif_tb_echo_source.sv",
       "tb/sif_tb_image_sink.sv",
       "tb/sif_tb_ring_host.sv",
       "tb/sif_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
@@ -62,7 +65,8 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/specification.rst",

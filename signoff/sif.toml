@@ -22,9 +22,11 @@ sdc = ["constraints/sif/bist.sdc", "constraints/sif/clocks.sdc", "constraints/si
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/sif_tb_sram_2p.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sif_tb_sram_1p.sv"
 
 [[macro]]
 name = "sif_lane"

@@ -21,6 +21,12 @@ sdc = ["constraints/sif_lane/bist.sdc", "constraints/sif_lane/clocks.sdc", "cons
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/sif_tb_sram_2p.sv"
+
+# The image macros sit in the top's part of the bench
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sif_tb_sram_1p.sv"
 
 # Port budgets, from the top's hop and corridor timing (specification, Timing)
 [[timing.port]]

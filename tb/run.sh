@@ -6,19 +6,16 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/tb
 mkdir -p "$out"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 tb/kit_cells.sh "$out/sg13g2_slgcp_1.v"
 
 design() {
   python3 -c "import json, sys; d = json.load(open('design.json')); print(sys.argv[2].join(eval(sys.argv[1])))" "$1" "${2:- }"
 }
 
-verilator --binary --timing -Wno-fatal --top-module sif_tb +define+FUNCTIONAL \
+# The SRAM models are the bench's own, with fault hooks, as signoff names them
+verilator --binary --timing -Wno-fatal --top-module sif_tb \
   -Mdir "$out/obj" -o sif_tb -j 4 \
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  tb/sif_tb_sram_2p.sv tb/sif_tb_sram_1p.sv \
   "$out/sg13g2_slgcp_1.v" \
   $(design "d['files']") $(design "d['bench']['files']") > "$out/build.log" 2>&1 ||
   { grep -E '%Error' "$out/build.log" | head -20; exit 1; }

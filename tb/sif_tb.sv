@@ -871,6 +871,56 @@ module sif_tb;
     run_phase(folder, 0, 0);
   endtask
 
+  // One BIST run over the ring, which must end with exactly the expected fail bits
+  task automatic run_bist(input string label, input logic [17:0] expected);
+    logic [95:0] status;
+    int busy;
+    int polls;
+    ring.command(96'd2, status, busy);
+    if (!status[2])
+      fail($sformatf("%s: BIST is not running after its start: %s", label, describe(status)));
+    polls = 0;
+    while (!status[1]) begin
+      read_status(1'b0, status, busy);
+      polls++;
+      if (polls > 40)
+        fail($sformatf("%s: BIST never set done: %s", label, describe(status)));
+    end
+    $display("bist_fault: %s: %s", label, describe(status));
+    if (status[2] || status[33:16] != expected)
+      fail($sformatf("%s: fail bits %05h, expected %05h", label, status[33:16], expected));
+  endtask
+
+  // Fail bit 4L + m for lane L and macro m, 16 and 17 for the images
+  task automatic run_bist_fault();
+    power_on();
+
+    // A stuck bit, found by every read of its word
+    sif_tb_faults::plant(0, sif_tb_faults::STUCK, "u_lane1.", ".q_bank.", 'h0a5, 0, 13, 1'b1);
+    run_bist("bit 13 of word 0a5 stuck at 1 in the Q accumulator of lane 1", 18'h00080);
+
+    // A write of 0 to word 0c4 sets bit 41 of word 135. In March C- only
+    // the last element reads the victim after the aggressor has fallen, so
+    // the run fails only if M5 reads every word.
+    sif_tb_faults::clear();
+    sif_tb_faults::plant(0, sif_tb_faults::COUPLING, "u_image_out.", ".g_image[1].", 'h135, 'h0c4, 41, 1'b1);
+    run_bist("coupling from word 0c4 to word 135 in image 1", 18'h20000);
+
+    // A read right after an access to word 2^k - 1 returns that word in
+    // place of word 2^k. The pair comes in order only if address bit k is
+    // driven as the controller means it, so each lane checks one bit.
+    sif_tb_faults::clear();
+    sif_tb_faults::plant(0, sif_tb_faults::DECODER, "u_lane0.", ".even_bank.", 'h004, 'h003, 0, 1'b0);
+    sif_tb_faults::plant(1, sif_tb_faults::DECODER, "u_lane1.", ".i_bank.", 'h008, 'h007, 0, 1'b0);
+    sif_tb_faults::plant(2, sif_tb_faults::DECODER, "u_lane2.", ".odd_bank.", 'h002, 'h001, 0, 1'b0);
+    sif_tb_faults::plant(3, sif_tb_faults::DECODER, "u_lane3.", ".q_bank.", 'h010, 'h00f, 0, 1'b0);
+    run_bist("decoder faults in four lanes", 18'h08241);
+
+    // With the faults gone every fail bit must clear
+    sif_tb_faults::clear();
+    run_bist("no fault", 18'h00000);
+  endtask
+
   // Test selection
   string test;
   longint watchdog_us;
@@ -909,6 +959,7 @@ module sif_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
+      "bist_fault": run_bist_fault();
       default: fail($sformatf("no test is named %s", test));
     endcase
     $display("BENCH PASS");
