@@ -280,7 +280,104 @@ def case_footprint(root):
                 rng.randint(0, 4000), [rng.randint(1000, 1930) for _ in range(LANES)])
 
     case.phase("survey", beats)
+    footprint_edges(case, rng, weights)
     return case
+
+
+EDGE_PITCH = 8500
+
+
+def footprint_edges(case, rng, weights):
+    """Second phase of the footprint run: drain and slot-switch edges at a pitch of 8,500 u."""
+    config = Config(x0=0, y0=0, pitch=EDGE_PITCH, phase_step=0x2B65)
+    case.block.configure(config)
+    beats = []
+    view = [0x0280]
+    weight = [next(weights)]
+    near = [0, 0, 0, 0]
+
+    def spot(word, dx=64, dy=64):
+        """Sonar beside word of lane 0."""
+        return (word % TILE_SIDE) * EDGE_PITCH + dx, (word // TILE_SIDE) * EDGE_PITCH + dy
+
+    def add(position, sz, starts, view_last=False, image_last=False, gap=0, box=None, drop=None):
+        sx, sy = position
+        header, data = ping(sx, sy, sz, view[0], weight[0], starts, random_windows(rng),
+                            view_last, image_last, gap)
+        boxes = [model.box_pixels(config, header, lane) for lane in range(LANES)]
+        if box is not None and boxes[0] != box:
+            raise AssertionError(f"lane 0 box {boxes[0]}, expected {box}")
+        if drop is not None and boxes[0] and passing(config, header, 0, boxes[0][-1]) == drop:
+            raise AssertionError(f"lane 0 pixel {boxes[0][-1]} drop is not {drop}")
+        beats.extend(data)
+        if view_last or image_last:
+            view[0] += 1
+            weight[0] = next(weights)
+        return boxes
+
+    # The columns of the four tiles wrap around the 18-bit grid at this
+    # pitch, so every ping has a box in some lane, and an empty ping is
+    # empty in lane 0 only.
+    def empty(view_last=False, image_last=False, gap=0):
+        boxes = add((-100000, 90000), 0, near, view_last, image_last, gap)
+        if boxes[0]:
+            raise AssertionError(f"an empty ping has the box {boxes[0]} in lane 0")
+
+    def quiet():
+        """A slow one-pixel ping, long enough for a running drain to finish."""
+        add(spot(rng.randint(17, 238)), rng.randint(0, 2000), near, gap=20, box=None)
+
+    def ending_box(word, drop):
+        """A box of at least 24 pixels in lane 0 that ends on word."""
+        for _ in range(20000):
+            position = spot(word, -rng.randint(9000, 26000), -rng.randint(9000, 26000))
+            sz = rng.randint(0, 12000)
+            starts = [rng.randint(150, 500)] * 4
+            probe, _ = ping(*position, sz, 0, 0, starts, flat_windows([(0, 0)] * 4))
+            box = model.box_pixels(config, probe, 0)
+            if len(box) >= 24 and box[-1] == word and passing(config, probe, 0, word) != drop:
+                return position, sz, starts
+        raise AssertionError(f"no box ends on word {word}")
+
+    # A view that ends on word 0 with no drain running: its first drain read
+    # follows the last update of word 0 one cycle later
+    add(spot(37), 500, near, box=[37], drop=False)
+    add(spot(0), 800, near, view_last=True, box=[0], drop=False)
+    quiet()
+    quiet()
+
+    # The same on word 1, whose drain read comes two cycles after its update
+    add(spot(200), 300, near, box=[200], drop=False)
+    add(spot(1), 900, near, view_last=True, box=[1], drop=False)
+
+    # A short view that closes while that drain runs, so its switch is held,
+    # and the next view opens on word 255 as the held drain reads word 255
+    add(spot(90), 1500, near, box=[90], drop=False)
+    add(spot(91), 1500, near, view_last=True, box=[91], drop=False)
+    add(spot(255), 400, near, box=[255], drop=False)
+    add(spot(254), 400, near, box=[254], drop=False)
+    add(spot(0), 100, near, view_last=True, box=[0], drop=False)
+
+    # Held again, with an empty ping before the first update on word 254
+    add(spot(17), 600, near, view_last=True, box=[17], drop=False)
+    empty()
+    add(spot(254), 700, near, box=[254], drop=False)
+    add(spot(255), 700, near, box=[255], drop=False)
+    quiet()
+    quiet()
+
+    # Long boxes that end on a word, and a ping that starts on it one cycle
+    # later (bypass, or past a dropped sum) or two cycles later (held)
+    for word, drop in ((119, False), (119, True), (204, False)):
+        add(*ending_box(word, drop), drop=drop)
+        add(spot(word), 300, near, box=[word], drop=False)
+        add(*ending_box(word, drop), drop=drop)
+        add(spot(word, -4250 + 64, 64), 0, near, box=[word - 1, word], drop=False)
+
+    # The image ends on an empty ping
+    add(spot(1), 200, near, box=[1], drop=False)
+    empty(view_last=True, image_last=True)
+    case.phase("edges", beats)
 
 
 def case_framing(root):

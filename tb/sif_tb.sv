@@ -319,11 +319,17 @@ module sif_tb;
 
   task automatic run_footprint();
     string folder;
+    string edges;
     folder = {CASES, "/footprint/survey"};
+    edges = {CASES, "/footprint/edges"};
     power_on();
     configure(folder);
     sink.ready_percent = 80;
     run_phase(folder, 0, 0);
+
+    // Drain and slot-switch edges on a grid of 8,500 u
+    configure(edges);
+    run_phase(edges, 0, 0);
   endtask
 
   task automatic run_saturate();
