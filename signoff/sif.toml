@@ -85,6 +85,12 @@ scheme = "qualified"
 from = ["u_config.status_word"]
 reason = "the status word is held from its capture until the next request, and the ring loads it only once its synchronized acknowledge is high"
 
+# Coverage
+[[coverage.exclude]]
+module = "sif_reset_sync"
+text = ["scan_mode ? rst_n : held"]
+reason = "scan_mode is 1 only in scan shift, which scripts/scan_shift simulates through every chain of the netlist, and the functional bench holds it at 0"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

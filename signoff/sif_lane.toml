@@ -66,6 +66,12 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 modes = ["shift"]
 
+# Coverage
+[[coverage.exclude]]
+module = "sif_reset_sync"
+text = ["scan_mode ? rst_n : held"]
+reason = "scan_mode is 1 only in scan shift, which scripts/scan_shift simulates through every chain of the netlist, and the functional bench holds it at 0"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

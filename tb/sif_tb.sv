@@ -315,6 +315,11 @@ module sif_tb;
     $display("FIGURE ping_cycles %0d", longest);
     if (longest > FULL_PING)
       fail($sformatf("a ping at full footprint took %0d cycles, over %0d", longest, FULL_PING));
+    // The first view drains during the second, and a full ping that makes
+    // room for 16 drain reads takes exactly 272 cycles
+    if (longest < FULL_PING)
+      fail($sformatf("no ping at full footprint took %0d cycles while a drain ran, so no drain read was issued inside a ping",
+                     FULL_PING));
   endtask
 
   task automatic run_footprint();
