@@ -73,7 +73,7 @@ $$($(1)_OUT)/6_route.odb: $$($(1)_OUT)/droute.hash
 	$(RUN) $(1) droute openroad flow/droute.tcl $$($(1)_OUT)/6_groute.odb
 
 $$($(1)_OUT)/finish.hash: $$($(1)_OUT)/6_route.odb FORCE
-	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl $(FLOW_COMMON))
+	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl flow/$(1)/fill.json $(FLOW_COMMON))
 $$($(1)_OUT)/final.odb: $$($(1)_OUT)/finish.hash
 	$(RUN) $(1) finish openroad flow/finish.tcl $$($(1)_OUT)/6_route.odb
 

@@ -13,6 +13,46 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# Clock fanout
+# The builder can leave a gated root driving 16 buffers, over Liberty's limit
+# of 8. Such loads are split in runs of eight, west to east, behind one more
+# tree buffer each.
+set fanout_splits 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] <= $cts(cluster_size)} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $cts(cluster_size)} {
+    set run [lrange $loads $first [expr {$first + $cts(cluster_size) - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $run {
+      lassign $load x y pin
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins $pin]
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $run]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $run]}]]]
+    insert_buffer -buffer_cell [lindex $cts(buffers) 0] -net [get_nets [$net getName]] -load_pins $pins \
+      -location $location -buffer_name clkfanout_$fanout_splits -net_name clkfanout_net_$fanout_splits
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr fanout_splits
+  }
+}
+puts "clock fanout: $fanout_splits buffers added"
+
 # Port budgets
 # The constraints are read again once the tree exists, so that every port
 # delay counts from the mean clock arrival at the registers.
@@ -23,6 +63,7 @@ estimate_parasitics -placement
 # Timing repair
 repair_timing -setup -setup_margin $cts(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $cts(hold_margin_ns)
+repair_timing -setup -setup_margin $cts(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect

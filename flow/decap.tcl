@@ -109,13 +109,16 @@ proc decap_near {bins bin x y reach} {
 # Fills a run from its first site with the widest decap that fits, up to
 # count sites; returns the area placed in um2.
 proc decap_fill_run {block run count} {
-  global decap_serial
+  global decap decap_serial
   lassign $run row first available
   set site_width [[$row getSite] getWidth]
   set box [$row getBBox]
   set area 0.0
-  set site $first
-  set end [expr {$first + min($count, $available)}]
+
+  # Decap keeps a few sites from the logic cells at both ends of the run,
+  # whose Metal1 pins the router must still reach.
+  set site [expr {$first + $decap(edge_sites)}]
+  set end [expr {$first + min($count, $available - $decap(edge_sites))}]
   foreach master [decap_masters] {
     set width [expr {[$master getWidth] / $site_width}]
     while {$site + $width <= $end} {
@@ -138,6 +141,26 @@ proc decap_masters {} {
     lappend masters [[ord::get_db] findMaster $name]
   }
   return $masters
+}
+
+# Fills the same fraction of every run, carrying the remainder from run to
+# run; returns the area placed in um2.
+proc decap_fill_share {block runs wanted sites site_area} {
+  if {$wanted <= 0 || $sites == 0} {
+    return 0.0
+  }
+  set fraction [expr {min(1.0, $wanted / ($sites * $site_area))}]
+  set carry 0.0
+  set area 0.0
+  foreach run $runs {
+    set carry [expr {$carry + $fraction * [lindex $run 2]}]
+    if {$carry >= 4} {
+      set placed [decap_fill_run $block $run [expr {int($carry)}]]
+      set area [expr {$area + $placed}]
+      set carry [expr {$carry - $placed / $site_area}]
+    }
+  }
+  return $area
 }
 
 proc decap_place {} {
@@ -163,9 +186,11 @@ proc decap_place {} {
     }
   }
 
-  # Runs beside a target are filled whole.
-  set near_area 0.0
+  # Runs beside a target come first, and every one of them takes the same
+  # share, so that each memory and each part of the trunk gets some.
+  set near {}
   set rest {}
+  set near_sites 0
   set rest_sites 0
   foreach run [decap_free_runs $block] {
     lassign $run row first count
@@ -173,32 +198,31 @@ proc decap_place {} {
     set box [$row getBBox]
     set x [expr {[$box xMin] + ($first + $count / 2) * $site_width}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$near_area < $wanted && [decap_near $bins $reach $x $y $reach]} {
-      set near_area [expr {$near_area + [decap_fill_run $block $run $count]}]
+    if {[decap_near $bins $reach $x $y $reach]} {
+      lappend near $run
+      incr near_sites $count
     } else {
       lappend rest $run
       incr rest_sites $count
     }
   }
+  lassign [lindex $near 0] row
+  set site [$row getSite]
+  set site_area [expr {[ord::dbu_to_microns [$site getWidth]] * [ord::dbu_to_microns [$site getHeight]]}]
+  set near_area [decap_fill_share $block $near [expr {$wanted * $decap(near_share)}] $near_sites $site_area]
 
   # The remainder takes the same share of every other run.
-  set spread_area 0.0
-  set needed [expr {$wanted - $near_area}]
-  if {$needed > 0 && $rest_sites > 0} {
-    lassign [lindex $rest 0] row
-    set site [$row getSite]
-    set site_area [expr {[ord::dbu_to_microns [$site getWidth]] * [ord::dbu_to_microns [$site getHeight]]}]
-    set fraction [expr {min(1.0, $needed / ($rest_sites * $site_area))}]
-    set carry 0.0
-    foreach run $rest {
-      set carry [expr {$carry + $fraction * [lindex $run 2]}]
-      if {$carry >= 8} {
-        set placed [decap_fill_run $block $run [expr {int($carry)}]]
-        set spread_area [expr {$spread_area + $placed}]
-        set carry [expr {$carry - $placed / $site_area}]
-      }
-    }
+  set spread_area [decap_fill_share $block $rest [expr {$wanted - $near_area}] $rest_sites $site_area]
+
+  # Density
+  set free_sites 0
+  set runs [decap_free_runs $block]
+  foreach run $runs {
+    incr free_sites [lindex $run 2]
   }
-  puts [format "decap: %d cells, %.0f um2 beside memory supply pins and clock trunk, %.0f um2 spread, %.2f%% of %.0f um2 of rows" \
-    $decap_serial $near_area $spread_area [expr {100.0 * ($near_area + $spread_area) / $row_area}] $row_area]
+  set density_area [decap_fill_share $block $runs [expr {$decap(run_fill) * $free_sites * $site_area}] $free_sites $site_area]
+
+  set total [expr {$near_area + $spread_area + $density_area}]
+  puts [format "decap: %d cells, %.0f um2 beside memory supply pins and clock trunk, %.0f um2 spread, %.0f um2 for density, %.2f%% of %.0f um2 of rows" \
+    $decap_serial $near_area $spread_area $density_area [expr {100.0 * $total / $row_area}] $row_area]
 }

@@ -3,6 +3,16 @@ source flow/open.tcl
 open_design $::env(INPUT) 0
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
-detailed_route -or_seed $route(seed) -output_drc $out/droute_drc.rpt \
-  -droute_end_iter $route(end_iteration) -verbose 1
+set route_args [list -or_seed $route(seed) -output_drc $out/droute_drc.rpt \
+  -droute_end_iter $route(end_iteration) -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+# Detailed wiring can differ from the global route that the diodes were
+# placed for, so diodes are added where it breaks a rule, and routed again.
+for {set round 0} {$round < $route(antenna_rounds) && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $out/droute_antenna.rpt
 write_stage 6_route

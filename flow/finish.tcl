@@ -9,17 +9,9 @@ check_placement -verbose
 global_connect
 
 # Metal fill within the kit's density windows
-density_fill -rules $kit(platform)/fill.json
-
-# TopMetal2 belongs to the top, whose straps cross the lane, so its fill goes.
-set removed 0
-foreach fill [[ord::get_db_block] getFills] {
-  if {[[$fill getTechLayer] getName] in $finish(fill_free_layers)} {
-    odb::dbFill_destroy $fill
-    incr removed
-  }
-}
-puts "removed $removed fill shapes on $finish(fill_free_layers)"
+# The lane's own rules fill Metal2 to Metal5 more closely than the platform's
+# and leave TopMetal2 empty for the top's straps.
+density_fill -rules $finish(fill_rules)
 
 write_db $out/final.odb
 write_def $out/final.def

@@ -19,9 +19,10 @@ estimate_parasitics -global_routing
 # Timing repair
 # Moved and new cells are routed again incrementally.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct)
 repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $route(hold_margin_ns)
+repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/groute_congestion_repair.rpt
 estimate_parasitics -global_routing

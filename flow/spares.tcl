@@ -16,7 +16,9 @@ proc spare_tie_inputs {block group cells} {
         set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie$ties"]
         $tie setLocation {*}[[lindex $cells 0] getLocation]
         $tie setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "spare_${group}_tie$ties"]
+        # Nets are named apart from their tie cells, since Verilog has one name
+        # space for both.
+        set net [odb::dbNet_create $block "spare_${group}_low$ties"]
         [$tie findITerm $spare(tie_pin)] connect $net
         incr ties
         set loads 0

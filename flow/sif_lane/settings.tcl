@@ -102,15 +102,23 @@ set cts(buffers) {sg13g2_buf_8}
 set cts(cluster_size) 8
 set cts(cluster_diameter_um) 100
 set cts(buffer_distance_um) 200
-set cts(hold_margin_ns) 0.03
+# Hold is repaired with a small margin at the tree, where wires are only
+# estimated, and with more after global route.
+set cts(hold_margin_ns) 0.05
 set cts(setup_margin_ns) 0.0
 # Metal2 carries most cell pin access and crowds first, so global routing
 # keeps more of it in reserve than of the upper layers.
 set route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(seed) 1
 set route(setup_margin_ns) 0.05
-set route(hold_margin_ns) 0.03
+set route(hold_margin_ns) 0.1
 set route(end_iteration) 64
+set route(antenna_rounds) 3
+# Repair after global route sees estimated wires, and sign-off reads
+# extracted ones 12% heavier at the slow corner, so slew, load and hold keep
+# a margin.
+set route(slew_margin_pct) 20
+set route(cap_margin_pct) 20
 
 # decap
 # The share is taken above the 3% target, so that rounding in short runs
@@ -118,9 +126,16 @@ set route(end_iteration) 64
 set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
 set decap(share_pct) 3.3
 set decap(reach_um) 20.0
+set decap(near_share) 0.7
+# Beyond the share, decap takes a third of every free run, which brings
+# Activ over the kit's 35% global density. Three quarters of every run routed
+# badly (1,235 router violations after three passes), so decap also keeps two
+# sites from the logic cells at each end of a run.
+set decap(run_fill) 0.35
+set decap(edge_sites) 2
 
 # finish
-set finish(fill_free_layers) TopMetal2
+set finish(fill_rules) flow/sif_lane/fill.json
 set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # views
