@@ -1,0 +1,51 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um²)
+   * - lane synthesis trials (sif_lane_first_pass)
+     - 0170f02
+     - placement
+     - +0.394 (register paths)
+     - 0 (register paths)
+     - not repaired
+     - not routed
+     - not run
+     - 436,438
+   * - lane first pass (sif_lane_first_pass)
+     - 0170f02
+     - sign-off
+     - +0.369
+     - 0
+     - −0.060
+     - 0
+     - 19
+     - 491,213
+   * - lane, decap in three quarters of the free rows (sif_lane_first_pass)
+     - not committed
+     - detailed route, stopped
+     - −0.018 (global route)
+     - −0.018 (global route)
+     - +0.026 (global route)
+     - 0
+     - 1,235 router markers
+     - 489,618
+   * - lane second pass (sif_lane_first_pass)
+     - 0d694e9
+     - sign-off
+     - +0.378
+     - 0
+     - −0.025
+     - 0
+     - 1
+     - 493,773
