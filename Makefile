@@ -134,11 +134,26 @@ lane-views: sif_lane-views
 ci-lane-place: sif_lane-check-place
 
 ci-lane-early: sif_lane-place
-	signoff run signoff/sif_lane.toml --early $(BUILD)/sif_lane/4_place.odb
+	signoff run signoff/sif_lane.toml --early $(BUILD)/sif_lane/4_place.odb --out $(BUILD)/ci/early_lane
 
-ci: ci-lane-place ci-lane-early
+# CI: function checks of both levels, from the RTL and the testbench
+SIGNOFF_JOBS ?= 4
+ci-function-lane:
+	signoff run signoff/sif_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function_lane -j $(SIGNOFF_JOBS)
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-groute lane-route lane-finish lane-gds lane-views ci-lane-place ci-lane-early ci
+ci-function-top:
+	signoff run signoff/sif.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function_top -j $(SIGNOFF_JOBS)
+
+# CI: the top's constraints on its synthesized netlist, and the four-state check
+ci-top-early: sif-synth
+	signoff run signoff/sif.toml --early $(BUILD)/sif/synth.v --out $(BUILD)/ci/early_top
+
+ci-xcheck:
+	scripts/xcheck
+
+ci: ci-lane-place ci-lane-early ci-function-lane ci-function-top ci-top-early ci-xcheck
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-groute lane-route lane-finish lane-gds lane-views ci-lane-place ci-lane-early ci-function-lane ci-function-top ci-top-early ci-xcheck ci
 
 clean-lane:
 	rm -rf $(BUILD)/sif_lane
