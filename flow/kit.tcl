@@ -15,9 +15,12 @@ proc kit_cell_lib {corner} {
   return $::kit(platform)/lib/sg13g2_stdcell_$::kit(corner_name,$corner).lib
 }
 
-# A macro's views lie in the platform, or else beside the kit's memories.
+# A macro's views lie beside the kit's memories, or else in the platform.
+# The kit's own copies come first, because the platform's Liberty of the 1P
+# memories gives max_capacitance in farads (6.4e-14), which stops repair_design
+# (RSZ-0169).
 proc kit_macro_view {macro kind {corner slow}} {
-  set folders [list $::kit(platform) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram]
+  set folders [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram $::kit(platform)]
   foreach folder $folders {
     if {$kind eq "lef"} {
       set path $folder/lef/$macro.lef

@@ -6,6 +6,15 @@ set out $::env(OUT)
 source flow/$level/settings.tcl
 set_thread_count $::env(NUM_THREADS)
 
+# Hardened levels that this level instantiates, with their views in block_view
+proc hardened_blocks {} {
+  global settings
+  if {[info exists settings(blocks)]} {
+    return $settings(blocks)
+  }
+  return {}
+}
+
 proc open_design {input {constraints 1}} {
   global level kit settings
   if {[file extension $input] eq ".odb"} {
@@ -16,6 +25,9 @@ proc open_design {input {constraints 1}} {
     foreach macro $settings(macros) {
       read_lef [kit_macro_view $macro lef]
     }
+    foreach block [hardened_blocks] {
+      read_lef $::block_view($block,lef)
+    }
     read_verilog $input
     link_design $level
   }
@@ -25,6 +37,11 @@ proc open_design {input {constraints 1}} {
     read_liberty -corner $corner [kit_cell_lib $corner]
     foreach macro $settings(macros) {
       read_liberty -corner $corner [kit_macro_view $macro lib $corner]
+    }
+    foreach block [hardened_blocks] {
+      if {[info exists ::block_view($block,$corner)]} {
+        read_liberty -corner $corner $::block_view($block,$corner)
+      }
     }
   }
 

@@ -60,6 +60,15 @@ opt_clean -purge
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 opt_clean -purge
 
+# Black-box parameters
+# Every instance of a hardened level takes its defaults, and OpenROAD refuses
+# a parameter on a cell that it knows only from its LEF.
+if {[info exists synth(blackbox_parameters)]} {
+  foreach {module parameter} $synth(blackbox_parameters) {
+    setparam -unset $parameter t:$module
+  }
+}
+
 # Reports and netlist
 tee -q -o $out/synth_check.rpt check -mapped
 tee -q -o $out/synth_stat.rpt stat -liberty $slow_lib
