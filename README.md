@@ -1,0 +1,77 @@
+# Corncrake-SIF
+
+Corncrake-SIF is the circular-SAS backprojection image former of a seabed
+target-classification sonar processor. It takes range-compressed echo windows
+on a 128-bit AXI4-Stream, backprojects every ping onto a 32 x 32-pixel image
+with four identical lanes of one pixel-ping update a cycle, and streams the
+finished images out on a 32-bit AXI4-Stream. It is built in IHP SG13G2 at
+115 MHz as two hardened levels: `sif_lane` (four instances) and the top `sif`
+with the distributor, combiner, two image SRAMs, configuration ring and memory
+BIST. The design holds 18 SRAM macros.
+
+![The routed lane, sif_lane](runs/sif_lane_layout.png)
+
+The design is **not signed off**. The lane has a filled GDS and a whole
+sign-off run with four open items; the top has not reached a whole run yet.
+Open items are listed in `signoff/pending`, with their figures.
+
+## Targets and results
+
+Lane figures are from `signoff run signoff/sif_lane.toml` at commit 0d694e9
+(record in `runs/sif_lane_first_pass.rst`). Figures of the top are from its
+placed database only.
+
+| target | specification | lane | top |
+|---|---|---|---|
+| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.378 ns slow, +2.509 ns fast | placed: -1.41 ns before the die-crossing registers (estimate, ideal clock) |
+| hold | 50 ps uncertainty, slow and fast | -0.025 ns at 11 echo-bank inputs (open) | not routed |
+| throughput | a full ping in at most 272 cycles | 272 cycles (`FIGURE ping_cycles`, workload run) | |
+| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.048 ns | not built |
+| skew | at most 0.7 ns | 0.333 ns | not built |
+| utilization | lanes at 54% | 54.9% in 1,440 x 1,402.38 um | |
+| channels | at most 40 um | | 39.84 um |
+| IR drop | 0.8% per level at the workload power | VDD 0.08%, VSS 0.07% | not built |
+| decap | at least 3% of row area | 24.4% | not built |
+| spares | at least 1.5% of cell area, every flop within 150 um | 2.04%, 137 um | not built |
+| DRC, LVS, antennas | none | DRC 1 (TM2.c density, judged at the top), LVS clean, antennas 0 | not built |
+| BIST | March C- on all 18 macros, passes on the final netlist | gate simulation passes on the synthesized lane | RTL passes |
+| cells | about 18,000 a lane, 12,500 at the top | 30,169 placed instances | 17,306 placed cells |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off,
+configured in `signoff/`), Yosys with read_slang, OpenROAD and OpenSTA,
+Verilator 5, Icarus Verilog, KLayout, and Python 3 with NumPy. The IHP SG13G2
+kit is read where it lies under `$PDK_ROOT/ihp-sg13g2`.
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+(`.ci/run` calls it after checking the tools). It runs the function checks of
+both levels (`signoff run --only lock,design,bench,coverage,mutants`), the
+lane through placement with its constraint, macro, supply, floorplan and scan
+checks, `signoff run --early` on the placed lane and on the synthesized top,
+and the four-state X check.
+
+`make lane-gds` and `make lane-views` build the lane's filled GDS and its
+hand-off views (LEF, Liberty for slow, typical and fast, netlist, SPEF, SDC by
+mode) under `build/sif_lane/`. A stage reruns only when the content of its
+inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking testbench and its SRAM models |
+| `model/` | the bit-exact reference model and the vector generator |
+| `tests/cases/` | vectors written by `model/gen_cases.py` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the table of runs and their records |
