@@ -80,10 +80,10 @@ $$($(1)_OUT)/final.odb: $$($(1)_OUT)/finish.hash
 # Stream: the kit's layer map, with the LEF paths counted from the DEF's folder
 $$($(1)_OUT)/klayout.lyt: flow/kit.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $$@ \
-	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM)/lef/$(2).lef \
+	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM)/lef/$(2).lef $(3) \
 	  --reference-dir $$($(1)_OUT) --map-files $(KIT)/sg13g2.map
 $$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt
-	flow/stream.sh $(1) $$($(1)_OUT) "$(KIT)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(2).gds"
+	flow/stream.sh $(1) $$($(1)_OUT) "$(KIT)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(2).gds $(4)"
 
 # Hand-off views, each corner in a session of its own
 $$($(1)_OUT)/views.hash: $$($(1)_OUT)/final.odb FORCE
@@ -116,6 +116,12 @@ $(1)-check-place: $$($(1)_OUT)/4_place.odb
 endef
 
 $(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))
+
+# Top, on the routed lane's views
+LANE_VIEWS := $(BUILD)/sif_lane/sif_lane.lef $(BUILD)/sif_lane/sif_lane_slow.lib $(BUILD)/sif_lane/sif_lane_typ.lib $(BUILD)/sif_lane/sif_lane_fast.lib
+$(eval $(call level_stages,sif,RM_IHPSG13_1P_512x64_c2_bm_bist,$(BUILD)/sif_lane/sif_lane.lef,$(BUILD)/sif_lane/final.gds))
+$(BUILD)/sif/floorplan.hash: $(LANE_VIEWS)
+$(BUILD)/sif/final.gds: $(BUILD)/sif_lane/final.gds
 
 # Short names
 lane-synth: sif_lane-synth

@@ -5,14 +5,12 @@
 set settings(macros) {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 # hardened levels
-# The top reads an abstract of the lane that its own abstract step writes from
-# the lane's database, until the routed lane brings its own views.
+# The lane's views come from its routed database.
 set settings(blocks) {sif_lane}
-set block_view(sif_lane,lef) build/sif/sif_lane.lef
+set block_view(sif_lane,lef) build/sif_lane/sif_lane.lef
+set block_view(sif_lane,gds) build/sif_lane/final.gds
 foreach corner {slow fast typ} {
-  if {[file exists build/sif/sif_lane_$corner.lib]} {
-    set block_view(sif_lane,$corner) build/sif/sif_lane_$corner.lib
-  }
+  set block_view(sif_lane,$corner) build/sif_lane/sif_lane_$corner.lib
 }
 
 # synthesis
