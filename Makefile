@@ -117,11 +117,8 @@ endef
 
 $(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))
 
-# Top, on the routed lane's views
-LANE_VIEWS := $(BUILD)/sif_lane/sif_lane.lef $(BUILD)/sif_lane/sif_lane_slow.lib $(BUILD)/sif_lane/sif_lane_typ.lib $(BUILD)/sif_lane/sif_lane_fast.lib
+# Top, on the routed lane's views, which lane-views makes first
 $(eval $(call level_stages,sif,RM_IHPSG13_1P_512x64_c2_bm_bist,$(BUILD)/sif_lane/sif_lane.lef,$(BUILD)/sif_lane/final.gds))
-$(BUILD)/sif/floorplan.hash: $(LANE_VIEWS)
-$(BUILD)/sif/final.gds: $(BUILD)/sif_lane/final.gds
 
 # Short names
 lane-synth: sif_lane-synth

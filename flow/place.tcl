@@ -2,6 +2,14 @@
 source flow/open.tcl
 source flow/scan.tcl
 source flow/spares.tcl
+
+# A level's own stitcher, spare groups and memory hold cells replace or add
+# to the common procs.
+foreach script {scan spares memory_hold} {
+  if {[file exists flow/$level/$script.tcl]} {
+    source flow/$level/$script.tcl
+  }
+}
 open_design $::env(INPUT)
 
 set_dont_use $place(dont_use)
@@ -11,6 +19,19 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set placement_args [list -density $place(density) -skip_io]
 lappend placement_args [expr {$place(timing_driven) ? "-timing_driven" : "-disable_timing_driven"}]
 global_placement {*}$placement_args
+
+# Fences serve global placement only. Repair buffers join no group, and the
+# legalizer keeps every other cell out of a fence (DPL-0036), so they go here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Scan chains
 scan_stitch_chains $place(scan_column_um)
@@ -22,7 +43,7 @@ scan_stitch_chains $place(scan_column_um)
 buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
 set delay_master [[ord::get_db] findMaster $place(chain_delay_cell)]
 set chain_delays 0
-foreach port [get_ports $place(chain_inputs)] {
+foreach port [get_ports -quiet $place(chain_inputs)] {
   foreach iterm [[[sta::sta_to_db_port $port] getNet] getITerms] {
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -32,6 +53,11 @@ foreach port [get_ports $place(chain_inputs)] {
   }
 }
 puts "chain input delay cells: $chain_delays"
+
+# Memory input hold cells of a level that asks for them
+if {[info procs memory_hold_cells] ne ""} {
+  memory_hold_cells
+}
 
 # Electrical and setup repair
 # Setup is repaired here against ideal clocks already, since fanout repair

@@ -80,10 +80,82 @@ set pdn(macro_strap_offset) 20.0
 
 # placement
 set place(density) 0.45
-set place(timing_driven) 0
+set place(timing_driven) 1
 set place(scan_column_um) 40.0
+set place(port_buffer) sg13g2_buf_2
+# The top's chain inputs are the lanes' own, which carry their delay cells.
+set place(chain_inputs) {}
+set place(chain_delay_cell) sg13g2_dlygate4sd3_1
+set place(hold_macros) {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set place(hold_cell) sg13g2_dlygate4sd3_1
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# spares
+# Groups of about 240 um2 are placed greedily at the top's flops until every
+# flop lies within reach of one, and more go on the same flops until the
+# share is met.
+set spare(cells) {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_inv_1 2
+  sg13g2_mux2_1 2
+  sg13g2_buf_2 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+}
+set spare(tie) sg13g2_tielo
+set spare(tie_pin) L_LO
+set spare(tie_fanout) 8
+set spare(reach_um) 120.0
+set spare(share_pct) 1.8
 
 # routing
 set route(signal_layers) Metal2-Metal5
 set route(clock_layers) Metal2-Metal5
+set route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route(seed) 1
+set route(setup_margin_ns) 0.05
+set route(hold_margin_ns) 0.1
+set route(end_iteration) 64
+set route(antenna_rounds) 3
+set route(slew_margin_pct) 20
+set route(cap_margin_pct) 20
+set route(block_antenna_cell) sg13g2_antennanp
+
+# clock tree
+# The trunk runs in the corridor as a binary tree over the four lane clock
+# pins, and the top's own sinks hang on a branch of the root that is delayed
+# to the lanes' mean register arrival.
+set cts(root_buffer) sg13g2_buf_16
+set cts(buffers) {sg13g2_buf_8}
+set cts(trunk_buffer) sg13g2_buf_16
+set cts(trunk_step_um) 400.0
+set cts(delay_cell) sg13g2_dlygate4sd3_1
+set cts(balance_buffer) sg13g2_buf_8
+set cts(cluster_size) 8
+set cts(cluster_diameter_um) 100
+set cts(buffer_distance_um) 200
+set cts(hold_margin_ns) 0.05
+set cts(setup_margin_ns) 0.0
+
+# decap
+set decap(cells) {sg13g2_decap_8 sg13g2_decap_4}
+set decap(share_pct) 3.3
+set decap(reach_um) 20.0
+set decap(near_share) 0.7
+set decap(run_fill) 0.35
+set decap(edge_sites) 2
+
+# finish
+set finish(fill_rules) flow/sif_lane/fill.json
+set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# views
+set views(rc_rules) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set views(rc_factor,slow) 1.12
+set views(rc_factor,typ) 1.0
+set views(rc_factor,fast) 0.88
+foreach mode {func shift bist} {
+  set views(sdc,$mode) [list constraints/sif/$mode.sdc constraints/sif/clocks.sdc constraints/sif/io.sdc constraints/sif/crossings.sdc]
+}
