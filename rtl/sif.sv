@@ -85,7 +85,7 @@ module sif (
   logic [15:0] view_weight;
   logic [15:0] view_number;
   logic        view_image_last;
-  logic [2:0]  views_queued;
+  logic        view_popped;
   logic        combiner_idle;
   logic        view_done;
   logic [15:0] done_view_number;
@@ -95,7 +95,7 @@ module sif (
   logic [8:0]  fill_address;
   logic        fill_half;
   logic [31:0] fill_data;
-  logic [63:0] fill_read_data;
+  logic [63:0] fill_read_data [2];
   logic        stream_start;
   logic        stream_busy;
   logic        image_done;
@@ -179,7 +179,7 @@ module sif (
     .view_weight     (view_weight),
     .view_number     (view_number),
     .view_image_last (view_image_last),
-    .views_queued    (views_queued),
+    .view_popped     (view_popped),
     .hold_request    (hold_request),
     .admission_held  (admission_held),
     .config_send     (config_send),
@@ -369,7 +369,7 @@ module sif (
   assign scan_out[7:0] = lane_scan[LANES];
   assign scan_out[8] = 1'b0;
 
-  // Combiner and image store
+  // Combiner and image store, each with its own reset stage
   sif_combiner u_combiner (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -384,7 +384,7 @@ module sif (
     .view_weight      (view_weight),
     .view_number      (view_number),
     .view_image_last  (view_image_last),
-    .views_queued     (views_queued),
+    .view_popped      (view_popped),
     .fill_image       (fill_image),
     .fill_read        (fill_read),
     .fill_write       (fill_write),

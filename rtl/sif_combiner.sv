@@ -23,7 +23,7 @@ module sif_combiner
   input  logic [15:0] view_weight,
   input  logic [15:0] view_number,
   input  logic        view_image_last,
-  output logic [2:0]  views_queued,
+  output logic        view_popped,
 
   output logic        fill_image,
   output logic        fill_read,
@@ -31,7 +31,7 @@ module sif_combiner
   output logic [8:0]  fill_address,
   output logic        fill_half,
   output logic [31:0] fill_data,
-  input  logic [63:0] fill_read_data,
+  input  logic [63:0] fill_read_data [2],
   output logic        stream_start,
   input  logic        stream_busy,
 
@@ -65,6 +65,19 @@ module sif_combiner
   } tag_t;
 
   localparam int TREE_ROWS = 34;
+
+  // East reset stage. The core reset passes through a local stage, so that
+  // its release crosses the die into two flops only and the strip's reset
+  // tree starts here. The strip leaves reset two cycles after the west strip,
+  // in the same cycle as the lanes.
+  logic reset_n;
+
+  sif_reset_sync east_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (reset_n)
+  );
 
   // Carry-save reduction: rows are taken three at a time into a sum and a
   // carry row until two are left. Rows are 64-bit fields of one vector.
@@ -114,8 +127,8 @@ module sif_combiner
     .gated_clk   (in_clk)
   );
 
-  always_ff @(posedge in_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge in_clk or negedge reset_n) begin
+    if (!reset_n) begin
       in_lane <= '0;
       in_pixel <= '0;
       in_i <= '0;
@@ -128,8 +141,8 @@ module sif_combiner
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= drn_valid;
@@ -162,8 +175,8 @@ module sif_combiner
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
         stored <= '0;
       end else begin
         stored <= fifo_in;
@@ -176,8 +189,8 @@ module sif_combiner
   assign head = fifo[fifo_read_pointer];
   assign fifo_count_next = fifo_count + {3'b0, in_valid} - {3'b0, accept};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       fifo_write_pointer <= '0;
       fifo_read_pointer <= '0;
       fifo_count <= '0;
@@ -210,8 +223,8 @@ module sif_combiner
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         arrived[lane] <= '0;
       end
@@ -226,17 +239,30 @@ module sif_combiner
     end
   end
 
+  // View FIFO entry from the distributor, registered on arrival because it
+  // crosses the die
+  logic        view_arrived;
+  view_t       view_in;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      view_arrived <= 1'b0;
+      view_in <= '0;
+    end else begin
+      view_arrived <= view_write;
+      view_in.weight <= view_weight;
+      view_in.number <= view_number;
+      view_in.image_last <= view_image_last;
+    end
+  end
+
   // View FIFO
   view_t       views [VIEW_DEPTH];
   logic [1:0]  view_write_pointer;
   logic [1:0]  view_read_pointer;
-  view_t       view_in;
+  logic [2:0]  views_queued;
   view_t       view;
   logic        view_pop;
-
-  assign view_in.weight = view_weight;
-  assign view_in.number = view_number;
-  assign view_in.image_last = view_image_last;
 
   for (genvar entry = 0; entry < VIEW_DEPTH; entry++) begin : g_views
     logic  entry_clk;
@@ -244,13 +270,13 @@ module sif_combiner
 
     sif_clock_gate entry_gate (
       .clk         (clk),
-      .enable      (view_write && view_write_pointer == 2'(entry)),
+      .enable      (view_arrived && view_write_pointer == 2'(entry)),
       .test_enable (scan_mode),
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
         stored <= '0;
       end else begin
         stored <= view_in;
@@ -262,19 +288,29 @@ module sif_combiner
 
   assign view = views[view_read_pointer];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       view_write_pointer <= '0;
       view_read_pointer <= '0;
       views_queued <= '0;
     end else begin
-      if (view_write) begin
+      if (view_arrived) begin
         view_write_pointer <= view_write_pointer + 2'd1;
       end
       if (view_pop) begin
         view_read_pointer <= view_read_pointer + 2'd1;
       end
-      views_queued <= views_queued + {2'b0, view_write} - {2'b0, view_pop};
+      views_queued <= views_queued + {2'b0, view_arrived} - {2'b0, view_pop};
+    end
+  end
+
+  // The distributor counts its own view FIFO entries and frees one on this
+  // pulse, a register at both ends of the die.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      view_popped <= 1'b0;
+    end else begin
+      view_popped <= view_pop;
     end
   end
 
@@ -290,8 +326,8 @@ module sif_combiner
   assign accept = even_cycle && fifo_count != 4'd0 && views_queued != 3'd0 && !swap_pending;
   assign view_pop = accept && view_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       even_cycle <= 1'b1;
       word_count <= '0;
       image_started <= 1'b0;
@@ -358,8 +394,8 @@ module sif_combiner
   logic [15:0] t1_weight;
   logic [15:0] t2_weight;
 
-  always_ff @(posedge word_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge word_clk or negedge reset_n) begin
+    if (!reset_n) begin
       w_i <= '0;
       w_q <= '0;
       w_tag <= '0;
@@ -375,8 +411,8 @@ module sif_combiner
     end
   end
 
-  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage_clk[1] or negedge reset_n) begin
+    if (!reset_n) begin
       t1_tag <= '0;
       t1_weight <= '0;
     end else begin
@@ -411,8 +447,8 @@ module sif_combiner
 
   assign square_pair = reduce(square_rows, TREE_ROWS);
 
-  always_ff @(posedge square_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge square_clk or negedge reset_n) begin
+    if (!reset_n) begin
       square_sum <= '0;
       square_carry <= '0;
     end else begin
@@ -431,8 +467,8 @@ module sif_combiner
 
   assign power_low_sum = {1'b0, square_sum[31:0]} + {1'b0, square_carry[31:0]};
 
-  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage_clk[2] or negedge reset_n) begin
+    if (!reset_n) begin
       power_low <= '0;
       power_low_carry <= 1'b0;
       high_sum <= '0;
@@ -445,8 +481,8 @@ module sif_combiner
     end
   end
 
-  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage_clk[3] or negedge reset_n) begin
+    if (!reset_n) begin
       power_high <= '0;
       t2_tag <= '0;
       t2_weight <= '0;
@@ -484,8 +520,8 @@ module sif_combiner
   assign weight_pair = reduce(weight_rows, 16);
   assign low_bits = {1'b0, weight_sum[31:0]} + {1'b0, weight_carry[31:0]};
 
-  always_ff @(posedge weight_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge weight_clk or negedge reset_n) begin
+    if (!reset_n) begin
       weight_sum <= '0;
       weight_carry <= '0;
     end else begin
@@ -494,8 +530,8 @@ module sif_combiner
     end
   end
 
-  always_ff @(posedge stage_clk[4] or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage_clk[4] or negedge reset_n) begin
+    if (!reset_n) begin
       low_upper <= '0;
       low_carry <= 1'b0;
     end else begin
@@ -510,6 +546,7 @@ module sif_combiner
   logic [TREE_ROWS*64-1:0] scaled_rows;
   logic [127:0] scaled_pair;
   logic [32:0] scaled_low;
+  logic [3:0]  read_pick;
   logic [15:0] scaled_upper;
   logic [31:0] contribution;
 
@@ -524,13 +561,15 @@ module sif_combiner
   assign scaled_low = {1'b0, scaled_pair[31:0]} + {1'b0, scaled_pair[95:64]} + {32'b0, low_carry};
   assign scaled_upper = scaled_pair[47:32] + scaled_pair[111:96];
 
-  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge stage_clk[5] or negedge reset_n) begin
+    if (!reset_n) begin
       contribution <= '0;
       t3_tag <= '0;
+      read_pick <= '0;
     end else begin
       contribution <= scaled_upper != 16'd0 || scaled_low[32] ? 32'hffff_ffff : scaled_low[31:0];
       t3_tag <= t2_tag;
+      read_pick <= 4'b0001 << {fill_image, t2_tag.half};
     end
   end
 
@@ -544,10 +583,15 @@ module sif_combiner
   logic [16:0] sum_high_carried;
   logic [32:0] sum;
 
-  assign old_pixel = t3_tag.half ? fill_read_data[63:32] : fill_read_data[31:0];
+  // The read data arrives late in the cycle, so the image and half are picked
+  // by a one-hot register set a cycle ahead. The images swap only while no
+  // word is in the pipeline, so fill_image is settled by then.
+  assign old_pixel = {32{read_pick[0]}} & fill_read_data[0][31:0]
+                   | {32{read_pick[1]}} & fill_read_data[0][63:32]
+                   | {32{read_pick[2]}} & fill_read_data[1][31:0]
+                   | {32{read_pick[3]}} & fill_read_data[1][63:32];
 
-  // The read data arrives late in the cycle, so both upper sums are formed
-  // before the lower carry is known.
+  // Both upper sums are formed before the lower carry is known.
   assign sum_low = {1'b0, old_pixel[15:0]} + {1'b0, contribution[15:0]};
   assign sum_high = {1'b0, old_pixel[31:16]} + {1'b0, contribution[31:16]};
   assign sum_high_carried = {1'b0, old_pixel[31:16]} + {1'b0, contribution[31:16]} + 17'd1;
@@ -558,8 +602,8 @@ module sif_combiner
   assign fill_half = age[6] ? t3_tag.half : t1_tag.half;
   assign fill_data = t3_tag.first ? contribution : (sum[32] ? 32'hffff_ffff : sum[31:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       view_done <= 1'b0;
     end else begin
       view_done <= age[6] & t3_tag.view_end;
@@ -569,11 +613,20 @@ module sif_combiner
   // Image swap, once the image's last write has gone and the other image has
   // finished streaming
   logic swap;
+  logic bist_arrived;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_arrived <= 1'b0;
+    end else begin
+      bist_arrived <= bist_running;
+    end
+  end
 
   assign swap = swap_pending && age == 7'd0 && !stream_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       swap_pending <= 1'b0;
       fill_image <= 1'b0;
       stream_start <= 1'b0;
@@ -584,7 +637,7 @@ module sif_combiner
       end else if (swap) begin
         swap_pending <= 1'b0;
       end
-      if (bist_running) begin
+      if (bist_arrived) begin
         fill_image <= 1'b0;
       end else if (swap) begin
         fill_image <= ~fill_image;
@@ -592,14 +645,15 @@ module sif_combiner
     end
   end
 
-  // Idle for the configuration, registered because it crosses the die. The
-  // image side only gets busy after the distributor has taken pings, so one
-  // cycle of delay never shows it idle too early.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Idle for the configuration, which registers it again on arrival. A view
+  // written by the distributor shows here as busy three cycles later, while
+  // the distributor itself stays busy for seven cycles after the beat that
+  // closed the view, so the block is never seen idle too early.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~in_valid & fifo_count == 4'd0 & views_queued == 3'd0 & age == 7'd0 & ~swap_pending & ~stream_start & ~stream_busy;
+      idle <= ~view_arrived & ~in_valid & fifo_count == 4'd0 & views_queued == 3'd0 & age == 7'd0 & ~swap_pending & ~stream_start & ~stream_busy;
     end
   end
 

@@ -60,6 +60,10 @@ module sif_config (
   logic [15:0] views_combined;
   logic [15:0] last_view;
   logic [95:0] status;
+  logic        combiner_idle_arrived;
+  logic        view_done_arrived;
+  logic [15:0] view_number_arrived;
+  logic        image_done_arrived;
 
   sif_sync request_synchronizer (
     .clk   (clk),
@@ -72,7 +76,7 @@ module sif_config (
   // so the command is taken from it once and every decision uses the copy.
   assign needs_idle = command == COMMAND_WRITE || command == COMMAND_BIST;
 
-  assign idle = distributor_idle & combiner_idle & ~bist_running;
+  assign idle = distributor_idle & combiner_idle_arrived & ~bist_running;
 
   assign serve = state == SERVE && request_sync && (!needs_idle || (idle && admission_held));
 
@@ -154,6 +158,21 @@ module sif_config (
     end
   end
 
+  // Arrival registers for the east strip's signals
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combiner_idle_arrived <= 1'b0;
+      view_done_arrived <= 1'b0;
+      view_number_arrived <= '0;
+      image_done_arrived <= 1'b0;
+    end else begin
+      combiner_idle_arrived <= combiner_idle;
+      view_done_arrived <= view_done;
+      view_number_arrived <= view_number;
+      image_done_arrived <= image_done;
+    end
+  end
+
   // Status counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,12 +180,12 @@ module sif_config (
       views_combined <= '0;
       last_view <= '0;
     end else begin
-      if (image_done) begin
+      if (image_done_arrived) begin
         images_out <= images_out + 16'd1;
       end
-      if (view_done) begin
+      if (view_done_arrived) begin
         views_combined <= views_combined + 16'd1;
-        last_view <= view_number;
+        last_view <= view_number_arrived;
       end
     end
   end

@@ -27,7 +27,7 @@ module sif_distributor
   output logic [15:0]  view_weight,
   output logic [15:0]  view_number,
   output logic         view_image_last,
-  input  logic [2:0]   views_queued,
+  input  logic         view_popped,
 
   input  logic         hold_request,
   output logic         admission_held,
@@ -66,6 +66,8 @@ module sif_distributor
   logic         stopped;
   logic         admit_ok;
   logic [2:0]   quiet_count;
+  logic [2:0]   views_held;
+  logic         view_freed;
 
   logic         stash_valid;
   logic [127:0] stash;
@@ -99,7 +101,7 @@ module sif_distributor
   // A pending write or BIST start closes admission at the first image
   // boundary that the stream reaches.
   assign stopped = ~cleared | bist_running | (hold_request & ~image_open);
-  assign admit_ok = ~stopped & credits_available & ({1'b0, views_queued} + {3'b0, view_write} < 4'd4);
+  assign admit_ok = ~stopped & credits_available & (views_held != 3'd4 | view_freed);
 
   // Framing
   always_comb begin
@@ -255,6 +257,21 @@ module sif_distributor
       if (close_view) begin
         view_image_last <= image_last;
       end
+    end
+  end
+
+  // View FIFO entries in use, counted here because the combiner's count is
+  // across the die. An entry is taken at the close of its view, before the
+  // combiner has written it, and is free again one cycle after the combiner's
+  // own count has dropped, once the pop pulse has crossed between two
+  // registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      view_freed <= 1'b0;
+      views_held <= '0;
+    end else begin
+      view_freed <= view_popped;
+      views_held <= views_held + {2'b0, close_view} - {2'b0, view_freed};
     end
   end
 

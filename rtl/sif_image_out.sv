@@ -14,7 +14,7 @@ module sif_image_out (
   input  logic [8:0]  fill_address,
   input  logic        fill_half,
   input  logic [31:0] fill_data,
-  output logic [63:0] fill_read_data,
+  output logic [63:0] fill_read_data [2],
 
   input  logic        stream_start,
   output logic        stream_busy,
@@ -55,14 +55,25 @@ module sif_image_out (
   logic        bist_read;
   logic [8:0]  bist_address;
   logic        bist_data;
+  logic        bist_clearing;
   logic [2:0]  bist_compare;
   logic [2:0]  bist_expected;
 
   assign stream_image = ~fill_image;
 
+  // East reset stage, as in the combiner
+  logic        reset_n;
+
+  sif_reset_sync east_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (reset_n)
+  );
+
   // Port registers beside the macros
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       port_read <= '0;
       port_write <= '0;
       port_address[0] <= '0;
@@ -91,8 +102,8 @@ module sif_image_out (
     .gated_clk   (port_clk)
   );
 
-  always_ff @(posedge port_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge port_clk or negedge reset_n) begin
+    if (!reset_n) begin
       port_mask <= '0;
       port_data <= '0;
     end else begin
@@ -101,14 +112,17 @@ module sif_image_out (
     end
   end
 
-  // BIST copy, one register stage like the lanes' inputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // BIST copy, one register stage like the lanes' inputs. It is also the
+  // arrival register of the bus from the west strip, so the clear is taken
+  // from the copy too.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
       bist_address <= '0;
       bist_data <= 1'b0;
+      bist_clearing <= 1'b0;
       bist_compare <= '0;
       bist_expected <= '0;
       bist_fail <= '0;
@@ -118,10 +132,11 @@ module sif_image_out (
       bist_read <= bist_rd;
       bist_address <= bist_addr;
       bist_data <= bist_wdata;
+      bist_clearing <= bist_clear;
       bist_compare <= {bist_compare[1:0], bist_rd};
       bist_expected <= {bist_expected[1:0], bist_expect};
       for (int image = 0; image < 2; image++) begin
-        if (bist_clear) begin
+        if (bist_clearing) begin
           bist_fail[image] <= 1'b0;
         end else if (bist_compare[2] && read_data[image] != {64{bist_expected[2]}}) begin
           bist_fail[image] <= 1'b1;
@@ -134,7 +149,7 @@ module sif_image_out (
   for (genvar image = 0; image < 2; image++) begin : g_image
     sif_sram_1p store (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
       .scan_mode  (scan_mode),
       .read       (port_read[image]),
       .write      (port_write[image]),
@@ -151,7 +166,8 @@ module sif_image_out (
     );
   end
 
-  assign fill_read_data = read_data[fill_image];
+  // Both words go to the combiner, which picks one with a register of its own
+  assign fill_read_data = read_data;
 
   // Stream
   logic        fetch_pending;
@@ -182,8 +198,8 @@ module sif_image_out (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       stream_busy <= 1'b0;
       image_done <= 1'b0;
       stream_address <= '0;
