@@ -66,6 +66,15 @@ asserted asynchronously and released through a two-flop synchronizer in its
 own domain. While ``scan_mode`` is 1, each synchronizer passes its reset port
 straight through, so the tester controls every flop's reset.
 
+The core synchronizer sits in the west strip and releases the distributor, the
+configuration and the BIST controller directly. The lanes, the combiner and the
+image store pass its output through a two-flop reset stage of their own, so
+their release is a register-to-register hop across the die and every reset
+tree is local to its region. If ``rst_n`` rises before clock edge 1, the west
+strip leaves reset at edge 2, and the lanes, the combiner and the image store
+at edge 4. Every signal between the west and east strips is registered at both
+ends with only wire between, which adds one cycle to each such path.
+
 .. list-table:: Resets
    :header-rows: 1
 
@@ -103,8 +112,8 @@ only has to let the synchronizers and the crossing handshakes settle. Four
 sees a dropped request and lowers its acknowledge. The ring's acknowledge
 synchronizer is preset to 1 by ``ring_rst_n``, so the ring accepts no new update
 until it has seen the real acknowledge low for two cycles after the release.
-Four ``clk`` cycles cover the core's reset synchronizer and the reset registers
-of the lanes.
+Four ``clk`` cycles cover the core's reset synchronizer and the reset stages
+of the lanes and the east strip.
 
 Echo stream and framing
 -----------------------
@@ -437,8 +446,7 @@ word on the chain only in cycles whose slot count (cycles since reset, modulo 8)
 equals (3L + 3) mod 8, so words from lanes 0 to 3 reach the combiner's input
 register in cycles 0, 2, 4 and 6 modulo 8, at most one every two cycles. The
 slot counters of all lanes are equal because every lane leaves reset in the
-same cycle. Each lane passes its ``rst_n`` through its own reset synchronizer,
-so it leaves reset two cycles after its ``rst_n`` rises.
+same cycle, two cycles after the core synchronizer releases.
 
 After its 256th word of a view a lane sends nothing for 16 cycles and then waits
 until its ``drn_hold`` is low. ``drn_hold`` is also high while the combiner has
@@ -456,7 +464,9 @@ when its ping-end mark passes the echo fetch), and once a
 cycle for eight cycles after each accumulator clear. The distributor keeps a
 credit count for each lane, which starts at zero after ``rst_n`` and at every
 BIST start, rises on that lane's ``ping_done``, falls when a ping is admitted,
-and is restored by the distributor after an abort that rewinds. A return and an
+and is restored by the distributor after an abort that rewinds. The
+distributor also counts the view FIFO entries itself. An entry is taken when
+its view closes and is free for admission one cycle after the combiner's pop. A return and an
 admission in the same cycle leave the count unchanged.
 
 Top
