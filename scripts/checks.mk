@@ -1,7 +1,7 @@
 # The project's own sign-off checks, on what signoff wrote for each level (include from the Makefile)
 
 CHECKS := build/checks
-LANE_OUT := build/signoff/sif_lane/OUT
+LANE_OUT := build/signoff/sif_lane
 TOP_OUT := build/signoff/sif/OUT
 LANE_DB := build/sif_lane/final.odb
 TOP_DB := build/sif/final.odb
