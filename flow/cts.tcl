@@ -6,11 +6,16 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 estimate_parasitics -placement
 
 # Clock tree
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-  -sink_clustering_max_diameter $cts(cluster_diameter_um) \
-  -distance_between_buffers $cts(buffer_distance_um) -repair_clock_nets \
-  -dont_use_dummy_load
+# A level with its own trunk builds it in its own script.
+if {[file exists flow/$level/clock.tcl]} {
+  source flow/$level/clock.tcl
+} else {
+  clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+    -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter_um) \
+    -distance_between_buffers $cts(buffer_distance_um) -repair_clock_nets \
+    -dont_use_dummy_load
+}
 set_propagated_clock [all_clocks]
 
 # Clock fanout

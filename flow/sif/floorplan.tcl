@@ -1,7 +1,7 @@
 # Top floorplan: outline, lanes, image memories, keep-outs, regions and pins
 source flow/open.tcl
 source flow/scan.tcl
-open_design $::env(INPUT)
+open_design $::env(INPUT) 0
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 # Top power grid: core ring, straps over the lanes, memory straps and taps
 source flow/open.tcl
-open_design $::env(INPUT)
+open_design $::env(INPUT) 0
 
 set db [ord::get_db]
 set block [ord::get_db_block]

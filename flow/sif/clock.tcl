@@ -1,0 +1,259 @@
+# Top clock tree: the corridor trunk to the lanes, the strips' own trees, and
+# delay to match the strips to the lanes' registers
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# A straight run of trunk buffers from one point to another, a buffer every
+# step or less; returns the net of the last one, which stands at the end.
+proc clock_run {name input x0 x1 y} {
+  global cts
+  set steps [expr {max(1, int(ceil(abs($x1 - $x0) / $cts(trunk_step_um))))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+    set net [clock_buffer ${name}_$step $cts(trunk_buffer) $x $y $net]
+  }
+  return $net
+}
+
+# Nets behind the clock gates of the given nets
+proc clock_gated_nets {nets} {
+  set found {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          $gated setSigType CLOCK
+          lappend found $gated {*}[clock_gated_nets [list $gated]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Lane internal insertion at the slow corner, the mean of the clock port's
+# early and late tree paths in the lane's Liberty
+proc lane_insertion {} {
+  set handle [open $::block_view($::floorplan(lane),slow)]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[0-9.\]+)" $text -> value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Register and memory clock pins below a net, through buffers and gates
+proc clock_sinks {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* $master]} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      lappend pins {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $pins
+}
+
+# Mean sink arrival of a branch: a strip's sinks below its net, or a lane's
+# registers behind its clock pin
+proc branch_arrival {kind name} {
+  global insertion
+  if {$kind eq "strip"} {
+    return [mean_arrival [clock_sinks [[ord::get_db_block] findNet $name]]]
+  }
+  return [expr {[get_property [get_pins $name] arrival_max_rise] + $insertion}]
+}
+
+# Loads of clk: the lane pins, and the strips' sinks on either side of the
+# die's middle
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set clock_net [[$block findBTerm clk] getNet]
+set lane_pins {}
+set strip_loads(west) {}
+set strip_loads(east) {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $floorplan(lane)} {
+    lappend lane_pins [list [$inst getName] $iterm]
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    lappend strip_loads([expr {$x < $middle_x ? "west" : "east"}]) $iterm
+  }
+}
+set lane_pins [lsort -dictionary -index 0 $lane_pins]
+foreach item $lane_pins {
+  [lindex $item 1] disconnect
+}
+foreach side {west east} {
+  foreach iterm $strip_loads($side) {
+    $iterm disconnect
+  }
+}
+
+# Trunk
+# The root stands above the clock pin in the middle of the corridor. A
+# centre node midway between lanes 1 and 2 feeds a west node between lanes 0
+# and 1 and an east node between lanes 2 and 3, so each pair of neighbours
+# shares the trunk up to its node, and every lane pin sees the same number of
+# buffers and the same length of wire.
+set lane_y [ord::dbu_to_microns [lindex [[[lindex $lane_pins 0 1] getInst] getLocation] 1]]
+set trunk_y [expr {([ord::dbu_to_microns [$core yMin]] + $lane_y) / 2}]
+set pin_x {}
+foreach item $lane_pins {
+  lassign [[lindex $item 1] getAvgXY] found x y
+  lappend pin_x [ord::dbu_to_microns $x]
+}
+lassign $pin_x x0 x1 x2 x3
+lassign [[$block findBTerm clk] getFirstPinLocation] found clock_x clock_y
+set clock_x [ord::dbu_to_microns $clock_x]
+set node_x(centre) [expr {($x1 + $x2) / 2}]
+set node_x(west) [expr {($x0 + $x1) / 2}]
+set node_x(east) [expr {($x2 + $x3) / 2}]
+
+set root [clock_buffer clk_trunk_root $cts(root_buffer) $clock_x $trunk_y $clock_net]
+set node(centre) [clock_run clk_trunk_centre $root $clock_x $node_x(centre) $trunk_y]
+foreach side {west east} {
+  set node($side) [clock_run clk_trunk_$side $node(centre) $node_x(centre) $node_x($side) $trunk_y]
+}
+foreach index {0 1 2 3} x $pin_x side {west west east east} {
+  set net [clock_run clk_trunk_lane$index $node($side) $node_x($side) $x $trunk_y]
+  [lindex $lane_pins $index 1] connect $net
+}
+
+# Strip branches
+# Each strip's sinks hang on a run from its node to the middle of the
+# strip's sinks, where the tree builder makes their own tree.
+set tree_nets {}
+foreach side {west east} {
+  set sum 0
+  foreach iterm $strip_loads($side) {
+    lassign [$iterm getAvgXY] found x y
+    incr sum $x
+  }
+  set strip_x [ord::dbu_to_microns [expr {$sum / [llength $strip_loads($side)]}]]
+  set strip_net($side) [clock_run clk_strip_$side $node($side) $node_x($side) $strip_x $trunk_y]
+  foreach iterm $strip_loads($side) {
+    $iterm connect $strip_net($side)
+  }
+  lappend tree_nets $strip_net($side)
+}
+set ring_net [[$block findBTerm ring_clk] getNet]
+lappend tree_nets $ring_net
+lappend tree_nets {*}[clock_gated_nets $tree_nets]
+set tree_names [lmap net $tree_nets {$net getName}]
+puts "clock trunk built, trees on [llength $tree_names] nets"
+
+clock_tree_synthesis -clk_nets [join $tree_names " "] -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter_um) \
+  -distance_between_buffers $cts(buffer_distance_um) -repair_clock_nets \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance
+# The strips' trees come out later than the lanes' registers, which are
+# the arrival at a lane's clock pin plus the lane's own insertion. Every
+# branch is delayed at its head until its sinks' mean arrival meets the
+# latest branch: delay cells while they fit, then buffers for the rest.
+set insertion [lane_insertion]
+set branches {}
+foreach side {west east} {
+  lappend branches [list clk_strip_${side}_1/A strip [$strip_net($side) getName]]
+}
+foreach index {0 1 2 3} {
+  lappend branches [list clk_trunk_lane${index}_1/A lane [lindex $lane_pins $index 0]/clk]
+}
+set target 0.0
+foreach branch $branches {
+  set target [expr {max($target, [branch_arrival {*}[lrange $branch 1 2]])}]
+}
+
+set serial 0
+foreach branch $branches {
+  lassign $branch head_name kind sinks
+  set head [get_pins $head_name]
+  set arrival [branch_arrival $kind $sinks]
+  set start $arrival
+  foreach master [list $cts(delay_cell) $cts(balance_buffer)] {
+    set step 0.0
+    while {$serial < 60} {
+      if {$target - $arrival < max($step, 0.05) / 2} {
+        break
+      }
+      set net [get_nets -of_objects $head]
+      lassign [[sta::sta_to_db_pin $head] getAvgXY] found x y
+      insert_buffer -buffer_cell $master -net $net -load_pins $head \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_balance_$serial -net_name clk_balance_net_$serial
+      # The new cell's name carries a suffix, so it is found from its load.
+      set head [get_pins $head_name]
+      set inserted [[sta::sta_to_db_pin $head] getNet]
+      $inserted setSigType CLOCK
+      incr serial
+      estimate_parasitics -placement
+      set before $arrival
+      set arrival [branch_arrival $kind $sinks]
+      set step [expr {$arrival - $before}]
+
+      # A cell that overshoots by more than it closes goes again.
+      if {$arrival - $target > $target - $before} {
+        foreach iterm [$inserted getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set last [$iterm getInst]
+          }
+        }
+        set input [[$last findITerm A] getNet]
+        [sta::sta_to_db_pin $head] disconnect
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $inserted
+        [sta::sta_to_db_pin $head] connect $input
+        set head [get_pins $head_name]
+        estimate_parasitics -placement
+        set arrival [branch_arrival $kind $sinks]
+        break
+      }
+    }
+  }
+  puts [format "clock branch %s: mean sink arrival %.3f ns, %.3f ns before balance, target %.3f ns" $head_name $arrival $start $target]
+}
