@@ -7,6 +7,14 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Diodes at hardened blocks' edges, where a level asks for them
+if {[file exists flow/$level/block_antennas.tcl]} {
+  source flow/$level/block_antennas.tcl
+  block_antennas_place
+  detailed_placement
+  global_connect
+}
+
 # Global route
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 foreach {layer adjustment} $route(layer_adjustments) {

@@ -15,6 +15,11 @@ proc read_corner {corner} {
   foreach macro $settings(macros) {
     read_liberty [kit_macro_view $macro lib $corner]
   }
+  if {[info exists settings(blocks)]} {
+    foreach block $settings(blocks) {
+      read_liberty $::block_view($block,$corner)
+    }
+  }
 }
 
 if {$view eq "abstract"} {

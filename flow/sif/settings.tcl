@@ -148,7 +148,7 @@ set decap(run_fill) 0.35
 set decap(edge_sites) 2
 
 # finish
-set finish(fill_rules) flow/sif_lane/fill.json
+set finish(fill_rules) flow/sif/fill.json
 set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # views
