@@ -15,12 +15,13 @@ proc clock_buffer {name master x y input} {
 
 # A straight run of trunk buffers from one point to another, a buffer every
 # step or less; returns the net of the last one, which stands at the end.
-proc clock_run {name input x0 x1 y} {
+proc clock_run {name input x0 y0 x1 y1} {
   global cts
-  set steps [expr {max(1, int(ceil(abs($x1 - $x0) / $cts(trunk_step_um))))}]
+  set steps [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) / $cts(trunk_step_um))))}]
   set net $input
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
     set net [clock_buffer ${name}_$step $cts(trunk_buffer) $x $y $net]
   }
   return $net
@@ -106,6 +107,7 @@ set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set clock_net [[$block findBTerm clk] getNet]
 set lane_pins {}
+set image_pins {}
 set strip_loads(west) {}
 set strip_loads(east) {}
 foreach iterm [$clock_net getITerms] {
@@ -115,6 +117,8 @@ foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $floorplan(lane)} {
     lappend lane_pins [list [$inst getName] $iterm]
+  } elseif {[[$inst getMaster] isBlock]} {
+    dict lappend image_pins [$inst getName] $iterm
   } else {
     lassign [$iterm getAvgXY] found x y
     lappend strip_loads([expr {$x < $middle_x ? "west" : "east"}]) $iterm
@@ -126,6 +130,11 @@ foreach item $lane_pins {
 }
 foreach side {west east} {
   foreach iterm $strip_loads($side) {
+    $iterm disconnect
+  }
+}
+dict for {name pins} $image_pins {
+  foreach iterm $pins {
     $iterm disconnect
   }
 }
@@ -151,12 +160,12 @@ set node_x(west) [expr {($x0 + $x1) / 2}]
 set node_x(east) [expr {($x2 + $x3) / 2}]
 
 set root [clock_buffer clk_trunk_root $cts(root_buffer) $clock_x $trunk_y $clock_net]
-set node(centre) [clock_run clk_trunk_centre $root $clock_x $node_x(centre) $trunk_y]
+set node(centre) [clock_run clk_trunk_centre $root $clock_x $trunk_y $node_x(centre) $trunk_y]
 foreach side {west east} {
-  set node($side) [clock_run clk_trunk_$side $node(centre) $node_x(centre) $node_x($side) $trunk_y]
+  set node($side) [clock_run clk_trunk_$side $node(centre) $node_x(centre) $trunk_y $node_x($side) $trunk_y]
 }
 foreach index {0 1 2 3} x $pin_x side {west west east east} {
-  set net [clock_run clk_trunk_lane$index $node($side) $node_x($side) $x $trunk_y]
+  set net [clock_run clk_trunk_lane$index $node($side) $node_x($side) $trunk_y $x $trunk_y]
   [lindex $lane_pins $index 1] connect $net
 }
 
@@ -171,12 +180,32 @@ foreach side {west east} {
     incr sum $x
   }
   set strip_x [ord::dbu_to_microns [expr {$sum / [llength $strip_loads($side)]}]]
-  set strip_net($side) [clock_run clk_strip_$side $node($side) $node_x($side) $strip_x $trunk_y]
+  set strip_net($side) [clock_run clk_strip_$side $node($side) $node_x($side) $trunk_y $strip_x $trunk_y]
   foreach iterm $strip_loads($side) {
     $iterm connect $strip_net($side)
   }
   lappend tree_nets $strip_net($side)
 }
+# Image memories
+# The tree builder would give the memories a tree of their own, earlier than
+# the registers, so each memory gets its own run from the east node instead
+# and is balanced below like any other branch.
+set image_index 0
+set image_heads {}
+dict for {name pins} $image_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set net [clock_run clk_image$image_index $node(east) $node_x(east) $trunk_y $x $trunk_y]
+  if {abs([ord::dbu_to_microns $y] - $trunk_y) > $cts(trunk_step_um) / 2} {
+    set net [clock_run clk_image${image_index}_north $net $x $trunk_y $x [ord::dbu_to_microns $y]]
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lappend image_heads [list clk_image${image_index}_1/A [$net getName]]
+  incr image_index
+}
+
 set ring_net [[$block findBTerm ring_clk] getNet]
 lappend tree_nets $ring_net
 lappend tree_nets {*}[clock_gated_nets $tree_nets]
@@ -201,6 +230,9 @@ set branches {}
 foreach side {west east} {
   lappend branches [list clk_strip_${side}_1/A strip [$strip_net($side) getName]]
 }
+foreach head $image_heads {
+  lappend branches [list {*}[lindex $head 0] strip [lindex $head 1]]
+}
 foreach index {0 1 2 3} {
   lappend branches [list clk_trunk_lane${index}_1/A lane [lindex $lane_pins $index 0]/clk]
 }
@@ -215,12 +247,8 @@ foreach branch $branches {
   set head [get_pins $head_name]
   set arrival [branch_arrival $kind $sinks]
   set start $arrival
-  foreach master [list $cts(delay_cell) $cts(balance_buffer)] {
-    set step 0.0
-    while {$serial < 60} {
-      if {$target - $arrival < max($step, 0.05) / 2} {
-        break
-      }
+  foreach master $cts(balance_cells) {
+    while {$serial < 80} {
       set net [get_nets -of_objects $head]
       lassign [[sta::sta_to_db_pin $head] getAvgXY] found x y
       insert_buffer -buffer_cell $master -net $net -load_pins $head \
@@ -234,10 +262,10 @@ foreach branch $branches {
       estimate_parasitics -placement
       set before $arrival
       set arrival [branch_arrival $kind $sinks]
-      set step [expr {$arrival - $before}]
 
-      # A cell that overshoots by more than it closes goes again.
-      if {$arrival - $target > $target - $before} {
+      # A cell that leaves the branch further from the target goes again,
+      # and the next smaller cell is tried.
+      if {abs($arrival - $target) >= abs($before - $target)} {
         foreach iterm [$inserted getITerms] {
           if {[$iterm isOutputSignal]} {
             set last [$iterm getInst]
@@ -250,7 +278,7 @@ foreach branch $branches {
         [sta::sta_to_db_pin $head] connect $input
         set head [get_pins $head_name]
         estimate_parasitics -placement
-        set arrival [branch_arrival $kind $sinks]
+        set arrival $before
         break
       }
     }
