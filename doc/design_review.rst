@@ -32,8 +32,11 @@ the row.
        bypass, and C, held for one cycle, reads at n + 3 while B writes.
      - serious
      - Hold while any issued operation on the same word is exactly two cycles
-       ahead, and check again every cycle. C issues at n + 4.
-     - ``footprint``
+       ahead, and check again every cycle. C issues at n + 4. Setup hands
+       over a ping at most every 22 cycles, so one-pixel pings never follow
+       each other this closely. The rule still binds where long boxes meet
+       and at view ends.
+     - ``footprint`` (long boxes that end on the next ping's first word)
    * - R3
      - Ping k's last pixel is dropped by the window test and ping k + 1 starts
        on the same word one cycle later. A hazard select fixed at issue takes a
@@ -68,7 +71,8 @@ the row.
      - serious
      - The status word crosses back as held data on the same synchronized
        handshake. Status reads are answered at once.
-     - ``ring``, ``reset_core``, ``reset_ring``
+     - ``ring``, ``bist_fault`` (each fail bit set by a planted memory fault
+       and cleared by the next run), ``reset_core``, ``reset_ring``
    * - R7
      - Lane 0 has an empty footprint and lane 3 a full one, both images are
        busy with ``img_tready`` low, and lane 0 starts draining a view of the
@@ -137,7 +141,10 @@ the row.
      - serious
      - After its 256th word of a view a lane stops by itself, waits a 16-cycle
        guard and then waits for ``drn_hold`` low.
-     - ``backpressure``
+     - ``backpressure``. A guard that is too short does not show at the top's
+       ports, because the hold reaches a lane 7 cycles after its word leaves,
+       inside the 8-cycle slot spacing, so only a check at the lane's own
+       ports could test the guard length
    * - S4
      - A reset of the ring alone during a transfer could load a mixed
        configuration into the core.
