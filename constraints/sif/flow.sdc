@@ -17,3 +17,4 @@ source $constraints/crossings.sdc
 set_input_delay {*}$ring_edge -add_delay -max 20.0 $scan_controls
 set_input_delay {*}$ring_edge -add_delay -min 0.0 $scan_controls
 set_false_path -from [get_clocks clk] -through $scan_controls -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $scan_controls -to [get_clocks clk]

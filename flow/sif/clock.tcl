@@ -263,9 +263,9 @@ foreach branch $branches {
       set before $arrival
       set arrival [branch_arrival $kind $sinks]
 
-      # A cell that leaves the branch further from the target goes again,
-      # and the next smaller cell is tried.
-      if {abs($arrival - $target) >= abs($before - $target)} {
+      # A cell that overshoots the target goes again, and the next smaller
+      # cell is tried.
+      if {$arrival > $target + $cts(balance_tolerance_ns)} {
         foreach iterm [$inserted getITerms] {
           if {[$iterm isOutputSignal]} {
             set last [$iterm getInst]

@@ -132,6 +132,7 @@ set cts(buffers) {sg13g2_buf_8}
 set cts(trunk_buffer) sg13g2_buf_16
 set cts(trunk_step_um) 400.0
 set cts(balance_cells) {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8 sg13g2_buf_2}
+set cts(balance_tolerance_ns) 0.03
 set cts(cluster_size) 8
 set cts(cluster_diameter_um) 100
 set cts(buffer_distance_um) 200
