@@ -19,6 +19,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 sif_lane_DESIGN := designs/sif_lane.json
 sif_DESIGN := design.json
 sif_lane_SDC := constraints/sif_lane/flow.sdc
+sif_lane_ECO := flow/eco.tcl
 sif_SDC := constraints/sif/flow.sdc
 
 .PHONY: FORCE
@@ -63,7 +64,7 @@ $$($(1)_OUT)/5_cts.odb: $$($(1)_OUT)/cts.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) cts openroad flow/cts.tcl $$($(1)_OUT)/4_place.odb
 
 $$($(1)_OUT)/groute.hash: $$($(1)_OUT)/5_cts.odb FORCE
-	$$(call stamp,$$@,$(1) settings place route decap,$$< flow/groute.tcl flow/decap.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place route decap groute,$$< flow/groute.tcl flow/decap.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/6_groute.odb: $$($(1)_OUT)/groute.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) groute openroad flow/groute.tcl $$($(1)_OUT)/5_cts.odb
 
@@ -72,10 +73,19 @@ $$($(1)_OUT)/droute.hash: $$($(1)_OUT)/6_groute.odb FORCE
 $$($(1)_OUT)/6_route.odb: $$($(1)_OUT)/droute.hash
 	$(RUN) $(1) droute openroad flow/droute.tcl $$($(1)_OUT)/6_groute.odb
 
-$$($(1)_OUT)/finish.hash: $$($(1)_OUT)/6_route.odb FORCE
+# ECO on the routed database, for a level that names its script in NAME_ECO
+$(1)_ROUTED := $$(if $$($(1)_ECO),$$($(1)_OUT)/6_eco.odb,$$($(1)_OUT)/6_route.odb)
+ifneq ($$($(1)_ECO),)
+$$($(1)_OUT)/eco.hash: $$($(1)_OUT)/6_route.odb FORCE
+	$$(call stamp,$$@,$(1) settings route eco views,$$< $$($(1)_ECO) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/6_eco.odb: $$($(1)_OUT)/eco.hash
+	SDC=$$($(1)_SDC) $(RUN) $(1) eco openroad $$($(1)_ECO) $$($(1)_OUT)/6_route.odb
+endif
+
+$$($(1)_OUT)/finish.hash: $$($(1)_ROUTED) FORCE
 	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl flow/$(1)/fill.json $(FLOW_COMMON))
 $$($(1)_OUT)/final.odb: $$($(1)_OUT)/finish.hash
-	$(RUN) $(1) finish openroad flow/finish.tcl $$($(1)_OUT)/6_route.odb
+	$(RUN) $(1) finish openroad flow/finish.tcl $$($(1)_ROUTED)
 
 # Stream: the kit's layer map, with the LEF paths counted from the DEF's folder
 $$($(1)_OUT)/klayout.lyt: flow/kit.tcl
@@ -102,6 +112,7 @@ $(1)-place: $$($(1)_OUT)/4_place.odb
 $(1)-cts: $$($(1)_OUT)/5_cts.odb
 $(1)-groute: $$($(1)_OUT)/6_groute.odb
 $(1)-route: $$($(1)_OUT)/6_route.odb
+$(1)-eco: $$($(1)_ROUTED)
 $(1)-finish: $$($(1)_OUT)/final.odb
 $(1)-gds: $$($(1)_OUT)/final.gds
 $(1)-views: $$($(1)_OUT)/final.gds $$($(1)_OUT)/$(1).lef $$($(1)_OUT)/$(1)_slow.lib $$($(1)_OUT)/$(1)_typ.lib $$($(1)_OUT)/$(1)_fast.lib \
@@ -112,7 +123,7 @@ $(1)-check-place: $$($(1)_OUT)/4_place.odb
 	SDC=$$($(1)_SDC) $(RUN) $(1) check_place openroad flow/check.tcl $$<
 	$(RUN) $(1) check_floorplan openroad scripts/check_floorplan.tcl $$<
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-finish $(1)-gds $(1)-views $(1)-check-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-finish $(1)-gds $(1)-views $(1)-check-place
 endef
 
 $(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))
@@ -128,6 +139,7 @@ lane-place: sif_lane-place
 lane-cts: sif_lane-cts
 lane-groute: sif_lane-groute
 lane-route: sif_lane-route
+lane-eco: sif_lane-eco
 lane-finish: sif_lane-finish
 lane-gds: sif_lane-gds
 lane-views: sif_lane-views
@@ -156,7 +168,7 @@ ci-xcheck:
 
 ci: ci-lane-place ci-lane-early ci-function-lane ci-function-top ci-top-early ci-xcheck
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-groute lane-route lane-finish lane-gds lane-views ci-lane-place ci-lane-early ci-function-lane ci-function-top ci-top-early ci-xcheck ci
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-groute lane-route lane-eco lane-finish lane-gds lane-views ci-lane-place ci-lane-early ci-function-lane ci-function-top ci-top-early ci-xcheck ci
 
 clean-lane:
 	rm -rf $(BUILD)/sif_lane

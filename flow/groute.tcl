@@ -31,7 +31,13 @@ repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin
 repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $route(hold_margin_ns)
 repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
-detailed_placement
+# A level whose long nets pass hardened blocks lets repair buffers that land
+# over a block move further, to the nearest rows beside it.
+if {[info exists groute(max_displacement_um)]} {
+  detailed_placement -max_displacement $groute(max_displacement_um)
+} else {
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $out/groute_congestion_repair.rpt
 estimate_parasitics -global_routing
 

@@ -122,6 +122,9 @@ set route(antenna_rounds) 3
 set route(slew_margin_pct) 20
 set route(cap_margin_pct) 20
 set route(block_antenna_cell) sg13g2_antennanp
+# Repair buffers on nets along a lane can land over it, up to half its
+# height from the nearest row.
+set groute(max_displacement_um) {800 800}
 
 # clock tree
 # The trunk runs in the corridor as a binary tree over the four lane clock
