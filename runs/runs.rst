@@ -49,3 +49,12 @@ Runs
      - 0
      - 1
      - 493,773
+   * - top first pass (sif_first_pass)
+     - 50081d3
+     - global route
+     - −1.311 (global route, flow constraints)
+     - −90.6 (global route)
+     - +0.015 (clock tree)
+     - 0
+     - not routed
+     - 341,354 (clock tree)
