@@ -3,7 +3,13 @@ source flow/open.tcl
 open_design $::env(INPUT) 0
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
-set route_args [list -or_seed $route(seed) -output_drc $out/droute_drc.rpt \
+# The ECO's database is routed again under a name of its own.
+set stage 6_route
+if {[info exists ::env(ROUTED)]} {
+  set stage $::env(ROUTED)
+}
+
+set route_args [list -or_seed $route(seed) -output_drc $out/${stage}_drc.rpt \
   -droute_end_iter $route(end_iteration) -verbose 1]
 detailed_route {*}$route_args
 
@@ -14,5 +20,5 @@ for {set round 0} {$round < $route(antenna_rounds) && [check_antennas] > 0} {inc
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $out/droute_antenna.rpt
-write_stage 6_route
+check_antennas -report_file $out/${stage}_antenna.rpt
+write_stage $stage
