@@ -73,13 +73,19 @@ $$($(1)_OUT)/droute.hash: $$($(1)_OUT)/6_groute.odb FORCE
 $$($(1)_OUT)/6_route.odb: $$($(1)_OUT)/droute.hash
 	$(RUN) $(1) droute openroad flow/droute.tcl $$($(1)_OUT)/6_groute.odb
 
-# ECO on the routed database, for a level that names its script in NAME_ECO
-$(1)_ROUTED := $$(if $$($(1)_ECO),$$($(1)_OUT)/6_eco.odb,$$($(1)_OUT)/6_route.odb)
+# ECO, for a level that names its script in NAME_ECO: the edits go into the
+# global-route database, judged on the extraction of its first detailed
+# route, and the result is routed again in full.
+$(1)_ROUTED := $$(if $$($(1)_ECO),$$($(1)_OUT)/6_eco_route.odb,$$($(1)_OUT)/6_route.odb)
 ifneq ($$($(1)_ECO),)
-$$($(1)_OUT)/eco.hash: $$($(1)_OUT)/6_route.odb FORCE
-	$$(call stamp,$$@,$(1) settings route eco views,$$< $$($(1)_ECO) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/6_route.spef: $$($(1)_OUT)/6_route.odb flow/extract.tcl
+	$(RUN) $(1) extract openroad flow/extract.tcl $$<
+$$($(1)_OUT)/eco.hash: $$($(1)_OUT)/6_groute.odb $$($(1)_OUT)/6_route.spef FORCE
+	$$(call stamp,$$@,$(1) settings place route eco views,$$< $$($(1)_OUT)/6_route.spef $$($(1)_ECO) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/6_eco.odb: $$($(1)_OUT)/eco.hash
-	SDC=$$($(1)_SDC) $(RUN) $(1) eco openroad $$($(1)_ECO) $$($(1)_OUT)/6_route.odb
+	SDC=$$($(1)_SDC) SPEF=$$($(1)_OUT)/6_route.spef $(RUN) $(1) eco openroad $$($(1)_ECO) $$($(1)_OUT)/6_groute.odb
+$$($(1)_OUT)/6_eco_route.odb: $$($(1)_OUT)/6_eco.odb flow/droute.tcl
+	ROUTED=6_eco_route $(RUN) $(1) eco_route openroad flow/droute.tcl $$<
 endif
 
 $$($(1)_OUT)/finish.hash: $$($(1)_ROUTED) FORCE
