@@ -652,6 +652,161 @@ def case_saturate(root):
     return case
 
 
+def case_hazards(root):
+    """Update holds behind a drain read and drain holds, in both accumulator slots."""
+    rng = random.Random(SEED + 9)
+    config = Config(x0=0, y0=0, pitch=EDGE_PITCH, phase_step=0x35A9)
+    case = Case(root, "hazards", config)
+    beats = []
+    view = [0x0A00]
+    weight = [rng.randint(0x2000, 0xFFFF)]
+    near = [0, 0, 0, 0]
+    wide = [1930] * 4
+    updates = [0]
+
+    def spot(word, dx=64, dy=64):
+        return (word % TILE_SIDE) * EDGE_PITCH + dx, (word // TILE_SIDE) * EDGE_PITCH + dy
+
+    def add(position, sz, starts, view_last=False, image_last=False, gap=0, box=None):
+        header, data = ping(*position, sz, view[0], weight[0], starts, random_windows(rng),
+                            view_last, image_last, gap)
+        pixels = model.box_pixels(config, header, 0)
+        if box is not None and pixels != box:
+            raise AssertionError(f"lane 0 box {pixels}, expected {box}")
+        if box is not None and not passing(config, header, 0, box[-1]):
+            raise AssertionError(f"lane 0 pixel {box[-1]} is dropped")
+        updates[0] += len(pixels)
+        beats.extend(data)
+        if view_last or image_last:
+            view[0] += 1
+            weight[0] = rng.randint(0x2000, 0xFFFF)
+        return pixels
+
+    def quiet():
+        add(spot(rng.randint(17, 238)), rng.randint(0, 2000), near, gap=20)
+
+    def probe(position, sz, starts):
+        header = Header(model.wrap(position[0], 18), model.wrap(position[1], 18), sz, 0, 0,
+                        tuple(starts), False, False)
+        return header, model.box_pixels(config, header, 0)
+
+    # Long boxes that end on a passing word, and large boxes of every size
+    # modulo 16 to bring the update count to a multiple of 16 at their ends
+    endings = []
+    while len(endings) < 40:
+        word = rng.choice([119, 137, 170, 204, 221])
+        position = spot(word, -rng.randint(9000, 26000), -rng.randint(9000, 26000))
+        sz = rng.randint(0, 12000)
+        starts = [rng.randint(150, 500)] * 4
+        header, box = probe(position, sz, starts)
+        if len(box) >= 24 and box[-1] == word and passing(config, header, 0, word):
+            endings.append((position, sz, starts, box))
+    padding = {0: ((rng.randint(0, 130000), rng.randint(0, 130000)), 0, wide, 256)}
+    for _ in range(20000):
+        position = (rng.randint(-140000, 140000), rng.randint(-140000, 140000))
+        starts = [rng.randint(1000, 1930)] * 4
+        _, box = probe(position, 0, starts)
+        residue = len(box) % 16
+        if len(box) >= 90 and (residue not in padding or len(box) > padding[residue][3]):
+            padding[residue] = (position, 0, starts, len(box))
+        if len(padding) == 16 and all(entry[3] >= 150 for entry in padding.values()):
+            break
+    padding = {residue: entry[:3] for residue, entry in padding.items()}
+
+    # Views that end on word 1 with no drain running, in slot 0 and then in
+    # slot 1, so the drain read of word 1 is held behind its last update
+    for _ in range(2):
+        add(spot(200), 300, near, box=[200])
+        add(spot(1), 900, near, view_last=True, box=[1])
+        quiet()
+        quiet()
+
+    # A long box whose last update is a 16th while a drain runs, so a drain
+    # read follows it and the next ping, which starts on the same word, is
+    # held by one cycle. Three large boxes before each pair keep the pair
+    # buffered, and the last of them sets the count. Four views alternate
+    # the slots.
+    add(spot(90), 1500, near, view_last=True, box=[90])
+    for index in range(16):
+        for _ in range(2):
+            add(spot(rng.randint(0, 255), rng.randint(-3000, 3000), rng.randint(-3000, 3000)),
+                rng.randint(0, 4000), wide)
+        position, sz, starts, box = rng.choice(endings)
+        add(*padding[-(updates[0] + len(box)) % 16])
+        add(position, sz, starts, box=box)
+        if updates[0] % 16 != 0:
+            raise AssertionError("the long box does not end on a 16th update")
+        add(spot(box[-1]), 300, near, view_last=index % 4 == 3, image_last=index == 15,
+            box=[box[-1]])
+    case.phase("survey", beats)
+    return case
+
+
+def case_reset_busy(root):
+    """Core resets with a drain stalled behind a held image, and in the middle of BIST."""
+    rng = random.Random(SEED + 10)
+    config = Config(x0=-3200, y0=-3200, pitch=200, phase_step=0x2D41)
+    case = Case(root, "reset_busy", config)
+
+    def full(sx, sy, view, weight, view_last=False, image_last=False):
+        starts = full_starts(config, (sx, sy, 2500))
+        _, data = ping(sx, sy, 2500, view, weight, starts, random_windows(rng), view_last, image_last)
+        return data
+
+    def around(index):
+        theta = math.radians(35.0 + 0.5 * index)
+        return round(40000 * math.cos(theta)), round(40000 * math.sin(theta))
+
+    # Two one-ping images and a closed view fill both image macros and the
+    # combiner while img_tready is low, so the drain of the closed view
+    # stalls under the two full pings that follow
+    beats = []
+    for index in range(2):
+        beats += full(*around(index), 0x0B00 + index, rng.randint(0x2000, 0xFFFF), image_last=True)
+    beats += full(*around(2), 0x0B02, rng.randint(0x2000, 0xFFFF), view_last=True)
+    beats += full(*around(3), 0x0B03, 0x8000) + full(*around(4), 0x0B03, 0x8000)
+    case.phase("stalled", beats)
+
+    # After the reset, a view of twelve pings in which every lane issues a
+    # number of updates that is not a multiple of 16, then a view of 16 full
+    # pings that runs while the first one drains. Three partial pings are
+    # needed, each with the sonar on the diagonal of some tiles, because a
+    # box that is partial on one axis only has a multiple of 16 pixels. The first of them is timed
+    # by the admission of the ping eight behind it.
+    case.reset(config)
+    beats = []
+    radius = 28000
+    for lanes, skew in (((0, 3), 0), ((1,), 3200), ((2,), -3200)):
+        sx, sy = radius + skew // 2, radius - skew // 2
+        starts = [0] * LANES
+        for lane in lanes:
+            for start in range(300, 700):
+                starts[lane] = start
+                probe = Header(sx, sy, 2500, 0, 0, tuple(starts), False, False)
+                if issued(config, probe)[lane] % 16 != 0:
+                    break
+        header, data = ping(sx, sy, 2500, 0x0B10, 0x9000, starts, random_windows(rng))
+        counts = issued(config, header)
+        if not all(counts[lane] % 16 != 0 for lane in lanes):
+            raise AssertionError(f"partial boxes {counts}")
+        beats += data
+    weight = rng.randint(0x4000, 0xFFFF)
+    for index in range(9):
+        beats += full(*around(11 + index), 0x0B10, 0x9000, view_last=index == 8)
+    for index in range(16):
+        beats += full(*around(22 + index), 0x0B11, weight, image_last=index == 15)
+    case.phase("after_drain", beats)
+
+    # After a reset in the middle of BIST, word 0 of every accumulator must
+    # be clear again
+    case.reset(config)
+    beats = []
+    for index in range(2):
+        beats += full(*around(40 + index), 0x0B20, 0xC000, image_last=index == 1)
+    case.phase("after_bist", beats)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "footprint": case_footprint,
@@ -662,6 +817,8 @@ CASES = {
     "reset_ring": case_reset_ring,
     "reset_both": case_reset_both,
     "saturate": case_saturate,
+    "hazards": case_hazards,
+    "reset_busy": case_reset_busy,
 }
 
 

@@ -265,35 +265,18 @@ module sif_tb;
     check_final(folder, views_before, images_before);
   endtask
 
-  // Runs
-  task automatic run_workload();
-    string folder;
-    int longest;
-    int shortest;
-    int measured;
-    int pings;
-    folder = {CASES, "/workload/survey"};
-    power_on();
-    configure(folder);
-    source.load(folder);
-    sink.load(folder);
-    @(negedge clk);
-    source.play_all();
-    wait_images(1);
-    $display("workload: image out %0d cycles after the last beat", sink.last_pixel[0] - source.accepted[source.count - 1]);
-    check_final(folder, 0, 0);
-
-    // Once eight pings wait in the lanes, header beat 0 of the next ping is
-    // taken when the last lane returns a credit on ping_done, that is when
-    // the echo fetch has issued the last read of the oldest ping in all four
-    // lanes. Two such handshakes in a row, both after a long wait, are
-    // therefore as far apart as two ping completions, as long as the delay
-    // from the credit to echo_tready is the same every time.
-    pings = source.count / PING_BEATS;
+  // Once eight pings wait in the lanes, header beat 0 of the next ping is
+  // taken when the last lane returns a credit on ping_done, that is when the
+  // echo fetch has issued the last read of the oldest ping in all four
+  // lanes. Two such handshakes in a row, both after a long wait, are
+  // therefore as far apart as two ping completions, as long as the delay
+  // from the credit to echo_tready is the same every time.
+  task automatic ping_intervals(input int first, input int last, output int measured,
+                                output int shortest, output int longest);
     longest = 0;
     shortest = 1 << 30;
     measured = 0;
-    for (int ping = 1; ping < pings; ping++) begin
+    for (int ping = first + 1; ping < last; ping++) begin
       int here;
       int prior;
       here = ping * PING_BEATS;
@@ -309,6 +292,26 @@ module sif_tb;
           shortest = interval;
       end
     end
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    string folder;
+    int longest;
+    int shortest;
+    int measured;
+    folder = {CASES, "/workload/survey"};
+    power_on();
+    configure(folder);
+    source.load(folder);
+    sink.load(folder);
+    @(negedge clk);
+    source.play_all();
+    wait_images(1);
+    $display("workload: image out %0d cycles after the last beat", sink.last_pixel[0] - source.accepted[source.count - 1]);
+    check_final(folder, 0, 0);
+
+    ping_intervals(0, source.count / PING_BEATS, measured, shortest, longest);
     if (measured < 24)
       fail($sformatf("only %0d ping intervals were taken at a full ping buffer", measured));
     $display("workload: %0d ping intervals at a full buffer, %0d to %0d cycles", measured, shortest, longest);
@@ -882,6 +885,69 @@ module sif_tb;
     run_phase(folder, 0, 0);
   endtask
 
+  task automatic run_hazards();
+    string folder;
+    folder = {CASES, "/hazards/survey"};
+    power_on();
+    configure(folder);
+    sink.ready_percent = 85;
+    run_phase(folder, 0, 0);
+  endtask
+
+  task automatic run_reset_busy();
+    string stalled;
+    string drained;
+    string tested;
+    logic [95:0] status;
+    int busy;
+    int longest;
+    int shortest;
+    int measured;
+    stalled = {CASES, "/reset_busy/stalled"};
+    drained = {CASES, "/reset_busy/after_drain"};
+    tested = {CASES, "/reset_busy/after_bist"};
+    power_on();
+    configure(stalled);
+
+    // Both images wait behind img_tready, so the drain of the next view
+    // stalls while the lanes issue the two full pings after it. Each view
+    // drains at one word every eight cycles behind a held slot switch, and
+    // the stall is reached about 6,000 cycles after the first beat.
+    source.load(stalled);
+    sink.load(stalled);
+    sink.hold_low = 1'b1;
+    @(negedge clk);
+    source.play_all();
+    repeat (8000) @(negedge clk);
+    if (!img_tvalid || sink.received != 0)
+      fail("the first image is not waiting at the image port");
+    $display("reset_busy: rst_n with the drain stalled behind two held images");
+    core_reset(4);
+    sink.hold_low = 1'b0;
+
+    // The first view after the reset has nothing to drain, and the second
+    // one's full pings must take at most 272 cycles while the first drains
+    configure(drained);
+    run_phase(drained, 0, 0);
+    ping_intervals(0, source.count / PING_BEATS, measured, shortest, longest);
+    $display("reset_busy: %0d ping intervals at a full buffer, %0d to %0d cycles", measured, shortest, longest);
+    if (measured < 8)
+      fail($sformatf("only %0d ping intervals were taken at a full ping buffer", measured));
+    if (longest > FULL_PING)
+      fail($sformatf("a ping at full footprint took %0d cycles after the reset, over %0d", longest, FULL_PING));
+
+    // rst_n while March C- holds ones in word 0 of every macro (M1 has
+    // written it and M2 has not reached it)
+    ring.command(96'd2, status, busy);
+    if (!status[2])
+      fail($sformatf("BIST is not running after its start: %s", describe(status)));
+    repeat (500) @(negedge clk);
+    $display("reset_busy: rst_n in the middle of BIST");
+    core_reset(4);
+    configure(tested);
+    run_phase(tested, 0, 0);
+  endtask
+
   // One BIST run over the ring, which must end with exactly the expected fail bits
   task automatic run_bist(input string label, input logic [17:0] expected);
     logic [95:0] status;
@@ -971,6 +1037,8 @@ module sif_tb;
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "bist_fault": run_bist_fault();
+      "hazards": run_hazards();
+      "reset_busy": run_reset_busy();
       default: fail($sformatf("no test is named %s", test));
     endcase
     $display("BENCH PASS");
