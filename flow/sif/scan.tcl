@@ -124,7 +124,13 @@ proc scan_stitch_chains {column_um} {
       lappend east_units [lindex $item 1]
     }
     set east_flops [scan_walk $east_units $column]
+    # The RTL joins lane 3's scan output to the port, so that net takes a name
+    # of its own before the port leaves it. Otherwise the netlist gives it the
+    # port's name, and the port a second driver.
     set lane_output [[$last_lane findITerm "$scan(outputs)\[$chain\]"] getNet]
+    if {[$lane_output getName] eq "$scan(outputs)\[$chain\]"} {
+      $lane_output rename "lane_scan_out_$chain"
+    }
     scan_drive_output "$scan(outputs)\[$chain\]" [scan_link $lane_output $east_flops]
     lappend lengths [expr {[llength $west_flops] + [llength $east_flops]}]
   }
