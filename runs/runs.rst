@@ -51,10 +51,10 @@ Runs
      - 493,773
    * - top first pass (sif_first_pass)
      - 50081d3
-     - global route
-     - −1.311 (global route, flow constraints)
-     - −90.6 (global route)
-     - +0.015 (clock tree)
+     - sign-off
+     - −0.437
+     - −0.872
+     - −0.042
      - 0
-     - not routed
-     - 341,354 (clock tree)
+     - see the record
+     - 353,841 (global route)

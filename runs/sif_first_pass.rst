@@ -1,8 +1,8 @@
 Top, first pass on the routed lane's views
 ==========================================
 
-The top was taken from synthesis through the clock tree and into global
-routing on the routed lane's own views (LEF abstract, Liberty written a
+The top was taken from synthesis to a filled GDS on the routed lane's own
+views (LEF abstract, Liberty written a
 corner a session, GDS). Every stage ran with ``NUM_THREADS=8``, on the RTL
 of commit 74f348c (registers at both ends of every west-east signal) and
 the flow of commit 50081d3. The figures below are at the slow corner under the flow's constraints (scan controls left free), which are
@@ -67,16 +67,28 @@ maximum of 3.52 ns. The lanes' registers reach at most about 3.7 ns (lane
 pin arrival plus the Liberty's late tree path of 1.72 ns), inside the
 specification's 5.1 ns. The spread over all sinks has not been measured flat
 yet. After the tree, setup misses by 0.62 ns on the image read data into
-``u_image_out/port_data`` and hold is met by 0.015 ns.
+``u_image_out/port_data`` and hold is met by 0.015 ns. The tree stage's
+report without derates gives the top's registers 1.67 to 3.56 ns at global
+route, where the lowest arrivals are the ring_clk flops, whose tree starts
+at its own port.
 
-Global route
-------------
+Global and detailed route
+-------------------------
 
 The first global route had no overflow (Metal2 25.8%, Metal3 23.7%), but the
 repair buffers that repair_design placed on nets along a lane landed over
 it, and legalization failed (DPL-0036 on eight ``wire*`` buffers). The stage
-now lets them move up to 800 um to the rows beside the lane. After global
-route, setup read −1.31 ns on the same image read path.
+now lets them move up to 800 um to the rows beside the lane (the largest
+move was 712 um). After repair, setup read −0.818 ns on the image read path
+and hold +0.063 ns. Detailed route reached no violation in four passes, two
+antenna rounds cleared nine nets, and 1,056 diodes stand at the lanes'
+edges. Decap covers 29.98% of the rows, and the spares 3.32% of the cell
+area with the farthest flop 120.7 um from a group. The stage times were
+17 s of synthesis, 127 s of placement, 339 s for the tree, 171 s of global
+route, 1,146 s of detailed route and 18 s of fill.
+
+.. image:: sif_layout.png
+   :width: 700
 
 .. list-table::
    :header-rows: 1
@@ -105,14 +117,44 @@ route, setup read −1.31 ns on the same image read path.
      - −0.622
      - −4.0
      - +0.015
+   * - global route
+     - 20,562
+     - 353,841
+     - −0.818
+     - −5.4
+     - +0.063
 
-What was not done
------------------
+Sign-off
+--------
 
-Detailed routing, fill, the GDS, the top's views and a whole sign-off run
-were not reached in this pass, so no DRC, LVS, antenna, IR or extracted
-timing figure exists for the top. ``signoff run signoff/sif.toml --early
-build/sif/4_place.odb`` passes (lock, exceptions, constrained, sdc). The
-image read path from the memories at the north and south edges of the east
-strip into ``u_image_out/port_data`` is the open timing cause, and needs the
-port register and its mux between the two memories' pin edges.
+``signoff run signoff/sif.toml --out build/signoff/sif`` on this layout
+failed on these items (the rest of its result is in the table of runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack, setup at slow (func, bist)
+     - −0.437 ns, 3 endpoints
+     - 171 rebuffer cells in chains on the image read path into ``u_image_out/port_data``
+   * - slack, hold at fast
+     - −0.042 ns, 6 endpoints
+     - image 1's BIST inputs from ``u_image_out/bist_compare``
+   * - electrical
+     - 754.2 fF against 600, 2.753 ns slew against 2.507
+     - nets along the corridor from the west strip to the east strip
+   * - structure
+     - 8 nets
+     - lane 3's scan output nets kept the ports' names
+   * - equiv, macros
+     - 8 of 1,528 inputs
+     - the chains pass the west strip's flops before ``u_lane0/scan_in``
+
+The scan output names are fixed in flow/sif/scan.tcl, and the database has
+not been rebuilt with it. Removing the chains of rebuffer cells after each setup repair, and
+repairing again, is the next fix for the setup miss. The project's own checks on this layout pass for decap (29.98%),
+spares (3.32%, 120.7 um) and TopMetal2 spacing (5.000 um at the closest).
+Flat timing, the top's clock check and the scan shift simulation through
+the routed top were not run.
