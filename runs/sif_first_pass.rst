@@ -67,10 +67,11 @@ maximum of 3.52 ns. The lanes' registers reach at most about 3.7 ns (lane
 pin arrival plus the Liberty's late tree path of 1.72 ns), inside the
 specification's 5.1 ns. The spread over all sinks has not been measured flat
 yet. After the tree, setup misses by 0.62 ns on the image read data into
-``u_image_out/port_data`` and hold is met by 0.015 ns. The tree stage's
-report without derates gives the top's registers 1.67 to 3.56 ns at global
-route, where the lowest arrivals are the ring_clk flops, whose tree starts
-at its own port.
+``u_image_out/port_data`` and hold is met by 0.015 ns. At global route,
+without derates, the top's 2,366 clk flops arrive at 2.91 to 3.56 ns and
+the 197 ring_clk flops at 1.67 to 1.80 ns. With the lanes' registers at
+their pin arrival plus 1.35 to 1.72 ns, the flat spread of clk may come
+close to the specification's 0.7 ns, and it has not been measured.
 
 Global and detailed route
 -------------------------
