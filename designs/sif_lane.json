@@ -66,7 +66,9 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=bist_fault"
+      "+test=bist_fault",
+      "+test=hazards",
+      "+test=reset_busy"
     ]
   },
   "spec": "doc/specification.rst",
