@@ -129,7 +129,12 @@ Sign-off
 --------
 
 ``signoff run signoff/sif.toml --out build/signoff/sif`` on this layout
-failed on these items (the rest of its result is in the table of runs):
+passed lock, design, size, antenna, placement, bench, crossings, parasitics,
+corners, coverage, grid, clocks, constrained, exceptions, sdc, macros,
+power, gatesim and routing, and static IR drop with the ten taps as the only
+sources stays at 0.28% or less on either rail. The antenna check notes that
+the lane's inputs have no antenna values to judge, which the diodes at its
+edges cover. It failed on these items:
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +154,7 @@ failed on these items (the rest of its result is in the table of runs):
    * - structure
      - 8 nets
      - lane 3's scan output nets kept the ports' names
-   * - equiv, macros
+   * - equiv and rtl, macros
      - 8 of 1,528 inputs
      - the chains pass the west strip's flops before ``u_lane0/scan_in``
 
