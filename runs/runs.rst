@@ -51,10 +51,10 @@ Runs
      - 493,773
    * - top first pass (sif_first_pass)
      - 50081d3
-     - sign-off
+     - sign-off, stopped in DRC
      - −0.437
      - −0.872
      - −0.042
      - 0
-     - see the record
+     - not judged
      - 353,841 (global route)

@@ -158,6 +158,10 @@ edges cover. It failed on these items:
      - 8 of 1,528 inputs
      - the chains pass the west strip's flops before ``u_lane0/scan_in``
 
+The run did not end. While DRC and LVS ran, the kernel's out-of-memory
+killer stopped its main process (9.8 GB resident), so drc, lvs, mutants and
+levels have no result and the run gave no verdict.
+
 The scan output names are fixed in flow/sif/scan.tcl, and the database has
 not been rebuilt with it. Removing the chains of rebuffer cells after each setup repair, and
 repairing again, is the next fix for the setup miss. The project's own checks on this layout pass for decap (29.98%),
