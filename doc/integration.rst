@@ -144,15 +144,19 @@ current image has streamed out, and the ring stays busy until then.
 Not signed off yet
 ------------------
 
-This list is kept current with the open items of the sign-off configuration.
+The block is not signed off. The open items stand in ``signoff/pending`` with
+their figures. In short:
 
-- The RTL of the lane and of the top, the reference model and the testbench
-  are not complete, so no testbench run, coverage, mutant or gate-level result
-  exists yet.
-- No level has been routed. Every timing, IR, DRC and LVS figure above is an
-  estimate or a plan.
-- The make target that collects the hand-off views is not written yet. The
-  lane's LEF, Liberty and GDS paths are those that the top's sign-off
-  configuration reads, and the other names in the table are planned.
-- The supply taps are placed from the planned die, not from the top's
-  floorplan.
+- The lane's whole run misses hold by 0.025 ns at 11 echo-bank inputs and load
+  on 11 chain nets (an ECO stage on the routed lane addresses both), and its
+  TopMetal2 density is judged only in the top's GDS.
+- The top's first whole run misses setup by 0.437 ns on the image read path
+  and hold by 0.042 ns at image 1's BIST pins, has eight scan outputs with two
+  drivers (fixed in the scan script, layout not rebuilt), and its DRC and LVS
+  were not judged because the run ran out of memory.
+- Flat timing of the hierarchy, the flat clock-tree check and the scan shift
+  simulation through the routed top have not been run.
+- The RTL is not frozen yet.
+- The supply taps are those that the top's grid stage prints, and the tables
+  above give the hand-off paths that ``make sif_lane-views`` and
+  ``make sif-views`` write.
