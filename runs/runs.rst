@@ -58,3 +58,12 @@ Runs
      - 0
      - not judged
      - 353,841 (global route)
+   * - lane hold and load ECO (sif_lane_eco)
+     - 52bc6ea
+     - sign-off
+     - +0.134
+     - 0
+     - +0.004
+     - 0
+     - 1
+     - 498,515
