@@ -120,9 +120,12 @@ and an SDC per mode) were written again from the ECO's final database. The
 detailed route of the ECO took 2,144 s, on cores shared with the top's own
 route, and the ECO stage itself 60 s.
 
+After the rows were removed, ``signoff run signoff/sif_lane.toml --only
+slack,electrical,record`` passed slack and record and left electrical open
+under its row. No whole run was made after that change.
+
 Not checked here: the own scripts (clock tree, decap share, spares) were not
-run again on the ECO's database, and no sign-off run was made after the
-pending rows were removed. The make targets were not used for this run,
+run again on the ECO's database. The make targets were not used for this run,
 because the common scripts changed after the second pass and make would
 have rebuilt the lane from synthesis. Each stage was started with
 flow/run_stage.sh exactly as make starts it.
