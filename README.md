@@ -12,31 +12,31 @@ BIST. The design holds 18 SRAM macros.
 ![The routed top, sif: west strip, four lanes, east strip with the two image SRAMs](runs/sif_layout.png)
 
 The design is **not signed off**. Both levels have a filled GDS. The lane's
-whole sign-off run ends with four open items, and the top's first whole run was
+whole sign-off run after its hold and load ECO leaves two open items, and the top's first whole run was
 stopped by the machine's memory limit while DRC and LVS ran, after timing, IR
 and the function checks had been judged. Every open item is listed in
 `signoff/pending` with its figure, and the RTL is not yet frozen.
 
 ## Targets and results
 
-Lane figures are from `signoff run signoff/sif_lane.toml` at commit 0d694e9
-(record in `runs/sif_lane_first_pass.rst`), top figures from
+Lane figures are from `signoff run signoff/sif_lane.toml --record` on the ECO
+database of commit 52bc6ea (record in `runs/sif_lane_eco.rst`), top figures from
 `signoff run signoff/sif.toml` on the top of commit 50081d3 with the RTL of
 74f348c (record in `runs/sif_first_pass.rst`), except where a stage is named.
 
 | target | specification | lane | top |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.378 ns slow, +2.509 ns fast | setup -0.437 ns slow, 3 endpoints on the image read path (open) |
-| hold | 50 ps uncertainty, slow and fast | -0.025 ns at 11 echo-bank inputs (open) | -0.042 ns fast, 6 endpoints at image 1's BIST pins (open) |
+| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.134 ns slow | setup -0.437 ns slow, 3 endpoints on the image read path (open) |
+| hold | 50 ps uncertainty, slow and fast | +0.004 ns fast, +0.185 ns slow | -0.042 ns fast, 6 endpoints at image 1's BIST pins (open) |
 | throughput | a full ping in at most 272 cycles | 272 cycles (`FIGURE ping_cycles`, workload run) | |
 | insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.048 ns | about 3.7 ns at global route (estimate; flat check not run) |
 | skew | at most 0.7 ns | 0.333 ns | flat spread not measured |
-| utilization | lanes at 54% | 54.9% in 1,440 x 1,402.38 um | |
+| utilization | lanes at 54% | 55.2% in 1,440 x 1,402.38 um | |
 | channels | at most 40 um | | 39.84 um, die 7,041.60 x 1,587.60 um |
 | IR drop | 0.8% per level at the workload power | VDD 0.08%, VSS 0.07% | VDD 0.18%, VSS 0.28% |
 | decap | at least 3% of row area | 24.4% | 29.98% |
 | spares | at least 1.5% of cell area, every flop within 150 um | 2.04%, 137 um | 3.32%, 120.7 um |
-| DRC, LVS, antennas | none | DRC 1 (TM2.c density, judged at the top), LVS clean, antennas 0 | router clean; DRC and LVS not judged (run stopped) |
+| DRC, LVS, antennas | none | DRC 1 (TM2.c density, judged at the top), LVS clean, antennas 0; 2 SRAM read pins at 70 fF against 64 fF (open) | router clean; DRC and LVS not judged (run stopped) |
 | BIST | March C- on all 18 macros, passes on the final netlist | gate simulation passes on the synthesized lane | gate simulation passes; final-netlist BIST to be rerun after the scan fix |
 | cells | about 18,000 a lane, 12,500 at the top | 30,169 placed instances (`PHASE_ENTRIES` 256) | 17,890 placed instances |
 
