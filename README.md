@@ -20,7 +20,8 @@ and the function checks had been judged. Every open item is listed in
 ## Targets and results
 
 Lane figures are from `signoff run signoff/sif_lane.toml --record` on the ECO
-database of commit 52bc6ea (record in `runs/sif_lane_eco.rst`), top figures from
+database of commit 52bc6ea (record in `runs/sif_lane_eco.rst`), except the lane's insertion, spread,
+decap and spare figures, which come from its run at 0d694e9 before the ECO, top figures from
 `signoff run signoff/sif.toml` on the top of commit 50081d3 with the RTL of
 74f348c (record in `runs/sif_first_pass.rst`), except where a stage is named.
 
