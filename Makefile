@@ -38,8 +38,8 @@ $(1)_RTL := $$(call json_files,$$($(1)_DESIGN))
 $(1)_CONSTRAINTS := $$($(1)_SDC) constraints/$(1)/clocks.sdc constraints/$(1)/io.sdc
 $(1)_OUT := $(BUILD)/$(1)
 
-$$($(1)_OUT)/synth.hash: FORCE
-	$$(call stamp,$$@,$(1) settings synth,$$($(1)_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl)
+$$($(1)_OUT)/synth.hash: $$($(1)_BLOCK_VIEWS) FORCE
+	$$(call stamp,$$@,$(1) settings synth,$$($(1)_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/synth.v: $$($(1)_OUT)/synth.hash
 	RTL_FILES="$$($(1)_RTL)" $(RUN) $(1) synth yosys flow/synth.tcl
 
@@ -98,7 +98,7 @@ $$($(1)_OUT)/klayout.lyt: flow/kit.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $$@ \
 	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM)/lef/$(2).lef $(3) \
 	  --reference-dir $$($(1)_OUT) --map-files $(KIT)/sg13g2.map
-$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt $(4)
 	flow/stream.sh $(1) $$($(1)_OUT) "$(KIT)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(2).gds $(4)"
 
 # Hand-off views, each corner in a session of its own
@@ -134,7 +134,10 @@ endef
 
 $(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))
 
-# Top, on the routed lane's views, which lane-views makes first
+# Top, on the routed lane's views, which lane-views makes first: every stage
+# of the top runs again when the content of the lane's abstract or Liberty
+# changes, and its stream when the lane's GDS does.
+sif_BLOCK_VIEWS := $(BUILD)/sif_lane/sif_lane.lef $(BUILD)/sif_lane/sif_lane_slow.lib $(BUILD)/sif_lane/sif_lane_typ.lib $(BUILD)/sif_lane/sif_lane_fast.lib
 $(eval $(call level_stages,sif,RM_IHPSG13_1P_512x64_c2_bm_bist,$(BUILD)/sif_lane/sif_lane.lef,$(BUILD)/sif_lane/final.gds))
 
 # Short names

@@ -144,6 +144,59 @@ foreach item [long_nets] {
   incr splits
 }
 
+# Memory read pins
+# Repair after global route put the first buffer of some read data nets up
+# to 150 um from the memory's pin, which loads the pin with up to 70 fF of
+# extracted wire against its 64 fF limit. Each memory output whose nearest
+# load lies beyond eco(macro_reach_um) gets a buffer eco(macro_buffer_um)
+# from its pin, on the way to its loads.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+      lappend pins [get_pins [pin_name $load]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {$nearest eq "" || $nearest <= [ord::microns_to_dbu $eco(macro_reach_um)]} {
+      continue
+    }
+    set dx [expr {double($sum_x) / [llength $pins] - $pin_x}]
+    set dy [expr {double($sum_y) / [llength $pins] - $pin_y}]
+    set length [expr {max(1.0, hypot($dx, $dy))}]
+    set step [ord::microns_to_dbu $eco(macro_buffer_um)]
+    set x [expr {round($pin_x + $dx / $length * $step)}]
+    set y [expr {round($pin_y + $dy / $length * $step)}]
+    set net_args {}
+    if {[llength $pins] > 1} {
+      set net_args [list -net [get_nets [$net getName]]]
+    }
+    insert_buffer -buffer_cell $eco(macro_buffer) {*}$net_args -load_pins $pins \
+      -location [list [microns $x] [microns $y]] -buffer_name eco_macro_$macro_buffers -net_name eco_macro_net_$macro_buffers
+    incr macro_buffers
+  }
+}
+
 # Hold
 repair_timing -hold -hold_margin $eco(hold_margin_ns) -setup_margin $eco(setup_keep_ns)
 
@@ -201,6 +254,6 @@ write_stage 6_eco
 # The estimate after an incremental global route reads hold up to 0.45 ns
 # worse than a fresh global route of the same database, so only the counts
 # are reported here. The routed result is judged by sign-off.
-puts $report "$splits split buffers, $delays delay cells"
+puts $report "$splits split buffers, $macro_buffers memory output buffers, $delays delay cells"
 close $report
 exec cat $out/eco.rpt >@ stdout

@@ -135,19 +135,27 @@ set decap(run_fill) 0.35
 set decap(edge_sites) 2
 
 # ECO on the routed database
-# Hold is repaired on extracted parasitics with 0.06 ns to spare, since the
-# 0.1 ns margin at global route left 0.025 ns of misses at sign-off. A round
+# Hold is repaired on extracted parasitics with 0.08 ns to spare: the 0.1 ns
+# margin at global route left 0.025 ns of misses at sign-off, 0.06 ns on the
+# extraction left 0.004 ns at the fast corner, and flat timing of the whole
+# hierarchy reads hold inside a block a few picoseconds worse than the block
+# alone. A round
 # runs again while hold is under 0.02 ns or a long net remains. A 700 um wire
 # loads its driver with about 190 fF at the slow corner, well inside the
 # 300 fF limit.
 set eco(rounds) 2
-set eco(hold_margin_ns) 0.06
+set eco(hold_margin_ns) 0.08
 set eco(hold_floor_ns) 0.02
 set eco(setup_keep_ns) 0.05
 set eco(delay_cell) sg13g2_dlygate4sd1_1
 set eco(delay_setup_ns) 1.0
 set eco(split_um) 700
 set eco(split_buffer) sg13g2_buf_2
+# A memory output whose nearest load lies over 40 um away (about 10 fF of
+# wire) gets a buffer 12 um from its pin.
+set eco(macro_reach_um) 40
+set eco(macro_buffer_um) 12
+set eco(macro_buffer) sg13g2_buf_4
 
 # finish
 set finish(fill_rules) flow/sif_lane/fill.json
