@@ -21,8 +21,10 @@ sif_DESIGN := design.json
 sif_lane_SDC := constraints/sif_lane/flow.sdc
 sif_lane_ECO := flow/eco.tcl
 sif_SDC := constraints/sif/flow.sdc
+sif_ECO := flow/eco.tcl
 
 .PHONY: FORCE
+.DELETE_ON_ERROR:
 FORCE:
 
 # stamp: hash file, the settings arrays it covers, and its input files
@@ -49,22 +51,22 @@ $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/floorplan.hash
 	$(RUN) $(1) floorplan openroad flow/$(1)/floorplan.tcl $$($(1)_OUT)/synth.v
 
 $$($(1)_OUT)/pdn.hash: $$($(1)_OUT)/2_floorplan.odb FORCE
-	$$(call stamp,$$@,$(1) settings floorplan pdn,$$< flow/$(1)/pdn.tcl $(FLOW_COMMON))
+	$$(call stamp,$$@,$(1) settings floorplan pdn,$$< flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/tm2_spacing.tcl) $(FLOW_COMMON))
 $$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/pdn.hash
 	$(RUN) $(1) pdn openroad flow/$(1)/pdn.tcl $$($(1)_OUT)/2_floorplan.odb
 
 $$($(1)_OUT)/place.hash: $$($(1)_OUT)/3_pdn.odb FORCE
-	$$(call stamp,$$@,$(1) settings place scan spare route,$$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place scan spare route,$$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $$(wildcard $$(foreach hook,scan spares memory_hold,flow/$(1)/$$(hook).tcl)) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/4_place.odb: $$($(1)_OUT)/place.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) place openroad flow/place.tcl $$($(1)_OUT)/3_pdn.odb
 
 $$($(1)_OUT)/cts.hash: $$($(1)_OUT)/4_place.odb FORCE
-	$$(call stamp,$$@,$(1) settings place cts route,$$< flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place cts route,$$< flow/cts.tcl flow/report.tcl $$(wildcard flow/$(1)/clock.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/5_cts.odb: $$($(1)_OUT)/cts.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) cts openroad flow/cts.tcl $$($(1)_OUT)/4_place.odb
 
 $$($(1)_OUT)/groute.hash: $$($(1)_OUT)/5_cts.odb FORCE
-	$$(call stamp,$$@,$(1) settings place route decap groute,$$< flow/groute.tcl flow/decap.tcl flow/report.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place route decap groute,$$< flow/groute.tcl flow/decap.tcl flow/repair.tcl flow/report.tcl $$(wildcard flow/$(1)/block_antennas.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/6_groute.odb: $$($(1)_OUT)/groute.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) groute openroad flow/groute.tcl $$($(1)_OUT)/5_cts.odb
 
@@ -89,7 +91,7 @@ $$($(1)_OUT)/6_eco_route.odb: $$($(1)_OUT)/6_eco.odb flow/droute.tcl
 endif
 
 $$($(1)_OUT)/finish.hash: $$($(1)_ROUTED) FORCE
-	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl flow/$(1)/fill.json $(FLOW_COMMON))
+	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl flow/$(1)/fill.json $$(wildcard flow/$(1)/fill.tcl) $(FLOW_COMMON))
 $$($(1)_OUT)/final.odb: $$($(1)_OUT)/finish.hash
 	$(RUN) $(1) finish openroad flow/finish.tcl $$($(1)_ROUTED)
 
@@ -98,7 +100,7 @@ $$($(1)_OUT)/klayout.lyt: flow/kit.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $$@ \
 	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM)/lef/$(2).lef $(3) \
 	  --reference-dir $$($(1)_OUT) --map-files $(KIT)/sg13g2.map
-$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt $(4)
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt flow/stream.sh $$(wildcard flow/$(1)/gds_fill.py) $(4)
 	flow/stream.sh $(1) $$($(1)_OUT) "$(KIT)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(2).gds $(4)"
 
 # Hand-off views, each corner in a session of its own

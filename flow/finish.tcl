@@ -12,6 +12,9 @@ global_connect
 # The lane's own rules fill Metal2 to Metal5 more closely than the platform's
 # and leave TopMetal2 empty for the top's straps.
 density_fill -rules $finish(fill_rules)
+if {[file exists flow/$level/fill.tcl]} {
+  source flow/$level/fill.tcl
+}
 
 write_db $out/final.odb
 write_def $out/final.def

@@ -1,6 +1,7 @@
 # Global route, timing repair on routed parasitics, antenna repair and decap
 source flow/open.tcl
 source flow/decap.tcl
+source flow/repair.tcl
 open_design $::env(INPUT)
 set_dont_use $place(dont_use)
 set_propagated_clock [all_clocks]
@@ -27,8 +28,21 @@ estimate_parasitics -global_routing
 # Timing repair
 # Moved and new cells are routed again incrementally.
 global_route -start_incremental
-repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct)
+# A level that gives route(max_wire_um) has repeaters put on longer wires.
+set wire_args {}
+if {[info exists route(max_wire_um)]} {
+  set wire_args [list -max_wire_length $route(max_wire_um)]
+}
+repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct) {*}$wire_args
 repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
+# A level that asks for it has the chains of rebuffer cells that the earlier
+# repairs strung taken out, and setup repaired again without them.
+if {[info exists route(remove_chains)] && $route(remove_chains)} {
+  if {[remove_rebuffer_chains] > 0} {
+    repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct) {*}$wire_args
+    repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
+  }
+}
 repair_timing -hold -hold_margin $route(hold_margin_ns)
 repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
 # A level whose long nets pass hardened blocks lets repair buffers that land

@@ -17,4 +17,11 @@ if [ $status -ne 0 ] || grep -q '^\[ERROR\]\|^ERROR' $folder/logs/stream.log; th
   tail -n 20 $folder/logs/stream.log
   exit 1
 fi
+# A level's own fill, drawn in the GDS alone
+if [ -f flow/$level/gds_fill.py ]; then
+  $PYTHON_EXE flow/$level/gds_fill.py $folder/final.gds $level > $folder/logs/gds_fill.log 2>&1 || {
+    tail -n 20 $folder/logs/gds_fill.log
+    exit 1
+  }
+fi
 echo "$level stream done"

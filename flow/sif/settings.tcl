@@ -121,6 +121,16 @@ set route(end_iteration) 64
 set route(antenna_rounds) 3
 set route(slew_margin_pct) 20
 set route(cap_margin_pct) 20
+# Nets that run the corridor from the west strip to the east strip had
+# repeaters 2 to 3 mm apart, which loaded them with up to 754 fF of extracted
+# wire against 600 fF, and one input saw a 2.75 ns slew. An 800 um wire is
+# about 200 fF at the slow corner.
+set route(max_wire_um) 800
+# Setup repair strung up to 30 rebuffer cells in a chain on the combiner's
+# carry paths (3.5 ns on u_combiner/read_pick to u_image_out/port_data, which
+# then missed by 0.44 ns). The chains are taken out after the first repair at
+# global route, and setup is repaired again.
+set route(remove_chains) 1
 set route(block_antenna_cell) sg13g2_antennanp
 # Repair buffers on nets along a lane can land over it, up to half its
 # height from the nearest row.
@@ -149,6 +159,23 @@ set decap(reach_um) 20.0
 set decap(near_share) 0.7
 set decap(run_fill) 0.35
 set decap(edge_sites) 2
+
+# ECO on the routed database
+# Hold is repaired on the extracted parasitics of the first detailed route
+# with 0.08 ns to spare, as in the lane: hold repair at global route, with
+# 0.1 ns on estimated wires, left image 1's BIST inputs 0.042 ns short at the
+# fast corner. Any net whose far loads lie over 1,000 um from its driver gets
+# a buffer half way. Chain hops between lanes cross a 40 um channel, so only
+# a memory or lane output with no load within 80 um gets a buffer at its pin.
+set eco(hold_margin_ns) 0.08
+set eco(setup_keep_ns) 0.05
+set eco(delay_cell) sg13g2_dlygate4sd1_1
+set eco(delay_setup_ns) 1.0
+set eco(split_um) 1000
+set eco(split_buffer) sg13g2_buf_4
+set eco(macro_reach_um) 80
+set eco(macro_buffer_um) 12
+set eco(macro_buffer) sg13g2_buf_4
 
 # finish
 set finish(fill_rules) flow/sif/fill.json

@@ -139,13 +139,10 @@ set decap(edge_sites) 2
 # margin at global route left 0.025 ns of misses at sign-off, 0.06 ns on the
 # extraction left 0.004 ns at the fast corner, and flat timing of the whole
 # hierarchy reads hold inside a block a few picoseconds worse than the block
-# alone. A round
-# runs again while hold is under 0.02 ns or a long net remains. A 700 um wire
-# loads its driver with about 190 fF at the slow corner, well inside the
-# 300 fF limit.
-set eco(rounds) 2
+# alone. The ECO is one round. A net whose far loads lie over 700 um from
+# its driver gets a buffer half way: a 700 um wire loads its driver with
+# about 190 fF at the slow corner, well inside the 300 fF limit.
 set eco(hold_margin_ns) 0.08
-set eco(hold_floor_ns) 0.02
 set eco(setup_keep_ns) 0.05
 set eco(delay_cell) sg13g2_dlygate4sd1_1
 set eco(delay_setup_ns) 1.0
