@@ -50,7 +50,7 @@ every height a whole number of rows, so the lanes sit on the top's row grid,
 and that puts the channels at 39.84 um, inside the specification's 40 um limit.
 The west strip is 150.24 um rather than 160 um so that no TopMetal2 strap
 comes within 5 um of the ring's west side. The lanes are at x = 240.48,
-1,720.32, 3,200.16 and 4,680.00 um and y = 132.30 um. The channels They hold only straight
+1,720.32, 3,200.16 and 4,680.00 um and y = 132.30 um. The channels hold only straight
 Metal3 wires from one lane's east pins to the next lane's west pins at the same
 height, so a hop is 40 um long.
 
@@ -124,6 +124,40 @@ commit 29020f6). At 54% the core must then be (602,600 + 475,000) / 0.54 =
 (1,394.82 um) in a 1,402.38 um die. The band between the macro rows is
 1,394.82 − 2 x 219.77 = 955 um high. Decap and spares are placed inside this outline, which never grows for
 them.
+
+RTL freeze and the held outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 74f348c, the last change to ``rtl/``. From here on
+an RTL change needs a reason from a report, a review or a failing test, and
+the commit that makes it names that reason. The outline is held with it:
+
+.. list-table:: Held outline
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um²)
+     - core (um)
+   * - ``sif_lane``
+     - 1,440.00 x 1,402.38
+     - 2,019,427
+     - 1,431.36 x 1,394.82
+   * - ``sif``
+     - 7,041.60 x 1,587.60
+     - 11,179,244
+     - 6,940.80 x 1,481.76
+
+At 54% the lane's core of 1,431.36 x 1,394.82 = 1,996,490 um² holds
+0.54 x 1,996,490 − 602,600 = 475,500 um² of standard cells besides its four
+macros, and one point of utilization is about 20,000 um². The routed lane
+before its ECO had 483,900 um² of cells without fill, decap and spares, or
+54.4%, and the project's own utilization check holds the final database to
+54% within one point. The top's die follows from the lane. Its core is the
+west strip, four lanes, five channels and the east strip wide
+(150.24 + 5 x 39.84 + 4 x 1,440 + 831.36 = 6,940.80 um) and a lane plus the
+corridor high (1,402.38 + 79.38 = 1,481.76 um), and the ring margins of 50.40 um
+and 52.92 um make the die 7,041.60 x 1,587.60 um.
 
 .. list-table:: Lane pins
    :header-rows: 1

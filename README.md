@@ -15,7 +15,14 @@ The design is **not signed off**. Both levels have a filled GDS. The lane's
 whole sign-off run after its hold and load ECO leaves two open items, and the top's first whole run was
 stopped by the machine's memory limit while DRC and LVS ran, after timing, IR
 and the function checks had been judged. Every open item is listed in
-`signoff/pending` with its figure, and the RTL is not yet frozen.
+`signoff/pending` with its figure.
+
+The RTL is frozen at commit 74f348c. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The outline is held
+with it: the lane is 1,440.00 x 1,402.38 um (2,019,427 um², core 1,431.36 x
+1,394.82 um), which at 54% utilization leaves 475,500 um² for standard cells
+beside its four macros, and the top is 7,041.60 x 1,587.60 um (11,179,244 um²).
+The derivation is in the specification's physical design section.
 
 ## Targets and results
 
