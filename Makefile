@@ -66,7 +66,7 @@ $$($(1)_OUT)/5_cts.odb: $$($(1)_OUT)/cts.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) cts openroad flow/cts.tcl $$($(1)_OUT)/4_place.odb
 
 $$($(1)_OUT)/groute.hash: $$($(1)_OUT)/5_cts.odb FORCE
-	$$(call stamp,$$@,$(1) settings place route decap groute,$$< flow/groute.tcl flow/decap.tcl flow/repair.tcl flow/report.tcl $$(wildcard flow/$(1)/block_antennas.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place route decap groute,$$< flow/groute.tcl flow/decap.tcl flow/repair.tcl flow/report.tcl $$(wildcard flow/$(1)/block_antennas.tcl flow/$(1)/groute.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/6_groute.odb: $$($(1)_OUT)/groute.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) groute openroad flow/groute.tcl $$($(1)_OUT)/5_cts.odb
 

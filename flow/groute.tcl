@@ -25,6 +25,11 @@ global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $out/groute_congestion.rpt
 estimate_parasitics -global_routing
 
+# A level's own steps on the first global route
+if {[file exists flow/$level/groute.tcl]} {
+  source flow/$level/groute.tcl
+}
+
 # Timing repair
 # Moved and new cells are routed again incrementally.
 global_route -start_incremental

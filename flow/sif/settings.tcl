@@ -123,9 +123,11 @@ set route(slew_margin_pct) 20
 set route(cap_margin_pct) 20
 # Nets that run the corridor from the west strip to the east strip had
 # repeaters 2 to 3 mm apart, which loaded them with up to 754 fF of extracted
-# wire against 600 fF, and one input saw a 2.75 ns slew. An 800 um wire is
-# about 200 fF at the slow corner.
-set route(max_wire_um) 800
+# wire against 600 fF, and one input saw a 2.75 ns slew. They get repeaters
+# in the corridor at most 1,000 um apart (about 250 fF of wire at the slow
+# corner).
+set groute(repeater_um) 1000
+set groute(repeater) sg13g2_buf_8
 # Setup repair strung up to 30 rebuffer cells in a chain on the combiner's
 # carry paths (3.5 ns on u_combiner/read_pick to u_image_out/port_data, which
 # then missed by 0.44 ns). The chains are taken out after the first repair at
@@ -164,16 +166,17 @@ set decap(edge_sites) 2
 # Hold is repaired on the extracted parasitics of the first detailed route
 # with 0.08 ns to spare, as in the lane: hold repair at global route, with
 # 0.1 ns on estimated wires, left image 1's BIST inputs 0.042 ns short at the
-# fast corner. Any net whose far loads lie over 1,000 um from its driver gets
-# a buffer half way. Chain hops between lanes cross a 40 um channel, so only
-# a memory or lane output with no load within 80 um gets a buffer at its pin.
+# fast corner. The corridor repeaters keep every net under about 1,000 um, so
+# the half-way buffer for nets over 1,500 um should find none, and no memory
+# or lane output gets a buffer at its pin, since a buffer there could land
+# over a lane.
 set eco(hold_margin_ns) 0.08
 set eco(setup_keep_ns) 0.05
 set eco(delay_cell) sg13g2_dlygate4sd1_1
 set eco(delay_setup_ns) 1.0
-set eco(split_um) 1000
+set eco(split_um) 1500
 set eco(split_buffer) sg13g2_buf_4
-set eco(macro_reach_um) 80
+set eco(macro_reach_um) 10000
 set eco(macro_buffer_um) 12
 set eco(macro_buffer) sg13g2_buf_4
 
