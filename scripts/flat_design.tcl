@@ -54,7 +54,6 @@ proc read_flat_design {check corner} {
   }
   set_propagated_clock [all_clocks]
   read_flat_spefs $spefs
-  check_annotation $check
 }
 
 proc read_flat_spefs {spefs} {
@@ -67,9 +66,12 @@ proc read_flat_spefs {spefs} {
   }
 }
 
-# A loaded net left without parasitics would time as an ideal wire. Drivers
-# without loads (unused macro outputs) are listed by the report too, and pass.
-proc check_annotation {check} {
+# A loaded net left without parasitics would time as an ideal wire. The
+# report gives each driver on a line with one space and, under a partly
+# annotated driver, its loads without parasitics with two. Drivers without
+# loads (unused macro outputs, spares) are listed too, and pass. The result
+# is a list of driver and load names.
+proc unannotated_loads {check} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
@@ -77,31 +79,59 @@ proc check_annotation {check} {
     check_fail $check "cannot read report_parasitic_annotation"
   }
   set missing {}
+  set section ""
   foreach line [split $report "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+      set section [expr {$partly eq "" ? "whole" : "part"}]
       continue
     }
-    # A port's net carries its name.
-    if {[get_ports -quiet $name] ne ""} {
-      set net [get_nets -quiet $name]
-    } elseif {[get_pins -quiet $name] ne ""} {
-      set net [get_nets -quiet -of_objects [get_pins $name]]
-    } else {
-      check_fail $check "cannot find $name of report_parasitic_annotation"
-    }
-    if {$net eq ""} {
+    if {[string trim $line] eq ""} {
       continue
     }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if {![$load is_hierarchical]} {
-        lappend missing $name
-        break
+    if {![regexp {^( +)(\S+)$} $line -> indent name]} {
+      check_fail $check "cannot read report_parasitic_annotation line '$line'"
+    }
+    if {[string length $indent] == 1} {
+      set driver $name
+      if {$section eq "whole"} {
+        foreach load [flat_loads $check $name] {
+          lappend missing [list $driver [get_full_name $load]]
+        }
+      }
+    } elseif {$section eq "part"} {
+      if {[get_ports -quiet $name] ne "" || [flat_pin $check $name] ne ""} {
+        lappend missing [list $driver $name]
       }
     }
   }
-  if {[llength $missing]} {
-    puts [join [lrange $missing 0 19] "\n"]
-    check_fail $check "[llength $missing] loaded drivers without parasitics"
+  return $missing
+}
+
+# A leaf pin, or "" for a hierarchical one
+proc flat_pin {check name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    check_fail $check "cannot find $name of report_parasitic_annotation"
   }
+  return [expr {[$pin is_hierarchical] ? "" : $pin}]
+}
+
+# Leaf input pins and output ports on the net of a driver pin or input port
+proc flat_loads {check name} {
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    flat_pin $check $name
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![$load is_hierarchical]} {
+      lappend loads $load
+    }
+  }
+  return $loads
 }
