@@ -7,6 +7,20 @@ set clock_name [expr {[info exists ::env(CLOCK)] ? $::env(CLOCK) : "clk"}]
 if {[get_clocks -quiet $clock_name] eq ""} {
   check_fail $check "no clock $clock_name"
 }
+
+# Only a clock net without parasitics moves the arrivals.
+set missing {}
+foreach item [unannotated_loads $check] {
+  lassign $item driver load
+  set pin [get_pins -quiet $load]
+  if {$pin eq ""} {
+    set pin [sta::get_port_pin [get_ports $load]]
+  }
+  if {[sta::is_clock $pin]} {
+    lappend missing $item
+    puts "  no parasitics from $driver to $load"
+  }
+}
 set clock_port [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
 
 # The tree is measured as built, so the timing derates are taken off.
@@ -43,7 +57,8 @@ proc is_clock_gate {pin} {
   return 0
 }
 
-# Sinks: every flop and macro clock pin
+# Sinks: every flop and macro clock pin, each with its level and kind
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
 set arrivals {}
 set gates 0
 set other_clocks 0
@@ -57,7 +72,19 @@ foreach pin [sta::all_registers -clock_pins] {
     incr other_clocks
     continue
   }
-  lappend arrivals [list $time [get_full_name $pin]]
+  set name [get_full_name $pin]
+  set group $::env(TOP)
+  foreach block $blocks {
+    if {[string match $block/* $name]} {
+      set group $block
+    }
+  }
+  if {[get_property [get_lib_cells -of_objects [$pin instance]] is_memory]} {
+    append group " memories"
+  } else {
+    append group " flops"
+  }
+  lappend arrivals [list $time $name $group]
 }
 if {![llength $arrivals]} {
   check_fail $check "no flop or macro is clocked by $clock_name"
@@ -71,8 +98,20 @@ puts [format "clock_tree: %d sinks of %s, %d clock gates, %d register pins that 
 puts [format "  earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "  latest %.3f ns at %s" $latest $latest_pin]
 
+set groups [dict create]
+foreach item $arrivals {
+  dict lappend groups [lindex $item 2] [lindex $item 0]
+}
+foreach key [lsort [dict keys $groups]] {
+  set times [dict get $groups $key]
+  puts [format "  %s: %d pins from %.3f to %.3f ns" $key [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 set failures {}
-set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
+if {[llength $missing]} {
+  lappend failures "[llength $missing] clock loads without parasitics"
+}
 set block_limit 3.0
 set spread_limit 0.7
 if {[llength $blocks]} {
@@ -131,9 +170,17 @@ foreach block $blocks {
 lappend figures [format "spread %.3f ns (limit %.1f)" $spread $spread_limit]
 if {$spread > $spread_limit} {
   lappend failures spread
+  set early [dict create]
+  foreach item $arrivals {
+    if {[lindex $item 0] < $latest - $spread_limit} {
+      dict incr early [lindex $item 2]
+    }
+  }
+  puts [format "  sinks more than %.1f ns ahead of the latest: %s" $spread_limit \
+    [join [lmap {group count} $early {string cat "$count $group"}] {, }]]
 }
 
 if {[llength $failures]} {
-  check_fail $check "[join $figures {, }]; over: [join $failures {, }]"
+  check_fail $check "[join $figures {, }]; failing: [join $failures {, }]"
 }
 puts "PASS $check: [join $figures {, }]"
