@@ -2,9 +2,9 @@
 
 CHECKS := build/checks
 LANE_OUT := build/signoff/sif_lane
-TOP_OUT := build/signoff/sif/OUT
-LANE_DB := build/sif_lane/final.odb
-TOP_DB := build/sif/final.odb
+TOP_OUT := build/signoff/sif
+LANE_DB := $(LANE_OUT)/layout/final.odb
+TOP_DB := $(TOP_OUT)/layout/final.odb
 TOP_GDS := build/sif/final.gds
 LANES := u_lane0 u_lane1 u_lane2 u_lane3
 CHECK_MODES := func shift bist
@@ -18,7 +18,7 @@ LANE_FLAT := TOP=sif_lane NETLISTS="$(LANE_OUT)/layout/final.v" SPEF="$(LANE_OUT
 TOP_FLAT := TOP=sif NETLISTS="$(LANE_OUT)/layout/final.v $(TOP_OUT)/layout/final.v" \
   SPEF="$(TOP_OUT)/parasitics/{corner}.spef" BLOCKS="$(LANES)" BLOCK_SPEF="$(LANE_OUT)/parasitics/{corner}.spef"
 
-# A check passes only with exit 0 and its PASS line, and its log stays in build/checks.
+# A check passes only with exit 0 and its PASS line, and its log stays in $(CHECKS).
 define run_check
 	@mkdir -p $(CHECKS)
 	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
@@ -42,6 +42,9 @@ checks-clock-tree-lane:
 
 checks-clock-tree-top:
 	$(call run_check,clock_tree_top,$(TOP_FLAT) SDC="$(call mode_sdc,signoff/sif.toml,func)" $(STA) scripts/clock_tree.tcl)
+
+checks-clock-tree-ring:
+	$(call run_check,clock_tree_ring,$(TOP_FLAT) CLOCK=ring_clk SDC="$(call mode_sdc,signoff/sif.toml,func)" $(STA) scripts/clock_tree.tcl)
 
 # Decap and spares on each level's database
 checks-decap-lane:
@@ -67,8 +70,8 @@ checks-scan-lane:
 checks-scan-top:
 	$(call run_check,scan_shift_top,scripts/scan_shift sif $(CHECKS)/scan_top $(LANE_OUT)/layout/final.v $(TOP_OUT)/layout/final.v)
 
-checks: checks-flat-timing checks-clock-tree-lane checks-clock-tree-top checks-decap-lane checks-decap-top \
+checks: checks-flat-timing checks-clock-tree-lane checks-clock-tree-top checks-clock-tree-ring checks-decap-lane checks-decap-top \
   checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top
 
-.PHONY: checks checks-flat-timing $(CHECKS_FLAT_TIMING) checks-clock-tree-lane checks-clock-tree-top \
+.PHONY: checks checks-flat-timing $(CHECKS_FLAT_TIMING) checks-clock-tree-lane checks-clock-tree-top checks-clock-tree-ring \
   checks-decap-lane checks-decap-top checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top
