@@ -30,10 +30,12 @@ puts [format "decap_share: %d decap cells, %.0f um2 in %.0f um2 of rows, %.2f%%"
   [llength $decaps] $decap_area $row_area $share]
 
 # Supply pins of the SRAMs, and clock trunk buffers
+# A hardened lane is a block in the top's database too, but it has its own
+# decap check, so only the kit's memories count here.
 set macros {}
 set targets {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
   }
   lappend macros [$inst getName]
