@@ -131,6 +131,7 @@ foreach input_port $inputs {
   set length 0
   set parity 0
   set clocks {}
+  set segments {}
   while 1 {
     set stops [next_stops $drivers $output_port]
     if {[llength $stops] != 2} {
@@ -151,6 +152,13 @@ foreach input_port $inputs {
     }
     dict set chained $inst_name $input_port
     incr length
+    set parent [$inst parent]
+    set owner [expr {$parent eq [sta::top_instance] ? $::env(TOP) : [get_full_name $parent]}]
+    if {[lindex $segments end-1] eq $owner} {
+      lset segments end [expr {[lindex $segments end] + 1}]
+    } else {
+      lappend segments $owner 1
+    }
     set clock [clock_of $inst]
     if {$clock ni $clocks} {
       lappend clocks $clock
@@ -168,6 +176,9 @@ foreach input_port $inputs {
   }
   puts [format "  %s to %s: %d flops on %s%s" $input_port $output_port $length [join $clocks +] \
     [expr {$parity ? ", inverted" : ""}]]
+  if {[llength $segments] > 2} {
+    puts "    through [join [lmap {owner count} $segments {string cat "$owner $count"}] {, }]"
+  }
   if {![regexp {\[(\d+)\]$} $input_port -> input_bit] || ![regexp {\[(\d+)\]$} $output_port -> output_bit]} {
     check_fail $check "$input_port and $output_port are not bits of the scan buses"
   }
