@@ -21,8 +21,9 @@ TOP_FLAT := TOP=sif NETLISTS="$(LANE_OUT)/layout/final.v $(TOP_OUT)/layout/final
 # A check passes only with exit 0 and its PASS line, and its log stays in $(CHECKS).
 define run_check
 	@mkdir -p $(CHECKS)
-	@$(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+	@start=$$(date +%s); $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
 	  grep -h '^PASS\|^FAIL' $(CHECKS)/$(1).log || echo "FAIL $(1): no verdict, see $(CHECKS)/$(1).log"; \
+	  echo "  $(1) took $$(($$(date +%s) - start)) s" | tee -a $(CHECKS)/$(1).log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(CHECKS)/$(1).log; then exit 1; fi
 endef
 
