@@ -46,11 +46,18 @@ set setup_tns [ns [sta::total_negative_slack_cmd max]]
 set hold_wns [ns [sta::worst_slack_cmd min]]
 set hold_tns [ns [sta::total_negative_slack_cmd min]]
 puts "$check: setup WNS $setup_wns ns, TNS $setup_tns ns; hold WNS $hold_wns ns, TNS $hold_tns ns"
-if {$setup_wns < 0} {
-  lappend failures setup
-}
-if {$hold_wns < 0} {
-  lappend failures hold
+foreach side {max min} name {setup hold} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 -slack_max -1e-12]
+  if {[llength $ends]} {
+    lappend failures $name
+    set worst [lrange [lsort -real -index 0 [lmap path_end $ends {
+      list [expr {1e9 * [$path_end slack]}] [get_full_name [[$path_end path] pin]]
+    }]] 0 9]
+    puts "$check: [llength $ends] $name endpoints fail"
+    foreach item $worst {
+      puts [format "  %.3f ns at %s" {*}$item]
+    }
+  }
 }
 
 # Worst path of one side through or to the pins, as slack, start and end
