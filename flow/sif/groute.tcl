@@ -66,9 +66,13 @@ if {[llength $lane_spans] != 4} {
 set core [$block getCoreArea]
 set corridor_y [expr {[$core yMin] + [ord::microns_to_dbu [expr {$floorplan(corridor_rows) * 3.78 / 2}]]}]
 set limit [ord::microns_to_dbu $groute(repeater_um)]
+set master [[ord::get_db] findMaster $groute(repeater)]
+set input_pin A
+set output_pin X
 set repeaters 0
 for {set round 0} {$round < 20} {incr round} {
   set nets [corridor_long_nets $limit]
+  puts "corridor repeaters: round $round, [llength $nets] long nets"
   if {[llength $nets] == 0} {
     break
   }
@@ -76,11 +80,9 @@ for {set round 0} {$round < 20} {incr round} {
     lassign $item net driver far
     lassign [$driver getAvgXY] found driver_x driver_y
     set sum_x 0
-    set pins {}
     foreach iterm $far {
       lassign [$iterm getAvgXY] found x y
       incr sum_x $x
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     set target_x [expr {$sum_x / [llength $far]}]
 
@@ -90,13 +92,19 @@ for {set round 0} {$round < 20} {incr round} {
     set step [expr {max([ord::microns_to_dbu 100], $limit - $drop)}]
     set step [expr {min($step, abs($target_x - $driver_x))}]
     set x [expr {$driver_x + ($target_x > $driver_x ? $step : -$step)}]
-    set net_args {}
-    if {[llength $pins] > 1} {
-      set net_args [list -net [get_nets [$net getName]]]
+    # The repeater is made in the database, which takes far less time than
+    # insert_buffer for some thousand repeaters, and timing is read again
+    # after the global route that follows.
+    set repeater [odb::dbInst_create $block $master corridor_repeater_$repeaters]
+    $repeater setLocation $x $corridor_y
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block corridor_net_$repeaters]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
     }
-    insert_buffer -buffer_cell $groute(repeater) {*}$net_args -load_pins $pins \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $corridor_y]] \
-      -buffer_name corridor_repeater_$repeaters -net_name corridor_net_$repeaters
+    [$repeater findITerm $input_pin] connect $net
+    [$repeater findITerm $output_pin] connect $output
     incr repeaters
   }
 }
@@ -105,6 +113,7 @@ if {[llength [corridor_long_nets $limit]] > 0} {
   error "corridor repeaters: long nets remain after $round rounds"
 }
 detailed_placement -max_displacement $groute(max_displacement_um)
+global_connect
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $out/groute_congestion_repeaters.rpt
 estimate_parasitics -global_routing
