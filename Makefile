@@ -20,8 +20,10 @@ sif_lane_DESIGN := designs/sif_lane.json
 sif_DESIGN := design.json
 sif_lane_SDC := constraints/sif_lane/flow.sdc
 sif_lane_ECO := flow/eco.tcl
+sif_lane_POST_ECO := flow/post_eco.tcl
 sif_SDC := constraints/sif/flow.sdc
 sif_ECO := flow/eco.tcl
+sif_POST_ECO := flow/post_eco.tcl
 
 .PHONY: FORCE
 .DELETE_ON_ERROR:
@@ -61,7 +63,7 @@ $$($(1)_OUT)/4_place.odb: $$($(1)_OUT)/place.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) place openroad flow/place.tcl $$($(1)_OUT)/3_pdn.odb
 
 $$($(1)_OUT)/cts.hash: $$($(1)_OUT)/4_place.odb FORCE
-	$$(call stamp,$$@,$(1) settings place cts route,$$< flow/cts.tcl flow/report.tcl $$(wildcard flow/$(1)/clock.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place cts route,$$< flow/cts.tcl flow/report.tcl $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_procs.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
 $$($(1)_OUT)/5_cts.odb: $$($(1)_OUT)/cts.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) cts openroad flow/cts.tcl $$($(1)_OUT)/4_place.odb
 
@@ -90,10 +92,20 @@ $$($(1)_OUT)/6_eco_route.odb: $$($(1)_OUT)/6_eco.odb flow/droute.tcl
 	ROUTED=6_eco_route $(RUN) $(1) eco_route openroad flow/droute.tcl $$<
 endif
 
-$$($(1)_OUT)/finish.hash: $$($(1)_ROUTED) FORCE
+# Last repairs on the routed database, for a level that names its script in
+# NAME_POST_ECO: judged on its own extraction, and routed again on its guides.
+$(1)_FINAL_ROUTED := $$(if $$($(1)_POST_ECO),$$($(1)_OUT)/6_post_eco.odb,$$($(1)_ROUTED))
+ifneq ($$($(1)_POST_ECO),)
+$$($(1)_OUT)/post_eco.hash: $$($(1)_ROUTED) FORCE
+	$$(call stamp,$$@,$(1) settings place route cts post_eco views,$$< $$($(1)_POST_ECO) $$(wildcard flow/$(1)/post_eco.tcl flow/$(1)/clock_procs.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+$$($(1)_OUT)/6_post_eco.odb: $$($(1)_OUT)/post_eco.hash
+	SDC=$$($(1)_SDC) $(RUN) $(1) post_eco openroad $$($(1)_POST_ECO) $$($(1)_ROUTED)
+endif
+
+$$($(1)_OUT)/finish.hash: $$($(1)_FINAL_ROUTED) FORCE
 	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl flow/$(1)/fill.json $$(wildcard flow/$(1)/fill.tcl) $(FLOW_COMMON))
 $$($(1)_OUT)/final.odb: $$($(1)_OUT)/finish.hash
-	$(RUN) $(1) finish openroad flow/finish.tcl $$($(1)_ROUTED)
+	$(RUN) $(1) finish openroad flow/finish.tcl $$($(1)_FINAL_ROUTED)
 
 # Stream: the kit's layer map, with the LEF paths counted from the DEF's folder
 $$($(1)_OUT)/klayout.lyt: flow/kit.tcl
@@ -121,6 +133,7 @@ $(1)-cts: $$($(1)_OUT)/5_cts.odb
 $(1)-groute: $$($(1)_OUT)/6_groute.odb
 $(1)-route: $$($(1)_OUT)/6_route.odb
 $(1)-eco: $$($(1)_ROUTED)
+$(1)-post-eco: $$($(1)_FINAL_ROUTED)
 $(1)-finish: $$($(1)_OUT)/final.odb
 $(1)-gds: $$($(1)_OUT)/final.gds
 $(1)-views: $$($(1)_OUT)/final.gds $$($(1)_OUT)/$(1).lef $$($(1)_OUT)/$(1)_slow.lib $$($(1)_OUT)/$(1)_typ.lib $$($(1)_OUT)/$(1)_fast.lib \
@@ -131,7 +144,7 @@ $(1)-check-place: $$($(1)_OUT)/4_place.odb
 	SDC=$$($(1)_SDC) $(RUN) $(1) check_place openroad flow/check.tcl $$<
 	$(RUN) $(1) check_floorplan openroad scripts/check_floorplan.tcl $$<
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-finish $(1)-gds $(1)-views $(1)-check-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-post-eco $(1)-finish $(1)-gds $(1)-views $(1)-check-place
 endef
 
 $(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))

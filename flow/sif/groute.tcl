@@ -52,6 +52,11 @@ proc corridor_long_nets {limit} {
   return $nets
 }
 
+# Repeaters go in through the resizer on placement parasitics. Made in the
+# database, they left the estimator inconsistent for the repair that follows
+# (EST-0104), and on global-route parasitics insert_buffer took over 20
+# minutes for them.
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set lane_spans {}
 foreach inst [$block getInsts] {
@@ -92,19 +97,17 @@ for {set round 0} {$round < 20} {incr round} {
     set step [expr {max([ord::microns_to_dbu 100], $limit - $drop)}]
     set step [expr {min($step, abs($target_x - $driver_x))}]
     set x [expr {$driver_x + ($target_x > $driver_x ? $step : -$step)}]
-    # The repeater is made in the database, which takes far less time than
-    # insert_buffer for some thousand repeaters, and timing is read again
-    # after the global route that follows.
-    set repeater [odb::dbInst_create $block $master corridor_repeater_$repeaters]
-    $repeater setLocation $x $corridor_y
-    $repeater setPlacementStatus PLACED
-    set output [odb::dbNet_create $block corridor_net_$repeaters]
+    set pins {}
     foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    [$repeater findITerm $input_pin] connect $net
-    [$repeater findITerm $output_pin] connect $output
+    set net_args {}
+    if {[llength $pins] > 1} {
+      set net_args [list -net [get_nets [$net getName]]]
+    }
+    insert_buffer -buffer_cell $groute(repeater) {*}$net_args -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $corridor_y]] \
+      -buffer_name corridor_repeater_$repeaters -net_name corridor_net_$repeaters
     incr repeaters
   }
 }

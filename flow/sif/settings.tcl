@@ -181,6 +181,15 @@ set eco(macro_reach_um) 60
 set eco(macro_buffer_um) 12
 set eco(macro_buffer) sg13g2_buf_4
 
+
+# ECO after routing
+# The clock branches are balanced again and hold is repaired once more on
+# the routed database's own extraction, then routed again on its guides.
+set post_eco(hold_margin_ns) 0.05
+set post_eco(setup_keep_ns) 0.05
+set post_eco(delay_cell) sg13g2_dlygate4sd1_1
+set post_eco(delay_setup_ns) 1.0
+
 # finish
 set finish(fill_rules) flow/sif/fill.json
 set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

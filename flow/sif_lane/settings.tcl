@@ -154,6 +154,16 @@ set eco(macro_reach_um) 40
 set eco(macro_buffer_um) 12
 set eco(macro_buffer) sg13g2_buf_4
 
+
+# ECO after routing
+# The full route after the ECO moved wires enough to leave one macro input
+# 0.024 ns short of hold at the fast corner, so the routed database is
+# repaired once more on its own extraction and routed again on its guides.
+set post_eco(hold_margin_ns) 0.05
+set post_eco(setup_keep_ns) 0.05
+set post_eco(delay_cell) sg13g2_dlygate4sd1_1
+set post_eco(delay_setup_ns) 1.0
+
 # finish
 set finish(fill_rules) flow/sif_lane/fill.json
 set finish(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
