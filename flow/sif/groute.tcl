@@ -71,9 +71,6 @@ if {[llength $lane_spans] != 4} {
 set core [$block getCoreArea]
 set corridor_y [expr {[$core yMin] + [ord::microns_to_dbu [expr {$floorplan(corridor_rows) * 3.78 / 2}]]}]
 set limit [ord::microns_to_dbu $groute(repeater_um)]
-set master [[ord::get_db] findMaster $groute(repeater)]
-set input_pin A
-set output_pin X
 set repeaters 0
 for {set round 0} {$round < 20} {incr round} {
   set nets [corridor_long_nets $limit]
