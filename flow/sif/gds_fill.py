@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Activ and Metal2 fill in the top cell, outside every placed instance: gds_fill.py GDS LEVEL [PERCENT]
+# Activ, Metal2 and Metal3 fill in the top cell, outside every placed instance: gds_fill.py GDS LEVEL [PERCENT]
 # It must fail when asked for a density that the free area cannot give:
 #   $PYTHON_EXE flow/sif/gds_fill.py copy.gds sif 50
 
@@ -37,7 +37,7 @@ kit_layers = dict(re.findall(r"<name>([^<]+)</name>\s*<source>(\d+/\d+)</source>
 # Pieces are squares of the largest filler width with the kit's filler
 # space between them. Keep-outs are the kit's filler-to-layer spacings.
 # Activ fill stays out of NWell and PWell:block altogether, which also
-# covers the enclosure halves of AFil.d and AFil.i. Metal2 fill keeps the
+# covers the enclosure halves of AFil.d and AFil.i. Metal fill keeps the
 # filler space from density_fill's own pieces, as it is not on their grid.
 FILLS = {
     "Activ": {
@@ -61,23 +61,25 @@ FILLS = {
             "PWell.block": rules["AFil_i"],
         },
     },
-    "Metal2": {
+}
+# Metal3 sits close to its minimum on the routed top as well (35.3%)
+for metal in ("Metal2", "Metal3"):
+    FILLS[metal] = {
         "size": rules["MFil_a2"],
         "gap": rules["MFil_b"],
         "minimum": rules["Mn_j"],
         "maximum": rules["Mn_k"],
-        "counted": ["Metal2.drawing", "Metal2.filler"],
-        "removed": ["Metal2.slit"],
+        "counted": [f"{metal}.drawing", f"{metal}.filler"],
+        "removed": [f"{metal}.slit"],
         "keepouts": {
-            "Metal2.drawing": rules["MFil_c"],
-            "Metal2.pin": rules["MFil_c"],
-            "Metal2.filler": rules["MFil_b"],
-            "Metal2.nofill": 0.0,
+            f"{metal}.drawing": rules["MFil_c"],
+            f"{metal}.pin": rules["MFil_c"],
+            f"{metal}.filler": rules["MFil_b"],
+            f"{metal}.nofill": 0.0,
             "TRANS.drawing": rules["MFil_d"],
             "NoMetFiller.drawing": 0.0,
         },
-    },
-}
+    }
 # Aim two points over the kit's minimum, so that small layout changes
 # do not drop a layer back under it
 MARGIN = 0.02
