@@ -22,7 +22,6 @@ sif_lane_SDC := constraints/sif_lane/flow.sdc
 sif_lane_ECO := flow/eco.tcl
 sif_lane_POST_ECO := flow/post_eco.tcl
 sif_SDC := constraints/sif/flow.sdc
-sif_ECO := flow/eco.tcl
 sif_POST_ECO := flow/post_eco.tcl
 
 .PHONY: FORCE

@@ -162,29 +162,11 @@ set decap(near_share) 0.7
 set decap(run_fill) 0.35
 set decap(edge_sites) 2
 
-# ECO on the routed database
-# Hold is repaired on the extracted parasitics of the first detailed route
-# with 0.08 ns to spare, as in the lane: hold repair at global route, with
-# 0.1 ns on estimated wires, left image 1's BIST inputs 0.042 ns short at the
-# fast corner. The corridor repeaters keep every net under about 1,000 um, so
-# the half-way buffer for nets over 1,500 um should find none. An image
-# memory output read about 70 fF against its 64 fF limit at global route, so a
-# memory or lane output with no load within 60 um gets a buffer 12 um from its
-# pin. Chain hops between lanes, 40 um across a channel, keep their wire.
-set eco(hold_margin_ns) 0.08
-set eco(setup_keep_ns) 0.05
-set eco(delay_cell) sg13g2_dlygate4sd1_1
-set eco(delay_setup_ns) 1.0
-set eco(split_um) 1500
-set eco(split_buffer) sg13g2_buf_4
-set eco(macro_reach_um) 60
-set eco(macro_buffer_um) 12
-set eco(macro_buffer) sg13g2_buf_4
-
-
 # ECO after routing
-# The clock branches are balanced again and hold is repaired once more on
-# the routed database's own extraction, then routed again on its guides.
+# The clock branches are balanced again and hold is repaired on the routed
+# database's own extraction, then routed again on its guides. Hold repair at
+# global route, with 0.1 ns on estimated wires, had left image 1's BIST
+# inputs 0.042 ns short at the fast corner.
 set post_eco(hold_margin_ns) 0.05
 set post_eco(setup_keep_ns) 0.05
 set post_eco(delay_cell) sg13g2_dlygate4sd1_1
