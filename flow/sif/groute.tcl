@@ -112,6 +112,11 @@ puts "corridor repeaters: $repeaters in $round rounds"
 if {[llength [corridor_long_nets $limit]] > 0} {
   error "corridor repeaters: long nets remain after $round rounds"
 }
+# Slew and load repair on the repeated nets, ahead of the repair after
+# global route: that repair legalizes its own buffers within 240 um, and a
+# buffer it puts over a lane is further than that from any row (DPL-0036).
+# Here the legalizer that follows may move them up to 800 um.
+repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct)
 detailed_placement -max_displacement $groute(max_displacement_um)
 global_connect
 global_route -congestion_iterations 50 -verbose \
