@@ -47,32 +47,32 @@ $$($(1)_OUT)/synth.v: $$($(1)_OUT)/synth.hash
 	RTL_FILES="$$($(1)_RTL)" $(RUN) $(1) synth yosys flow/synth.tcl
 
 $$($(1)_OUT)/floorplan.hash: $$($(1)_OUT)/synth.v FORCE
-	$$(call stamp,$$@,$(1) settings floorplan scan,$$< flow/$(1)/floorplan.tcl flow/scan.tcl $(FLOW_COMMON))
+	$$(call stamp,$$@,$(1) settings floorplan scan,$$< flow/$(1)/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/floorplan.hash
 	$(RUN) $(1) floorplan openroad flow/$(1)/floorplan.tcl $$($(1)_OUT)/synth.v
 
 $$($(1)_OUT)/pdn.hash: $$($(1)_OUT)/2_floorplan.odb FORCE
-	$$(call stamp,$$@,$(1) settings floorplan pdn,$$< flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/tm2_spacing.tcl) $(FLOW_COMMON))
+	$$(call stamp,$$@,$(1) settings floorplan pdn,$$< flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/tm2_spacing.tcl) $(FLOW_COMMON) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/pdn.hash
 	$(RUN) $(1) pdn openroad flow/$(1)/pdn.tcl $$($(1)_OUT)/2_floorplan.odb
 
 $$($(1)_OUT)/place.hash: $$($(1)_OUT)/3_pdn.odb FORCE
-	$$(call stamp,$$@,$(1) settings place scan spare route,$$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $$(wildcard $$(foreach hook,scan spares memory_hold,flow/$(1)/$$(hook).tcl)) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place scan spare route,$$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $$(wildcard $$(foreach hook,scan spares memory_hold,flow/$(1)/$$(hook).tcl)) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/4_place.odb: $$($(1)_OUT)/place.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) place openroad flow/place.tcl $$($(1)_OUT)/3_pdn.odb
 
 $$($(1)_OUT)/cts.hash: $$($(1)_OUT)/4_place.odb FORCE
-	$$(call stamp,$$@,$(1) settings place cts route,$$< flow/cts.tcl flow/report.tcl $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_procs.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place cts route,$$< flow/cts.tcl flow/report.tcl $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_procs.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/5_cts.odb: $$($(1)_OUT)/cts.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) cts openroad flow/cts.tcl $$($(1)_OUT)/4_place.odb
 
 $$($(1)_OUT)/groute.hash: $$($(1)_OUT)/5_cts.odb FORCE
-	$$(call stamp,$$@,$(1) settings place route decap groute,$$< flow/groute.tcl flow/decap.tcl flow/repair.tcl flow/report.tcl $$(wildcard flow/$(1)/block_antennas.tcl flow/$(1)/groute.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place route decap groute,$$< flow/groute.tcl flow/decap.tcl flow/repair.tcl flow/report.tcl $$(wildcard flow/$(1)/block_antennas.tcl flow/$(1)/groute.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/6_groute.odb: $$($(1)_OUT)/groute.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) groute openroad flow/groute.tcl $$($(1)_OUT)/5_cts.odb
 
 $$($(1)_OUT)/droute.hash: $$($(1)_OUT)/6_groute.odb FORCE
-	$$(call stamp,$$@,$(1) settings route,$$< flow/droute.tcl $(FLOW_COMMON))
+	$$(call stamp,$$@,$(1) settings route,$$< flow/droute.tcl $(FLOW_COMMON) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/6_route.odb: $$($(1)_OUT)/droute.hash
 	$(RUN) $(1) droute openroad flow/droute.tcl $$($(1)_OUT)/6_groute.odb
 
@@ -84,7 +84,7 @@ ifneq ($$($(1)_ECO),)
 $$($(1)_OUT)/6_route.spef: $$($(1)_OUT)/6_route.odb flow/extract.tcl
 	$(RUN) $(1) extract openroad flow/extract.tcl $$<
 $$($(1)_OUT)/eco.hash: $$($(1)_OUT)/6_groute.odb $$($(1)_OUT)/6_route.spef FORCE
-	$$(call stamp,$$@,$(1) settings place route eco views,$$< $$($(1)_OUT)/6_route.spef $$($(1)_ECO) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place route eco views,$$< $$($(1)_OUT)/6_route.spef $$($(1)_ECO) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/6_eco.odb: $$($(1)_OUT)/eco.hash
 	SDC=$$($(1)_SDC) SPEF=$$($(1)_OUT)/6_route.spef $(RUN) $(1) eco openroad $$($(1)_ECO) $$($(1)_OUT)/6_groute.odb
 $$($(1)_OUT)/6_eco_route.odb: $$($(1)_OUT)/6_eco.odb flow/droute.tcl
@@ -96,13 +96,13 @@ endif
 $(1)_FINAL_ROUTED := $$(if $$($(1)_POST_ECO),$$($(1)_OUT)/6_post_eco.odb,$$($(1)_ROUTED))
 ifneq ($$($(1)_POST_ECO),)
 $$($(1)_OUT)/post_eco.hash: $$($(1)_ROUTED) FORCE
-	$$(call stamp,$$@,$(1) settings place route cts post_eco views,$$< $$($(1)_POST_ECO) $$(wildcard flow/$(1)/post_eco.tcl flow/$(1)/clock_procs.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings place route cts post_eco views,$$< $$($(1)_POST_ECO) $$(wildcard flow/$(1)/post_eco.tcl flow/$(1)/clock_procs.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/6_post_eco.odb: $$($(1)_OUT)/post_eco.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) post_eco openroad $$($(1)_POST_ECO) $$($(1)_ROUTED)
 endif
 
 $$($(1)_OUT)/finish.hash: $$($(1)_FINAL_ROUTED) FORCE
-	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl flow/$(1)/fill.json $$(wildcard flow/$(1)/fill.tcl) $(FLOW_COMMON))
+	$$(call stamp,$$@,$(1) settings finish,$$< flow/finish.tcl flow/$(1)/fill.json $$(wildcard flow/$(1)/fill.tcl) $(FLOW_COMMON) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/final.odb: $$($(1)_OUT)/finish.hash
 	$(RUN) $(1) finish openroad flow/finish.tcl $$($(1)_FINAL_ROUTED)
 
@@ -116,7 +116,7 @@ $$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt flow/str
 
 # Hand-off views, each corner in a session of its own
 $$($(1)_OUT)/views.hash: $$($(1)_OUT)/final.odb FORCE
-	$$(call stamp,$$@,$(1) settings views,$$< flow/views.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS))
+	$$(call stamp,$$@,$(1) settings views,$$< flow/views.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/views.hash
 	VIEW=abstract SDC=$$($(1)_SDC) $(RUN) $(1) views_abstract openroad flow/views.tcl $$($(1)_OUT)/final.odb
 $$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/views.hash
@@ -149,8 +149,8 @@ endef
 $(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))
 
 # Top, on the routed lane's views, which lane-views makes first: every stage
-# of the top runs again when the content of the lane's abstract or Liberty
-# changes, and its stream when the lane's GDS does.
+# of the top hashes the lane's abstract and Liberty, and its stream follows
+# the lane's GDS.
 sif_BLOCK_VIEWS := $(BUILD)/sif_lane/sif_lane.lef $(BUILD)/sif_lane/sif_lane_slow.lib $(BUILD)/sif_lane/sif_lane_typ.lib $(BUILD)/sif_lane/sif_lane_fast.lib
 $(eval $(call level_stages,sif,RM_IHPSG13_1P_512x64_c2_bm_bist,$(BUILD)/sif_lane/sif_lane.lef,$(BUILD)/sif_lane/final.gds))
 
