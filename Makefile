@@ -200,13 +200,16 @@ clean-lane:
 
 # Sign-off: both levels from a clean checkout to filled GDS and views, the
 # command's whole run of each (lane first, since the top's levels check reads
-# it), then the project's own checks. DRC and LVS of the top need most of the
+# it), then the project's own checks. Every part runs, and the target fails
+# if any of them does. DRC and LVS of the top need most of the
 # machine's memory, so the two runs go one after the other.
 include scripts/checks.mk
 
 signoff: sif_lane-views sif-views
-	signoff run signoff/sif_lane.toml --out $(BUILD)/signoff/sif_lane -j $(SIGNOFF_JOBS)
-	signoff run signoff/sif.toml --out $(BUILD)/signoff/sif -j $(SIGNOFF_JOBS)
-	$(MAKE) -k checks
+	@status=0; \
+	  signoff run signoff/sif_lane.toml --out $(BUILD)/signoff/sif_lane -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/sif.toml --out $(BUILD)/signoff/sif -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -k checks || status=1; \
+	  exit $$status
 
 .PHONY: signoff
