@@ -121,13 +121,6 @@ set route(end_iteration) 64
 set route(antenna_rounds) 3
 set route(slew_margin_pct) 20
 set route(cap_margin_pct) 20
-# Nets that run the corridor from the west strip to the east strip had
-# repeaters 2 to 3 mm apart, which loaded them with up to 754 fF of extracted
-# wire against 600 fF, and one input saw a 2.75 ns slew. They get repeaters
-# in the corridor at most 1,000 um apart (about 250 fF of wire at the slow
-# corner).
-set groute(repeater_um) 1000
-set groute(repeater) sg13g2_buf_8
 # Setup repair strung up to 30 rebuffer cells in a chain on the combiner's
 # carry paths (3.5 ns on u_combiner/read_pick to u_image_out/port_data, which
 # then missed by 0.44 ns). The chains are taken out after the first repair at
