@@ -22,3 +22,11 @@ set serial [llength [get_cells -quiet clk_balance_*]]
 foreach branch $branches {
   balance_branch $branch $target {}
 }
+
+# Rebuffer chains
+# Setup repair strung chains of up to 30 rebuffer cells on the combiner's
+# carry paths. They are taken out and setup is repaired again.
+source flow/repair.tcl
+if {[remove_rebuffer_chains] > 0} {
+  repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
+}

@@ -123,9 +123,10 @@ set route(slew_margin_pct) 20
 set route(cap_margin_pct) 20
 # Setup repair strung up to 30 rebuffer cells in a chain on the combiner's
 # carry paths (3.5 ns on u_combiner/read_pick to u_image_out/port_data, which
-# then missed by 0.44 ns). The chains are taken out after the first repair at
-# global route, and setup is repaired again.
-set route(remove_chains) 1
+# then missed by 0.44 ns). Taking them out at global route made the repair
+# that follows place wire buffers over the lanes, which its own legalizer
+# cannot place (DPL-0036), so the chains go in the ECO after routing.
+set route(remove_chains) 0
 set route(block_antenna_cell) sg13g2_antennanp
 # Repair buffers on nets along a lane can land over it, up to half its
 # height from the nearest row.
