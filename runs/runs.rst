@@ -49,6 +49,15 @@ Runs
      - 0
      - 1
      - 493,773
+   * - lane third pass (sif_lane_signoff)
+     - 8a41c8e
+     - sign-off, PASS
+     - +0.142
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 500,402
    * - top first pass (sif_first_pass)
      - 50081d3
      - sign-off, stopped in DRC
