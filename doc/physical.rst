@@ -199,6 +199,11 @@ strips, the channels or the corridor, which is why the corridor exists.
 Fill keeps Metal1 to Metal5 between 35% and 60% and TopMetal1 and TopMetal2
 between 25% and 70% in every 200 um window, the kit's density rules. A
 TopMetal2 strap of 10 um on every lane stripe covers about 40% of a lane.
+The lane is judged on its own GDS too, so it carries TopMetal2 fill in the
+columns between the straps' footprints, 3 um clear of them, drawn in its GDS
+alone (27.7%). The top keeps its own TopMetal2 fill off the lanes. The top's
+die margins hold no cells, so the top's GDS gets Activ, Metal2 and Metal3
+fill there to keep those layers over 35% across the die.
 
 Clock tree
 ~~~~~~~~~~
