@@ -25,8 +25,14 @@ foreach branch $branches {
 
 # Rebuffer chains
 # Setup repair strung chains of up to 30 rebuffer cells on the combiner's
-# carry paths. They are taken out and setup is repaired again.
+# carry paths. They are taken out and setup is repaired again. Removing
+# buffers inside an incremental global route stops it (GRT-0703), so the
+# incremental route is closed first, and the whole design is routed globally
+# again before the next one opens.
 source flow/repair.tcl
+global_route -end_incremental
 if {[remove_rebuffer_chains] > 0} {
   repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
 }
+global_route -congestion_iterations 50 -verbose
+global_route -start_incremental
