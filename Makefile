@@ -41,12 +41,12 @@ $(1)_RTL := $$(call json_files,$$($(1)_DESIGN))
 $(1)_CONSTRAINTS := $$($(1)_SDC) constraints/$(1)/clocks.sdc constraints/$(1)/io.sdc
 $(1)_OUT := $(BUILD)/$(1)
 
-$$($(1)_OUT)/synth.hash: $$($(1)_BLOCK_VIEWS) FORCE
-	$$(call stamp,$$@,$(1) settings synth,$$($(1)_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl $$($(1)_BLOCK_VIEWS))
+$$($(1)_OUT)/synth.hash: FORCE
+	$$(call stamp,$$@,$(1) settings synth,$$($(1)_RTL) flow/synth.tcl flow/abc.script flow/kit.tcl)
 $$($(1)_OUT)/synth.v: $$($(1)_OUT)/synth.hash
 	RTL_FILES="$$($(1)_RTL)" $(RUN) $(1) synth yosys flow/synth.tcl
 
-$$($(1)_OUT)/floorplan.hash: $$($(1)_OUT)/synth.v FORCE
+$$($(1)_OUT)/floorplan.hash: $$($(1)_OUT)/synth.v $$($(1)_BLOCK_VIEWS) FORCE
 	$$(call stamp,$$@,$(1) settings floorplan scan,$$< flow/$(1)/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/floorplan.hash
 	$(RUN) $(1) floorplan openroad flow/$(1)/floorplan.tcl $$($(1)_OUT)/synth.v
@@ -149,8 +149,8 @@ endef
 $(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))
 
 # Top, on the routed lane's views, which lane-views makes first: every stage
-# of the top hashes the lane's abstract and Liberty, and its stream follows
-# the lane's GDS.
+# of the top after synthesis, which keeps the lane a black box, hashes the
+# lane's abstract and Liberty, and its stream follows the lane's GDS.
 sif_BLOCK_VIEWS := $(BUILD)/sif_lane/sif_lane.lef $(BUILD)/sif_lane/sif_lane_slow.lib $(BUILD)/sif_lane/sif_lane_typ.lib $(BUILD)/sif_lane/sif_lane_fast.lib
 $(eval $(call level_stages,sif,RM_IHPSG13_1P_512x64_c2_bm_bist,$(BUILD)/sif_lane/sif_lane.lef,$(BUILD)/sif_lane/final.gds))
 
