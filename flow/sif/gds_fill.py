@@ -138,9 +138,12 @@ for name, fill in FILLS.items():
     room = db.Region(die.enlarged(-gap, -gap)) - outlines.sized(clearance)
 
     # Drawn shapes near that room
+    # The search reaches one keep-out beyond the room, since a wire that the
+    # router ran along the die edge stops just short of it.
+    search = room.sized(clearance)
     blocked = db.Region()
     for keepout, spacing in fill["keepouts"].items():
-        shapes = db.RecursiveShapeIterator(layout, top, layer(keepout), room, False)
+        shapes = db.RecursiveShapeIterator(layout, top, layer(keepout), search, False)
         shapes.unselect_cells(list(placed))
         blocked += db.Region(shapes).sized(units(spacing))
     room -= blocked
