@@ -144,19 +144,20 @@ current image has streamed out, and the ring stays busy until then.
 Not signed off yet
 ------------------
 
-The block is not signed off. The open items stand in ``signoff/pending`` with
-their figures. In short:
+The block is not signed off. The lane passes its whole sign-off run. The
+open items of the top stand in ``signoff/pending`` with their figures. In
+short:
 
-- The lane's whole run misses hold by 0.025 ns at 11 echo-bank inputs and load
-  on 11 chain nets (an ECO stage on the routed lane addresses both), and its
-  TopMetal2 density is judged only in the top's GDS.
-- The top's first whole run misses setup by 0.437 ns on the image read path
-  and hold by 0.042 ns at image 1's BIST pins, has eight scan outputs with two
-  drivers (fixed in the scan script, layout not rebuilt), and its DRC and LVS
-  were not judged because the run ran out of memory.
-- Flat timing of the hierarchy, the flat clock-tree check and the scan shift
-  simulation through the routed top have not been run.
-- The RTL is not frozen yet.
+- Five drivers of nets that run the corridor from the west strip past the lanes
+  see up to 681 fF against 600 fF at the slow corner, and one
+  input sees a 2.597 ns slew against 2.507 ns. Their repeaters stand 2 to
+  3 mm apart.
+- Chains 0 to 7 reach lane 0's scan inputs through the west strip's flops,
+  which the sign-off command's equivalence check cannot be told about. The
+  project's scan shift check shifts every chain through them.
+- The whole run of the top found 11 Metal2 fill spacing markers at the die's
+  west edge. The fill script is fixed and the GDS restreamed; the result of
+  DRC and LVS on it is in the run record of the top's second pass.
 - The supply taps are those that the top's grid stage prints, and the tables
   above give the hand-off paths that ``make sif_lane-views`` and
   ``make sif-views`` write.

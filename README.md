@@ -11,11 +11,15 @@ BIST. The design holds 18 SRAM macros.
 
 ![The routed top, sif: west strip, four lanes, east strip with the two image SRAMs](runs/sif_layout.png)
 
-The design is **not signed off**. Both levels have a filled GDS. The lane's
-whole sign-off run after its hold and load ECO leaves two open items, and the top's first whole run was
-stopped by the machine's memory limit while DRC and LVS ran, after timing, IR
-and the function checks had been judged. Every open item is listed in
-`signoff/pending` with its figure.
+The design is **not signed off**. The lane `sif_lane` passes its whole
+sign-off run (SIGNOFF PASS). The top's whole run leaves open items, which
+`signoff/pending` lists with their figures: loads over 600 fF and one slew
+on nets that run the corridor past the lanes, and lane 0's eight rewired scan
+inputs, which the command cannot be told about (a `tool:` row, with the
+project's scan shift check standing in), 11 Metal2 fill spacing markers of
+the whole run, whose cause is fixed in the fill script, and the top's row in
+`runs/signoff.csv`, which needs a whole run with `--record`. The project's
+own checks all pass.
 
 The RTL is frozen at commit 74f348c. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The outline is held
@@ -26,27 +30,32 @@ The derivation is in the specification's physical design section.
 
 ## Targets and results
 
-Lane figures are from `signoff run signoff/sif_lane.toml --record` on the ECO
-database of commit 52bc6ea (record in `runs/sif_lane_eco.rst`), except the lane's insertion, spread,
-decap and spare figures, which come from its run at 0d694e9 before the ECO, top figures from
-`signoff run signoff/sif.toml` on the top of commit 50081d3 with the RTL of
-74f348c (record in `runs/sif_first_pass.rst`), except where a stage is named.
+Lane figures are from `signoff run signoff/sif_lane.toml` on the lane built
+with the flow of commit 8a41c8e (record in `runs/sif_lane_signoff.rst`), top
+figures from `signoff run signoff/sif.toml` on the top built with the flow of
+commit a61f0a0 (record in `runs/sif_second_pass.rst`), both on the RTL of
+74f348c. Insertion, spread, utilization, decap, spares, TopMetal2 spacing,
+flat timing and scan shift are the project's own checks (`make checks`) on
+the netlists, parasitics and databases of those two runs. Slack figures are
+the worst over the func, shift and bist modes.
 
 | target | specification | lane | top |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.134 ns slow | setup -0.437 ns slow, 3 endpoints on the image read path (open) |
-| hold | 50 ps uncertainty, slow and fast | +0.004 ns fast, +0.185 ns slow | -0.042 ns fast, 6 endpoints at image 1's BIST pins (open) |
+| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.142 ns slow | setup +0.138 ns slow; flat, both levels: +0.057 ns |
+| hold | slow and fast corners | +0.049 ns fast, +0.190 ns slow | +0.083 ns fast, +0.302 ns slow; flat: +0.049 ns |
 | throughput | a full ping in at most 272 cycles | 272 cycles (`FIGURE ping_cycles`, workload run) | |
-| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.048 ns | about 3.7 ns at global route (estimate; flat check not run) |
-| skew | at most 0.7 ns | 0.333 ns | flat spread not measured |
-| utilization | lanes at 54% | 55.2% in 1,440 x 1,402.38 um | |
+| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.060 ns | 3.316 ns flat, 1.653 to 1.657 ns inside each lane |
+| skew | at most 0.7 ns over every flop and macro | 0.310 ns | 0.671 ns flat |
+| utilization | lanes at 54% | 54.75% in 1,440 x 1,402.38 um | |
 | channels | at most 40 um | | 39.84 um, die 7,041.60 x 1,587.60 um |
-| IR drop | 0.8% per level at the workload power | VDD 0.08%, VSS 0.07% | VDD 0.18%, VSS 0.28% |
-| decap | at least 3% of row area | 24.4% | 29.98% |
-| spares | at least 1.5% of cell area, every flop within 150 um | 2.04%, 137 um | 3.32%, 120.7 um |
-| DRC, LVS, antennas | none | DRC 1 (TM2.c density, judged at the top), LVS clean, antennas 0; 2 SRAM read pins at 70 fF against 64 fF (open) | router clean; DRC and LVS not judged (run stopped) |
-| BIST | March C- on all 18 macros, passes on the final netlist | gate simulation passes on the synthesized lane | gate simulation passes; final-netlist BIST to be rerun after the scan fix |
-| cells | about 18,000 a lane, 12,500 at the top | 30,169 placed instances (`PHASE_ENTRIES` 256) | 17,890 placed instances |
+| IR drop | 0.8% per level at the workload power | 0.079% | 0.29% |
+| decap | at least 3% of row area | 24.39% | 29.92% |
+| spares | at least 1.5% of cell area, every flop within 150 um | 2.01%, 137.1 um | 3.30%, 120.7 um |
+| TopMetal2 | 5 um between wide lines side by side | | 5.000 um |
+| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 | DRC 11 in the whole run (Metal2 fill spacing at the west edge, fill fixed and GDS restreamed), LVS clean, antennas 0 |
+| slew, load | Liberty limits | met | 5 loads over 600 fF (681.4 fF), 1 slew 2.597 ns against 2.507 (open) |
+| scan | every chain shifts | 8 chains, 3,179 flops | 9 chains, 15,279 flops |
+| cells | about 18,000 a lane, 12,500 at the top | 31,504 placed instances (`PHASE_ENTRIES` 256) | 21,375 placed instances |
 
 ## Tools
 
@@ -71,9 +80,10 @@ and the four-state X check.
 each level's filled GDS and its hand-off views (LEF, Liberty for slow, typical and fast, netlist, SPEF, SDC by
 mode) under `build/sif_lane/` and `build/sif/`. `make signoff` rebuilds both levels, runs
 `signoff run` on the lane and then the top, and then the project's own checks
-(`scripts/checks.mk`). It takes hours and has not yet been run end to end: the
-whole runs so far were started stage by stage. A stage reruns only when the content of its
-inputs changes.
+(`scripts/checks.mk`), and fails if any of them fails. It takes hours. The
+figures above come from runs started stage by stage with the same make
+targets and commands; `make signoff` itself has not run in one piece from a
+clean checkout. A stage reruns only when the content of its inputs changes.
 
 ## Layout of the repository
 
