@@ -76,3 +76,12 @@ Runs
      - 0
      - 1
      - 498,515
+   * - top second pass (sif_second_pass)
+     - a61f0a0
+     - sign-off
+     - +0.138
+     - 0
+     - +0.083
+     - 0
+     - 11 (M2Fil.c)
+     - 367,300
