@@ -155,9 +155,7 @@ short:
 - Chains 0 to 7 reach lane 0's scan inputs through the west strip's flops,
   which the sign-off command's equivalence check cannot be told about. The
   project's scan shift check shifts every chain through them.
-- The whole run of the top found 11 Metal2 fill spacing markers at the die's
-  west edge. The fill script is fixed and the GDS restreamed; the result of
-  DRC and LVS on it is in the run record of the top's second pass.
+- The top's row of sign-off figures is not recorded yet.
 - The supply taps are those that the top's grid stage prints, and the tables
   above give the hand-off paths that ``make sif_lane-views`` and
   ``make sif-views`` write.

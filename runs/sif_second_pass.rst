@@ -131,4 +131,7 @@ outside the region in which the top's GDS fill looked for shapes to keep
 clear of, so a fill square stood 0.02 um from it. The fill script now
 searches one keep-out beyond its room, and the restreamed GDS has no fill
 there. DRC and LVS then ran again on it with
-``signoff run signoff/sif.toml --only drc,lvs --out build/signoff/sif_gds``.
+``signoff run signoff/sif.toml --only drc,lvs --out build/signoff/sif_gds``:
+DRC passed in 3,614 s and LVS in 2,535 s, with the whole run's stale row for
+DRC as the only failure. The other checks were not repeated on the
+restreamed GDS, which differs from the whole run's only in Metal2 fill.

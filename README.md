@@ -16,9 +16,10 @@ sign-off run (SIGNOFF PASS). The top's whole run leaves open items, which
 `signoff/pending` lists with their figures: loads over 600 fF and one slew
 on nets that run the corridor past the lanes, and lane 0's eight rewired scan
 inputs, which the command cannot be told about (a `tool:` row, with the
-project's scan shift check standing in), 11 Metal2 fill spacing markers of
-the whole run, whose cause is fixed in the fill script, and the top's row in
-`runs/signoff.csv`, which needs a whole run with `--record`. The project's
+project's scan shift check standing in), and the top's row in
+`runs/signoff.csv`, which needs a whole run with `--record`. The whole run
+also had 11 Metal2 fill spacing markers, whose cause is fixed in the fill
+script; DRC and LVS on the restreamed GDS pass. The project's
 own checks all pass.
 
 The RTL is frozen at commit 74f348c. A later RTL change needs a reason from a
@@ -52,7 +53,7 @@ the worst over the func, shift and bist modes.
 | decap | at least 3% of row area | 24.39% | 29.92% |
 | spares | at least 1.5% of cell area, every flop within 150 um | 2.01%, 137.1 um | 3.30%, 120.7 um |
 | TopMetal2 | 5 um between wide lines side by side | | 5.000 um |
-| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 | DRC 11 in the whole run (Metal2 fill spacing at the west edge, fill fixed and GDS restreamed), LVS clean, antennas 0 |
+| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 | DRC 0 and LVS clean on the restreamed GDS (the whole run had 11 Metal2 fill spacing markers at the west edge, since fixed), antennas 0 |
 | slew, load | Liberty limits | met | 5 loads over 600 fF (681.4 fF), 1 slew 2.597 ns against 2.507 (open) |
 | scan | every chain shifts | 8 chains, 3,179 flops | 9 chains, 15,279 flops |
 | cells | about 18,000 a lane, 12,500 at the top | 31,504 placed instances (`PHASE_ENTRIES` 256) | 21,375 placed instances |
