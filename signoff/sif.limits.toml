@@ -69,3 +69,7 @@ modes = ["shift"]
 [[goal]]
 figure = "bench_ping_cycles"   # FIGURE ping_cycles from the workload run
 max = 272
+
+[[goal]]
+figure = "die_area_um2"        # held outline at RTL freeze: 7,041.60 x 1,587.60 um, four lanes with 40 um channels
+max = 11179250

@@ -24,3 +24,7 @@ name = "clk"
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.26]
 modes = ["shift"]
+
+[[goal]]
+figure = "die_area_um2"        # held outline at RTL freeze: 1,440.00 x 1,402.38 um, lane at 54% utilization
+max = 2019430
