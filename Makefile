@@ -57,7 +57,7 @@ $$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/pdn.hash
 	$(RUN) $(1) pdn openroad flow/$(1)/pdn.tcl $$($(1)_OUT)/2_floorplan.odb
 
 $$($(1)_OUT)/place.hash: $$($(1)_OUT)/3_pdn.odb FORCE
-	$$(call stamp,$$@,$(1) settings place scan spare route,$$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $$(wildcard $$(foreach hook,scan spares memory_hold,flow/$(1)/$$(hook).tcl)) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
+	$$(call stamp,$$@,$(1) settings place scan spare route,$$< flow/place.tcl flow/scan.tcl flow/spares.tcl flow/report.tcl $$(wildcard $$(foreach hook,scan spares memory_hold repeaters,flow/$(1)/$$(hook).tcl)) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/4_place.odb: $$($(1)_OUT)/place.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) place openroad flow/place.tcl $$($(1)_OUT)/3_pdn.odb
 
@@ -81,10 +81,12 @@ $$($(1)_OUT)/6_route.odb: $$($(1)_OUT)/droute.hash
 # route, and the result is routed again in full.
 $(1)_ROUTED := $$(if $$($(1)_ECO),$$($(1)_OUT)/6_eco_route.odb,$$($(1)_OUT)/6_route.odb)
 ifneq ($$($(1)_ECO),)
-$$($(1)_OUT)/6_route.spef: $$($(1)_OUT)/6_route.odb flow/extract.tcl
-	$(RUN) $(1) extract openroad flow/extract.tcl $$<
+$$($(1)_OUT)/extract.hash: $$($(1)_OUT)/6_route.odb FORCE
+	$$(call stamp,$$@,$(1) settings views,$$< flow/extract.tcl flow/routed.tcl $(FLOW_COMMON))
+$$($(1)_OUT)/6_route.spef: $$($(1)_OUT)/extract.hash
+	$(RUN) $(1) extract openroad flow/extract.tcl $$($(1)_OUT)/6_route.odb
 $$($(1)_OUT)/eco.hash: $$($(1)_OUT)/6_groute.odb $$($(1)_OUT)/6_route.spef FORCE
-	$$(call stamp,$$@,$(1) settings place route eco views,$$< $$($(1)_OUT)/6_route.spef $$($(1)_ECO) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
+	$$(call stamp,$$@,$(1) settings place route eco views,$$< $$($(1)_OUT)/6_route.spef $$($(1)_ECO) flow/routed.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/6_eco.odb: $$($(1)_OUT)/eco.hash
 	SDC=$$($(1)_SDC) SPEF=$$($(1)_OUT)/6_route.spef $(RUN) $(1) eco openroad $$($(1)_ECO) $$($(1)_OUT)/6_groute.odb
 $$($(1)_OUT)/6_eco_route.odb: $$($(1)_OUT)/6_eco.odb flow/droute.tcl
@@ -96,7 +98,7 @@ endif
 $(1)_FINAL_ROUTED := $$(if $$($(1)_POST_ECO),$$($(1)_OUT)/6_post_eco.odb,$$($(1)_ROUTED))
 ifneq ($$($(1)_POST_ECO),)
 $$($(1)_OUT)/post_eco.hash: $$($(1)_ROUTED) FORCE
-	$$(call stamp,$$@,$(1) settings place route cts post_eco views,$$< $$($(1)_POST_ECO) $$(wildcard flow/$(1)/post_eco.tcl flow/$(1)/clock_procs.tcl) $$(if $$(wildcard flow/$(1)/post_eco.tcl),flow/repair.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
+	$$(call stamp,$$@,$(1) settings place route cts post_eco views,$$< $$($(1)_POST_ECO) flow/routed.tcl $$(wildcard flow/$(1)/post_eco.tcl flow/$(1)/clock_procs.tcl) $$(if $$(wildcard flow/$(1)/post_eco.tcl),flow/repair.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/6_post_eco.odb: $$($(1)_OUT)/post_eco.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) post_eco openroad $$($(1)_POST_ECO) $$($(1)_ROUTED)
 endif
@@ -116,7 +118,7 @@ $$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt flow/str
 
 # Hand-off views, each corner in a session of its own
 $$($(1)_OUT)/views.hash: $$($(1)_OUT)/final.odb FORCE
-	$$(call stamp,$$@,$(1) settings views,$$< flow/views.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
+	$$(call stamp,$$@,$(1) settings views,$$< flow/views.tcl flow/routed.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/$(1).lef: $$($(1)_OUT)/views.hash
 	VIEW=abstract SDC=$$($(1)_SDC) $(RUN) $(1) views_abstract openroad flow/views.tcl $$($(1)_OUT)/final.odb
 $$($(1)_OUT)/$(1)_%.lib: $$($(1)_OUT)/views.hash

@@ -1,34 +1,8 @@
 # Hold and load repair on the global-route database, judged on the extracted
 # parasitics of its first detailed route (SPEF)
-source flow/open.tcl
-open_design $::env(INPUT)
-set_dont_use $place(dont_use)
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-foreach {layer adjustment} $route(layer_adjustments) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/routed.tcl
+open_routed $::env(INPUT)
 set block [ord::get_db_block]
-
-# Parasitics of the routed layout
-# Sign-off extracts once at nominal and scales only the capacitance for each
-# corner (the SPEF's C_UNIT), so the ECO reads its corners the same way.
-proc read_extracted {spef} {
-  global out views kit
-  set handle [open $spef]
-  set text [read $handle]
-  close $handle
-  foreach corner $kit(corners) {
-    regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $views(rc_factor,$corner) PF" scaled
-    set handle [open $out/eco_$corner.spef w]
-    puts -nonewline $handle $scaled
-    close $handle
-    read_spef -corner $corner $out/eco_$corner.spef
-    file delete $out/eco_$corner.spef
-  }
-}
 
 proc microns {dbu} {
   return [format %.2f [ord::dbu_to_microns $dbu]]
@@ -100,7 +74,7 @@ proc report_eco {handle label} {
 
 set report [open $out/eco.rpt w]
 set report [open $out/eco.rpt w]
-read_extracted $::env(SPEF)
+read_corner_spefs $::env(SPEF) $out/eco
 report_eco $report "routed layout"
 
 # Cells that stay where they are

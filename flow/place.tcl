@@ -3,9 +3,9 @@ source flow/open.tcl
 source flow/scan.tcl
 source flow/spares.tcl
 
-# A level's own stitcher, spare groups and memory hold cells replace or add
-# to the common procs.
-foreach script {scan spares memory_hold} {
+# A level's own stitcher, spare groups, memory hold cells and long-net
+# repeaters replace or add to the common procs.
+foreach script {scan spares memory_hold repeaters} {
   if {[file exists flow/$level/$script.tcl]} {
     source flow/$level/$script.tcl
   }
@@ -57,6 +57,11 @@ puts "chain input delay cells: $chain_delays"
 # Memory input hold cells of a level that asks for them
 if {[info procs memory_hold_cells] ne ""} {
   memory_hold_cells
+}
+
+# Repeaters of a level's long nets, which every later repair leaves alone
+if {[info procs long_net_repeaters] ne ""} {
+  long_net_repeaters
 }
 
 # Electrical and setup repair

@@ -1,34 +1,12 @@
 # Last repairs on the routed database, judged on its own extraction: a
-# level's own edits, hold, then placement and routing of what changed
-source flow/open.tcl
-open_design $::env(INPUT)
-set_dont_use $place(dont_use)
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-foreach {layer adjustment} $route(layer_adjustments) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# level's own edits, hold, then legal placement and a full detailed route
+source flow/routed.tcl
+open_routed $::env(INPUT)
 set block [ord::get_db_block]
 
 # Extraction
-# Sign-off scales the nominal extraction's capacitance for each corner, so
-# each corner reads it the same way.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $views(rc_rules)
-write_spef $out/6_post_eco_input.spef
-set handle [open $out/6_post_eco_input.spef]
-set text [read $handle]
-close $handle
-foreach corner $kit(corners) {
-  regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $views(rc_factor,$corner) PF" scaled
-  set handle [open $out/post_eco_$corner.spef w]
-  puts -nonewline $handle $scaled
-  close $handle
-  read_spef -corner $corner $out/post_eco_$corner.spef
-  file delete $out/post_eco_$corner.spef
-}
+extract_nominal $out/6_post_eco_input.spef
+read_corner_spefs $out/6_post_eco_input.spef $out/post_eco
 
 proc report_slack {handle label} {
   global kit

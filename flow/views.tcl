@@ -1,11 +1,7 @@
 # Hand-off views of a hardened level, one per session: VIEW is abstract, a
 # corner (slow, typ, fast) or a mode (func, shift, bist)
-source flow/kit.tcl
-set level $::env(LEVEL)
-set out $::env(OUT)
+source flow/routed.tcl
 set view $::env(VIEW)
-source flow/$level/settings.tcl
-set_thread_count $::env(NUM_THREADS)
 read_db $out/final.odb
 
 proc read_corner {corner} {
@@ -27,15 +23,11 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 
 } elseif {$view in $kit(corners)} {
-  # Timing of one corner, on its own extracted parasitics
-  # The extraction rules are nominal, so the slow and fast corners scale
-  # every resistance and capacitance by 12% up and down.
+  # Timing of one corner, on the corner's parasitics as sign-off reads them
   read_corner $view
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $views(rc_rules)
-  set factor $views(rc_factor,$view)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  write_spef $out/${level}_$view.spef
+  extract_nominal $out/${level}_${view}_nominal.spef
+  write_corner_spef $out/${level}_${view}_nominal.spef $view $out/${level}_$view.spef
+  file delete $out/${level}_${view}_nominal.spef
   read_spef $out/${level}_$view.spef
 
   # The functional constraints without the port driver, which
