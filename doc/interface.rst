@@ -153,13 +153,19 @@ column names is low.
      - 8
      - ``clk``
      -
-     - Scan chains 0 to 7.
+     - Scan chains 0 to 7 (the lanes, then the east strip's flops).
    * - ``scan_in[8]``
      - in
      - 1
      - ``ring_clk``
      -
      - Scan chain 8 (the ring's flops).
+   * - ``scan_in[9]``
+     - in
+     - 1
+     - ``clk``
+     -
+     - Scan chain 9 (the west strip's ``clk`` flops).
    * - ``scan_out[7:0]``
      - out
      - 8
@@ -172,6 +178,12 @@ column names is low.
      - ``ring_clk``
      - not defined
      - Scan chain 8. Defined only in scan shift.
+   * - ``scan_out[9]``
+     - out
+     - 1
+     - ``clk``
+     - not defined
+     - Scan chain 9. Defined only in scan shift.
 
 The supplies ``VDD`` and ``VSS`` enter at ten TopMetal2 taps on the north and
 south edges, as the integration notes describe.

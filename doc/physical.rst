@@ -67,7 +67,7 @@ them. The west strip and the corridor are sized from the top's estimate of
      - ports
    * - west
      - ``echo_*``, ``ring_*``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-       ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8]``
+       ``scan_mode``, ``scan_in[9:0]``, ``scan_out[9:8]``
    * - east
      - ``img_*``, ``scan_out[7:0]``
    * - south
@@ -392,16 +392,44 @@ a group is added beside it. The flow's own script checks the share and the
 Test structures
 ~~~~~~~~~~~~~~~
 
-Scan replaces every flop. A lane has about 3,000 flops in eight chains of
-about 375 (estimate), which the flow stitches after placement from
-``scan_in`` on the west edge to ``scan_out`` on the east edge. At the top,
-chains 0 to 7 run from ``scan_in[i]`` on the west edge through the west strip,
-lanes 0 to 3 and the east strip to ``scan_out[i]`` on the east edge, about
-1,700 flops each (estimate), which take about 70 us to load at 25 MHz. Chain
-8 holds the ``ring_clk`` flops, about 200, and starts and ends on the west
-edge. The two clocks never share a chain, so no lockup latches are needed. No
-chain ends on a synchronizer's first stage. With ``scan_mode`` high every reset
-synchronizer passes its port straight through and every clock gate is open.
+Scan replaces every flop. A lane has 3,179 flops in eight chains of 397 or
+398 (about 3,000 and 375 were estimated), which the flow stitches after
+placement from ``scan_in`` on the west edge to ``scan_out`` on the east edge.
+At the top, chains 0 to 7 run from ``scan_in[i]`` on the west edge straight
+into lane 0, through lanes 0 to 3 and then through one of eight bands of the
+east strip's flops to ``scan_out[i]`` on the east edge. The west strip's
+``clk`` flops cannot join them, because a flop between ``scan_in[i]`` and
+lane 0 would rewire a lane input that the equivalence check compares with the
+RTL. They form chain 9, and the ``ring_clk`` flops chain 8, and both start
+and end beside the ring's pins on the west edge. The two clocks never share a
+chain, so no lockup latches are needed.
+
+.. list-table:: Top scan chains (flops, top placement with chain 9)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path
+     - flops
+   * - 0 to 7
+     - ``clk``
+     - lanes 0 to 3 (397 or 398 each), east strip (219 or 220)
+     - 1,808 to 1,812
+   * - 8
+     - ``ring_clk``
+     - ring
+     - 197
+   * - 9
+     - ``clk``
+     - west strip
+     - 608
+
+The figures come from the scan shift check on the netlist of the top's global
+placement with this chain order, on the routed lane of the top's second pass.
+The longest chain takes about 73 us to load at 25 MHz. Chain 9 is a third as
+long as chains 0 to 7, so it needs no second port pair. No chain ends on a
+synchronizer's first stage. With ``scan_mode`` high every reset synchronizer
+passes its port straight through and every clock gate is open.
 
 The BIST controller sits in the west strip. Its command bus (``bist_en``,
 ``bist_wr``, ``bist_rd``, ``bist_addr[8:0]``, ``bist_wdata``,

@@ -24,8 +24,8 @@ module sif (
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [8:0]   scan_in,
-  output logic [8:0]   scan_out
+  input  logic [9:0]   scan_in,
+  output logic [9:0]   scan_out
 );
 
   import sif_pkg::*;
@@ -368,6 +368,7 @@ module sif (
   // The flow stitches the top's own flops into the chains.
   assign scan_out[7:0] = lane_scan[LANES];
   assign scan_out[8] = 1'b0;
+  assign scan_out[9] = 1'b0;
 
   // Combiner and image store, each with its own reset stage
   sif_combiner u_combiner (

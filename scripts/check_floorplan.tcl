@@ -1,4 +1,4 @@
-# Holds a placed lane and its flow settings to the specification's floorplan
+# Holds a placed level and its flow settings to the specification's floorplan
 # and scan targets (openroad -exit scripts/check_floorplan.tcl, with LEVEL,
 # INPUT and optionally SETTINGS in the environment)
 
@@ -22,7 +22,273 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# Targets
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set pin [lindex [$bterm getBPins] 0]
+  return [lindex [$pin getBoxes] 0]
+}
+
+proc ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# Repair may put buffers between a flop and the next scan input or the port.
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc buffered_loads {net} {
+  set loads {}
+  foreach each [buffered_nets $net] {
+    lappend loads {*}[$each getITerms]
+  }
+  return $loads
+}
+
+# Verdict, after a level's own checks
+proc verdict {} {
+  foreach item $::passes {
+    puts "pass  $item"
+  }
+  foreach item $::failures {
+    puts "FAIL  $item"
+  }
+  if {[llength $::failures] > 0} {
+    puts "check_floorplan: [llength $::failures] of [expr {[llength $::passes] + [llength $::failures]}] failed"
+    exit 1
+  }
+  puts "check_floorplan: all [llength $::passes] pass"
+  exit 0
+}
+
+# The clock port behind a flop, through buffers and clock gates
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 20 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+  }
+  return {}
+}
+
+# Top: pin sides and scan chains
+# Chains 0 to 7 enter lane 0 from scan_in with no top flop before it, pass
+# the lanes in order and end in the east strip. Chain 8 holds the ring_clk
+# flops and chain 9 the west strip's clk flops.
+if {$level eq "sif"} {
+  set chains 10
+  set lane_chains 8
+  set ring_chain 8
+  set west_chain 9
+  expect {$scan(chains) == $chains && $scan(lane_chains) == $lane_chains && $scan(ring_chain) == $ring_chain && $scan(west_chain) == $west_chain} \
+    "settings ask for $chains chains, $lane_chains through the lanes, the ring on $ring_chain and the west strip on $west_chain"
+
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $floorplan(lane)} {
+      lappend lanes [list [$inst getName] $inst]
+    }
+  }
+  set lanes [lmap item [lsort -dictionary -index 0 $lanes] {lindex $item 1}]
+  expect {[llength $lanes] == 4} "four lanes ([llength $lanes] found)"
+  set west_edge [[[lindex $lanes 0] getBBox] xMin]
+  set east_edge [[[lindex $lanes end] getBBox] xMax]
+  set die [$block getDieArea]
+
+  # Pins
+  set misplaced {}
+  set sides {
+    west {echo_* ring_* rst_n scan_en scan_mode scan_in* {scan_out\[8\]} {scan_out\[9\]}}
+    east {img_* {scan_out\[[0-7]\]}}
+    south {clk}
+  }
+  foreach {side patterns} $sides {
+    foreach name [ports $patterns] {
+      set box [pin_box $name]
+      switch $side {
+        west { set placed [expr {[$box xMin] == [$die xMin]}] }
+        east { set placed [expr {[$box xMax] == [$die xMax]}] }
+        south { set placed [expr {[$box yMin] == [$die yMin]}] }
+      }
+      if {!$placed} {
+        lappend misplaced $name
+      }
+    }
+  }
+  set port_count [llength [ports "*"]]
+  set listed [llength [ports [concat {*}[dict values $sides]]]]
+  expect {[llength $misplaced] == 0 && $listed == $port_count} \
+    "pins on their edges ([llength $misplaced] misplaced: [lrange $misplaced 0 4], [expr {$port_count - $listed}] on no edge)"
+
+  # Every flop a scan flop
+  set flops {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]] || [$master isBlock]} {
+      continue
+    }
+    if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  set plain 0
+  foreach inst $flops {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      incr plain
+    }
+  }
+  expect {$plain == 0} "every flop is a scan flop ($plain are not)"
+
+  # Chains, traced through buffers, flops and lanes
+  set visited [dict create]
+  set broken {}
+  set east_lengths {}
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend broken "$chain has no ports"
+      lappend lengths 0
+      continue
+    }
+    set net [$input getNet]
+    set stops {}
+    while {1} {
+      set next {}
+      foreach iterm [buffered_loads $net] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+          lappend next $iterm
+        }
+      }
+      if {[llength $next] != 1} {
+        if {[llength $next] > 1} {
+          lappend broken "$chain forks after [llength $stops] stops"
+        }
+        break
+      }
+      set iterm [lindex $next 0]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set pin [[$iterm getMTerm] getName]
+        lappend stops [list lane $inst $pin]
+        set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+      } else {
+        if {[dict exists $visited $inst]} {
+          lappend broken "$chain meets [$inst getName] again"
+          break
+        }
+        dict set visited $inst $chain
+        set x [lindex [$inst getLocation] 0]
+        lappend stops [list flop $inst [clock_port $inst] [expr {$x < $west_edge ? "west" : ($x >= $east_edge ? "east" : "lanes")}]]
+        set net [[$inst findITerm Q] getNet]
+      }
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    if {$net eq "NULL" || [lsearch -exact [buffered_nets $net] [$output getNet]] < 0} {
+      lappend broken "$chain does not reach scan_out\[$chain\]"
+    }
+
+    # Stops expected on each kind of chain
+    set lane_stops {}
+    set flop_stops {}
+    foreach stop $stops {
+      if {[lindex $stop 0] eq "lane"} {
+        lappend lane_stops $stop
+      } else {
+        lappend flop_stops $stop
+      }
+    }
+    if {$chain < $lane_chains} {
+      set expected [lmap lane $lanes {list lane $lane "scan_in\[$chain\]"}]
+      if {[lrange $stops 0 [expr {[llength $lanes] - 1}]] ne $expected || [llength $lane_stops] != [llength $lanes]} {
+        lappend broken "$chain does not enter the lanes in order from scan_in\[$chain\]"
+      }
+      set where {clk east}
+      lappend east_lengths [llength $flop_stops]
+    } else {
+      if {[llength $lane_stops] > 0} {
+        lappend broken "$chain passes a lane"
+      }
+      set where {clk west}
+      if {$chain == $ring_chain} {
+        set where {ring_clk west}
+      }
+    }
+    foreach stop $flop_stops {
+      if {[lrange $stop 2 3] ne $where} {
+        lappend broken "$chain holds [[lindex $stop 1] getName] on [lrange $stop 2 3]"
+        break
+      }
+    }
+    set last [lindex $stops end]
+    if {[lindex $last 0] eq "flop" && [string match *.meta* [[lindex $last 1] getName]]} {
+      lappend broken "$chain ends on a synchronizer"
+    }
+    lappend lengths [llength $flop_stops]
+  }
+  set west_flops 0
+  foreach inst $flops {
+    if {[lindex [$inst getLocation] 0] < $west_edge && [clock_port $inst] eq "clk"} {
+      incr west_flops
+    }
+  }
+  expect {[llength $broken] == 0} "chains run from scan_in to scan_out as planned (broken: [lrange $broken 0 4])"
+  expect {[dict size $visited] == [llength $flops]} "all [llength $flops] flops on a chain ([dict size $visited] found)"
+  expect {[lindex $lengths $west_chain] == $west_flops} "chain $west_chain holds all $west_flops clk flops of the west strip"
+  if {[llength $east_lengths] == $lane_chains} {
+    set spread [expr {[tcl::mathfunc::max {*}$east_lengths] - [tcl::mathfunc::min {*}$east_lengths]}]
+    expect {$spread <= 2} "east strip shared evenly among chains 0 to [expr {$lane_chains - 1}] (top flops by chain $lengths)"
+  }
+  verdict
+}
+
+# Lane targets
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 # A placed lane may sit up to 3 points under the target, since the tree and
 # hold repair add about 2 points after placement.
@@ -118,27 +384,6 @@ foreach memory [concat $echo $accumulators] {
 expect {$intruders == 0} "no cell inside a memory halo ($intruders found)"
 
 # Pins: sides, equal heights across the lane, south pins between the accumulators
-proc pin_box {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set pin [lindex [$bterm getBPins] 0]
-  return [lindex [$pin getBoxes] 0]
-}
-
-proc ports {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
-  }
-  return [lsort -dictionary -unique $names]
-}
-
 set misplaced {}
 foreach name [ports $west_ports] {
   if {[[pin_box $name] xMin] != [$die xMin]} {
@@ -231,31 +476,6 @@ foreach inst $flops {
 expect {$plain == 0} "every flop is a scan flop ($plain are not)"
 expect {$scan(chains) == $chains} "settings ask for $chains chains"
 
-# Repair may put buffers between a flop and the next scan input or the port.
-proc buffered_nets {net} {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
-        set output [[[$iterm getInst] findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-proc buffered_loads {net} {
-  set loads {}
-  foreach each [buffered_nets $net] {
-    lappend loads {*}[$each getITerms]
-  }
-  return $loads
-}
-
 set visited [dict create]
 set lengths {}
 set broken {}
@@ -300,15 +520,4 @@ if {[llength $lengths] > 0} {
   expect {$spread <= 2} "chains balanced (lengths $lengths)"
 }
 
-# Verdict
-foreach item $passes {
-  puts "pass  $item"
-}
-foreach item $failures {
-  puts "FAIL  $item"
-}
-if {[llength $failures] > 0} {
-  puts "check_floorplan: [llength $failures] of [expr {[llength $passes] + [llength $failures]}] failed"
-  exit 1
-}
-puts "check_floorplan: all [llength $passes] pass"
+verdict

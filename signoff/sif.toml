@@ -95,7 +95,7 @@ reason = "scan_mode is 1 only in scan shift, which scripts/scan_shift simulates 
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces every flop by a scan flop and stitches the chains after synthesis, so the RTL only declares the scan ports and ties the outputs low"
+reason = "the flow replaces every flop by a scan flop after synthesis and stitches the top's flops into the chains: the east strip's between lane 3 and scan_out[7:0], which the RTL joins, and the ring's and the west strip's from scan_in[8] and scan_in[9] to scan_out[8] and scan_out[9], which the RTL ties low"
 
 # Supply taps, as the top's power grid stage prints them
 [power]

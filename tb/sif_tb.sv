@@ -57,8 +57,8 @@ module sif_tb;
   logic         ring_dout;
   logic         scan_en;
   logic         scan_mode;
-  logic [8:0]   scan_in;
-  logic [8:0]   scan_out;
+  logic [9:0]   scan_in;
+  logic [9:0]   scan_out;
 
   initial begin
     scan_en = 1'b0;

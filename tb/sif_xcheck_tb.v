@@ -17,14 +17,14 @@ module sif_xcheck_tb;
   reg          ring_upd;
   reg          scan_en;
   reg          scan_mode;
-  reg  [8:0]   scan_in;
+  reg  [9:0]   scan_in;
   wire         echo_tready;
   wire [31:0]  img_tdata;
   wire         img_tvalid;
   wire         img_tlast;
   wire         img_tuser;
   wire         ring_dout;
-  wire [8:0]   scan_out;
+  wire [9:0]   scan_out;
 
   sif dut (
     .clk         (clk),
@@ -76,8 +76,7 @@ module sif_xcheck_tb;
 
   always @(posedge clk) begin
     core_edges = core_edges + 1;
-    if (core_edges > 2 && (echo_tready === 1'bx || img_tvalid === 1'bx || img_tlast === 1'bx
-                           || img_tuser === 1'bx)) begin
+    if (core_edges > 2 && ^{echo_tready, img_tvalid, img_tlast, img_tuser} === 1'bx) begin
       unknown = unknown + 1;
       if (unknown <= 5)
         $display("unknown at %0.1f ns: echo_tready %b img_tvalid %b img_tlast %b img_tuser %b",
@@ -87,7 +86,7 @@ module sif_xcheck_tb;
 
   always @(posedge ring_clk) begin
     ring_edges = ring_edges + 1;
-    if (ring_edges > 2 && ring_dout === 1'bx) begin
+    if (ring_edges > 2 && ^ring_dout === 1'bx) begin
       unknown = unknown + 1;
       if (unknown <= 5)
         $display("unknown at %0.1f ns: ring_dout %b", $realtime, ring_dout);
@@ -111,7 +110,7 @@ module sif_xcheck_tb;
     ring_upd = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
-    scan_in = {9{1'bx}};
+    scan_in = {10{1'bx}};
     #200;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -145,11 +144,19 @@ module sif_xcheck_tb;
     ring_en = 1'b0;
     repeat (20) @(posedge clk);
 
-    $display("%0d core cycles, %0d ring cycles, %0d unknown control outputs", core_edges, ring_edges, unknown);
     if (unknown != 0)
-      $display("XCHECK FAIL");
+      $display("FAIL xcheck: a control output unknown at %0d of %0d core and %0d ring clock edges", unknown,
+               core_edges, ring_edges);
     else
-      $display("XCHECK PASS");
+      $display("PASS xcheck: no control output unknown at %0d core and %0d ring clock edges", core_edges,
+               ring_edges);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #100000;
+    $display("FAIL xcheck: no verdict after %0.1f ns", $realtime);
     $finish;
   end
 

@@ -16,8 +16,8 @@ set echo_inputs [get_ports {echo_tdata* echo_tvalid echo_tlast echo_tuser}]
 set echo_outputs [get_ports echo_tready]
 set image_inputs [get_ports img_tready]
 set image_outputs [get_ports {img_tdata* img_tvalid img_tlast img_tuser}]
-set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9]}]
 set scan_controls [get_ports {scan_en scan_mode}]
 
 # Configuration ring, and scan chain 8 through the ring's flops
@@ -39,8 +39,12 @@ if {$scan_shift} {
     port_budget $core_edge input $image_inputs 0.0 3.9
     port_budget $core_edge output $image_outputs 0.0 3.9
 
-    # Scan chains 0 to 7 carry functional data in this mode, so they take the
-    # budgets of the stream ports on the same edges.
+    # Scan chains on clk
+    # The chains carry no data here, but their paths are still timed. The
+    # lane abstract checks scan_in against clk inside its Liberty model, and
+    # the kit's scan flops check SCD whatever SCE is, so case analysis on
+    # scan_en removes neither. The chain ports take the echo input and image
+    # output budgets.
     port_budget $core_edge input $scan_inputs 0.0 3.5
     port_budget $core_edge output $scan_outputs 0.0 3.9
 

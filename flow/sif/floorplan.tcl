@@ -103,8 +103,9 @@ cut_rows -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_hal
 # Echo ports line up with lane 0's echo chain inputs and the scan inputs with
 # its scan inputs, so the distributor's bit slices lie straight between them.
 # Scan outputs 0 to 7 face lane 3's scan outputs. The image stream leaves
-# the middle of the east edge, the ring and chain 8 the north of the west
-# edge, and the resets and scan controls its south end beside the corridor.
+# the middle of the east edge, the ring and chains 8 and 9 the north of the
+# west edge, and the resets and scan controls its south end beside the
+# corridor.
 # The clock enters at the middle of the south edge.
 proc pin_height {inst pin} {
   set mterm [[$inst getMaster] findMTerm $pin]
@@ -154,7 +155,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   place_edge_pin "scan_out\[$chain\]" east [pin_height $lane3 "scan_out\[$chain\]"]
 }
 set ring_y [expr {round(($core_top - 200) / 0.42) * 0.42}]
-place_edge_group west {ring_clk ring_rst_n ring_din ring_en ring_upd ring_dout scan_in?8? scan_out?8?} $ring_y $pitch
+place_edge_group west {ring_clk ring_rst_n ring_din ring_en ring_upd ring_dout scan_in?8? scan_out?8? scan_in?9? scan_out?9?} $ring_y $pitch
 set south_y [expr {round(($lane_y + 20) / 0.42) * 0.42}]
 place_edge_group west {rst_n scan_en scan_mode} $south_y $pitch
 set image_ports [concat [ports_matching img_tdata*] [ports_matching img_t?????]]

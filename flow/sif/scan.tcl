@@ -66,10 +66,12 @@ proc scan_link {previous flops} {
   return $previous
 }
 
-# Chains 0 to 7 run from scan_in[k] through the clk flops of the west strip
-# into lane 0, along the lanes, and from lane 3 through the clk flops of the
-# east strip to scan_out[k]. Chain 8 holds the ring_clk flops and starts and
-# ends on the west edge.
+# Chains 0 to 7 run from scan_in[k] straight into lane 0, along the lanes,
+# and from lane 3 through the clk flops of the east strip to scan_out[k].
+# No top flop goes before lane 0, because a flop there would rewire a lane
+# scan input against the RTL, which the equivalence proof cannot be told
+# about. The west strip's clk flops form a chain of their own, and the
+# ring_clk flops another, each starting and ending on the west edge.
 proc scan_stitch_chains {column_um} {
   global scan floorplan
   set block [ord::get_db_block]
@@ -97,33 +99,34 @@ proc scan_stitch_chains {column_um} {
     } elseif {$source ne "clk"} {
       error "flop [$inst getName] is clocked from '$source'"
     } elseif {[lindex [inst_center $inst] 0] < $west_edge} {
-      lappend west [list [lindex [inst_center $inst] 1] $unit]
+      lappend west $unit
     } else {
       lappend east [list [lindex [inst_center $inst] 1] $unit]
     }
   }
+  if {[llength $west] == 0 || [llength $ring] == 0 || [llength $east] == 0} {
+    error "a strip without flops: west [llength $west], ring [llength $ring], east [llength $east] units"
+  }
 
-  # Chains 0 to 7, cut in bands from south to north in each strip
+  # East strip in bands of equal flop count, from south to north
+  set chains $scan(lane_chains)
+  set bands [lrepeat $chains {}]
+  set total 0
+  foreach item $east {
+    incr total [llength [lindex $item 1]]
+  }
+  set before 0
+  foreach item [lsort -integer -index 0 $east] {
+    set unit [lindex $item 1]
+    set band [expr {min($chains - 1, ($before + [llength $unit] / 2) * $chains / $total)}]
+    lset bands $band [linsert [lindex $bands $band] end $unit]
+    incr before [llength $unit]
+  }
+
+  # Chains through the lanes and on through their bands
   set lengths {}
-  set west [lsort -integer -index 0 $west]
-  set east [lsort -integer -index 0 $east]
-  set chains [expr {$scan(chains) - 1}]
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set port "$scan(inputs)\[$chain\]"
-    set west_units {}
-    foreach item [lrange $west [expr {$chain * [llength $west] / $chains}] [expr {($chain + 1) * [llength $west] / $chains - 1}]] {
-      lappend west_units [lindex $item 1]
-    }
-    set west_flops [scan_walk $west_units $column]
-    set lane_input [$first_lane findITerm $port]
-    $lane_input disconnect
-    $lane_input connect [scan_link [scan_port_net $port] $west_flops]
-
-    set east_units {}
-    foreach item [lrange $east [expr {$chain * [llength $east] / $chains}] [expr {($chain + 1) * [llength $east] / $chains - 1}]] {
-      lappend east_units [lindex $item 1]
-    }
-    set east_flops [scan_walk $east_units $column]
+    set east_flops [scan_walk [lindex $bands $chain] $column]
     # The RTL joins lane 3's scan output to the port, so that net takes a name
     # of its own before the port leaves it. Otherwise the netlist gives it the
     # port's name, and the port a second driver.
@@ -132,14 +135,16 @@ proc scan_stitch_chains {column_um} {
       $lane_output rename "lane_scan_out_$chain"
     }
     scan_drive_output "$scan(outputs)\[$chain\]" [scan_link $lane_output $east_flops]
-    lappend lengths [expr {[llength $west_flops] + [llength $east_flops]}]
+    lappend lengths [llength $east_flops]
   }
 
-  # Chain 8 through the ring
-  set ring_flops [scan_walk $ring $column]
-  set port "$scan(inputs)\[$chains\]"
-  scan_drive_output "$scan(outputs)\[$chains\]" [scan_link [scan_port_net $port] $ring_flops]
-  lappend lengths [llength $ring_flops]
+  # Ring chain and west strip chain
+  foreach chain [list $scan(ring_chain) $scan(west_chain)] units [list $ring $west] {
+    set flops [scan_walk $units $column]
+    set port "$scan(inputs)\[$chain\]"
+    scan_drive_output "$scan(outputs)\[$chain\]" [scan_link [scan_port_net $port] $flops]
+    lappend lengths [llength $flops]
+  }
   puts "scan: top flops by chain $lengths"
   return $lengths
 }

@@ -43,8 +43,12 @@ set floorplan(west_units) {u_distributor/* u_ring/* u_config/* u_bist/* core_res
 set floorplan(east_units) {u_combiner/* u_image_out/*}
 
 # scan
-# Chains 0 to 7 pass through the lanes, chain 8 holds the ring_clk flops.
-set scan(chains) 9
+# Chains 0 to 7 pass through the lanes and the east strip, chain 8 holds
+# the ring_clk flops and chain 9 the west strip's clk flops.
+set scan(chains) 10
+set scan(lane_chains) 8
+set scan(ring_chain) 8
+set scan(west_chain) 9
 set scan(flop_pairs) {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
