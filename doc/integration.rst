@@ -1,21 +1,252 @@
 Corncrake-SIF integration notes
 ===============================
 
-``sif`` is a hard block of 7,041.60 x 1,587.60 um that contains four
-hardened ``sif_lane`` blocks and two image macros. It sits between the
-range-compression fabric on its west side and the image consumer on its east
-side, on the same clock tree as its neighbours. These notes cover what the chip
-needs from the block's build and what the block needs at its pins. Ports,
-stream rules and the ring are specified in the interface document
-(Corncrake-SIF interface).
+``sif`` is a hardened block of 7,041.60 x 1,587.60 um. It holds four hardened
+``sif_lane`` blocks in one row, the distributor, ring, configuration and BIST
+controller in a strip on the west side, and the combiner with the two image
+SRAMs in a strip on the east side. It sits between the range-compression
+fabric on its west and the image consumer on its east, on the same clock tree
+as both. The block's ports, stream rules and ring protocol are given in the
+interface document (Corncrake-SIF interface) and its behaviour in the
+specification (Corncrake-SIF image former). These notes give what the chip
+needs from the block's build and what the block needs at its pins.
+
+Figures come from the top's second pass (flow of commit a61f0a0) and the
+lane's third pass (flow of commit 8a41c8e), both on the RTL of commit 74f348c,
+and are renewed by the final run. Figures that rest on an estimate are listed
+at the end.
+
+.. image:: ../runs/sif_units.png
+   :width: 100%
+
+The picture shows the top's cells coloured by unit, the lanes and SRAMs, and
+the routed clock nets that drive no flop, with the power grid left out. The
+two strips are drawn again twice as large below the die. It was made from
+the second pass's DEF with the kit's and the lane's LEF files::
+
+    $PYTHON_EXE scripts/layout_png.py --units build/sif/final.def runs/sif_units.png 2400 \
+      --detail "0:260:west strip" --detail "6120:7041.6:east strip" \
+      $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+      build/sif_lane/sif_lane.lef
+
+Outline and pins
+----------------
+
+The die is 7,041.60 x 1,587.60 um with the core from (50.40, 52.92) to
+(6,991.20, 1,534.68) um. The margins between them hold the core ring and no
+cells. Every signal pin sits on the die edge: the stream, ring, scan and reset
+pins are Metal3 shapes of 0.60 x 0.20 um, 1.68 um apart, and ``clk`` is a
+Metal2 shape of 0.20 x 0.60 um at the middle of the south edge. The echo
+stream pins line up with lane 0's echo chain inputs and ``scan_in[7:0]`` and
+``scan_out[7:0]`` with the lanes' scan pins, so the bit order on the edge is
+the order of the chains inside.
+
+The tables below are printed by ``scripts/pin_table.tcl`` from the routed
+database of the top's second pass
+(``INPUT=build/sif/final.odb openroad -no_init -no_splash -exit scripts/pin_table.tcl``),
+and are pasted here as it prints them. Note that this database predates scan
+chain 9. The next run adds ``scan_in[9]`` and ``scan_out[9]`` on the west edge
+after ``scan_out[8]``, 1.68 um apart, and the table is printed again from it.
+
+.. list-table:: Signal pins of sif
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - direction
+     - layer
+     - y (west, east) or x (south, north), um
+   * - west
+     - ``rst_n``
+     - input
+     - Metal3
+     - 152.46
+   * - west
+     - ``scan_en``
+     - input
+     - Metal3
+     - 154.14
+   * - west
+     - ``scan_mode``
+     - input
+     - Metal3
+     - 155.82
+   * - west
+     - ``scan_in[7:0]``
+     - input
+     - Metal3
+     - 692.16 (bit 0) to 703.92 (bit 7), 1.68 apart
+   * - west
+     - ``echo_tvalid``
+     - input
+     - Metal3
+     - 925.68
+   * - west
+     - ``echo_tready``
+     - output
+     - Metal3
+     - 927.36
+   * - west
+     - ``echo_tlast``
+     - input
+     - Metal3
+     - 929.04
+   * - west
+     - ``echo_tuser``
+     - input
+     - Metal3
+     - 930.72
+   * - west
+     - ``echo_tdata[127:0]``
+     - input
+     - Metal3
+     - 932.40 (bit 0) to 1,145.76 (bit 127), 1.68 apart
+   * - west
+     - ``ring_clk``
+     - input
+     - Metal3
+     - 1,334.76
+   * - west
+     - ``ring_rst_n``
+     - input
+     - Metal3
+     - 1,336.44
+   * - west
+     - ``ring_din``
+     - input
+     - Metal3
+     - 1,338.12
+   * - west
+     - ``ring_en``
+     - input
+     - Metal3
+     - 1,339.80
+   * - west
+     - ``ring_upd``
+     - input
+     - Metal3
+     - 1,341.48
+   * - west
+     - ``ring_dout``
+     - output
+     - Metal3
+     - 1,343.16
+   * - west
+     - ``scan_in[8]``
+     - input
+     - Metal3
+     - 1,344.84
+   * - west
+     - ``scan_out[8]``
+     - output
+     - Metal3
+     - 1,346.52
+   * - east
+     - ``scan_out[7:0]``
+     - output
+     - Metal3
+     - 692.16 (bit 0) to 703.92 (bit 7), 1.68 apart
+   * - east
+     - ``img_tdata[31:0]``
+     - output
+     - Metal3
+     - 765.24 (bit 0) to 817.32 (bit 31), 1.68 apart
+   * - east
+     - ``img_tvalid``
+     - output
+     - Metal3
+     - 819.00
+   * - east
+     - ``img_tready``
+     - input
+     - Metal3
+     - 820.68
+   * - east
+     - ``img_tlast``
+     - output
+     - Metal3
+     - 822.36
+   * - east
+     - ``img_tuser``
+     - output
+     - Metal3
+     - 824.04
+   * - south
+     - ``clk``
+     - input
+     - Metal2
+     - 3,520.80
+
+.. list-table:: Supply pins of sif
+   :header-rows: 1
+
+   * - edge
+     - supply
+     - layer
+     - x (um)
+     - y (um)
+   * - south
+     - VSS
+     - TopMetal2
+     - 701.00 to 721.00
+     - 0.00 to 48.92
+   * - south
+     - VDD
+     - TopMetal2
+     - 2,105.24 to 2,125.24
+     - 0.00 to 23.92
+   * - south
+     - VSS
+     - TopMetal2
+     - 3,509.48 to 3,529.48
+     - 0.00 to 48.92
+   * - south
+     - VDD
+     - TopMetal2
+     - 4,913.72 to 4,933.72
+     - 0.00 to 23.92
+   * - south
+     - VSS
+     - TopMetal2
+     - 6,317.96 to 6,337.96
+     - 0.00 to 48.92
+   * - north
+     - VDD
+     - TopMetal2
+     - 675.80 to 695.80
+     - 1,563.68 to 1,587.60
+   * - north
+     - VSS
+     - TopMetal2
+     - 2,080.04 to 2,100.04
+     - 1,538.68 to 1,587.60
+   * - north
+     - VDD
+     - TopMetal2
+     - 3,534.68 to 3,554.68
+     - 1,563.68 to 1,587.60
+   * - north
+     - VSS
+     - TopMetal2
+     - 4,938.92 to 4,958.92
+     - 1,538.68 to 1,587.60
+   * - north
+     - VDD
+     - TopMetal2
+     - 6,343.16 to 6,363.16
+     - 1,563.68 to 1,587.60
+
+The supply pins are the ten taps on the TopMetal2 core ring, described under
+Power below.
 
 Hand-off views
 --------------
 
-Every view is built from a clean checkout by ``make``, and nothing built is
-committed. The chip takes the views of ``sif``. The top's netlist instantiates
-``sif_lane`` four times, so the lane's netlist and parasitics come with it for
-flat timing.
+Every view is built from a clean checkout by ``make sif_lane-views`` and
+``make sif-views``, and nothing built is committed. The chip takes the views
+of ``sif``. The top's netlist instantiates ``sif_lane`` four times, so the
+lane's netlist and parasitics come with it for flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -37,73 +268,310 @@ flat timing.
      - ``build/sif/final.v``
      - ``build/sif_lane/final.v``
    * - SPEF, one file for each corner
-     - ``build/sif/final_slow.spef``, ``final_typ.spef``,
-       ``final_fast.spef``
-     - the same names under ``build/sif_lane``
-   * - SDC, one set for each mode
-     - ``constraints/sif``: ``func.sdc``, ``shift.sdc`` or ``bist.sdc``, then
-       ``clocks.sdc``, ``io.sdc`` and ``crossings.sdc``
-     - ``constraints/sif_lane``: the mode file, then ``clocks.sdc`` and
-       ``io.sdc``
+     - ``build/sif/sif_slow.spef``, ``sif_typ.spef``, ``sif_fast.spef``
+     - ``build/sif_lane/sif_lane_slow.spef``, ``sif_lane_typ.spef``,
+       ``sif_lane_fast.spef``
+   * - SDC, one file for each mode
+     - ``build/sif/sif_func.sdc``, ``sif_shift.sdc``, ``sif_bist.sdc``
+     - ``build/sif_lane/sif_lane_func.sdc``, ``sif_lane_shift.sdc``,
+       ``sif_lane_bist.sdc``
 
 The corners are the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-fast (1.32 V, −40 C). A mode's SDC is the mode file followed by the shared
-files, in the order given.
+fast (1.32 V, −40 C). Each SDC is written from the constraints of its mode in
+``constraints/sif`` as the block was timed.
 
-Clock and reset
----------------
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's own registers,
+not from the clock pin, because the block and its neighbours hang on one tree
+with matched insertion. An input budget [min, max] gives the earliest and the
+latest time after that mean edge at which the outside may change the pin. An
+output budget [min, max] gives the time that the outside needs after the pin
+(its wire and setup for max, its hold for min). The block times its inputs as
+driven by an ``sg13g2_buf_2`` and its outputs into 20 fF, so the chip must
+drive each input at least as strongly and load each output with no more.
+
+.. list-table:: Port budgets of sif (ns, against the mean arrival)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - ``func``, ``bist``
+     - ``shift``
+   * - ``echo_tdata``, ``echo_tvalid``, ``echo_tlast``, ``echo_tuser``
+     - in
+     - ``clk``
+     - [0, 3.5]
+     - [0, 20]
+   * - ``echo_tready``
+     - out
+     - ``clk``
+     - [0, 3.5]
+     - [0, 20]
+   * - ``img_tready``
+     - in
+     - ``clk``
+     - [0, 3.9]
+     - [0, 20]
+   * - ``img_tdata``, ``img_tvalid``, ``img_tlast``, ``img_tuser``
+     - out
+     - ``clk``
+     - [0, 3.9]
+     - [0, 20]
+   * - ``scan_in[7:0]``, ``scan_in[9]``
+     - in
+     - ``clk``
+     - [0, 3.5]
+     - [0, 20]
+   * - ``scan_out[7:0]``, ``scan_out[9]``
+     - out
+     - ``clk``
+     - [0, 3.9]
+     - [0, 20]
+   * - ``ring_din``, ``ring_en``, ``ring_upd``, ``scan_in[8]``
+     - in
+     - ``ring_clk``
+     - [0, 20]
+     - [0, 20]
+   * - ``ring_dout``, ``scan_out[8]``
+     - out
+     - ``ring_clk``
+     - [0, 20]
+     - [0, 20]
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - ``clk``
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - none
+     - 8 ns from the pin, no hold check
+     - 8 ns from the pin, no hold check
+
+The echo stream takes 3.5 ns of the 8.695 ns period outside the block and the
+image stream 3.9 ns, so the block has the rest less the 0.26 ns of setup
+uncertainty. Chain ports on ``clk`` take the budgets of the stream ports on
+the same edge. ``scan_en`` and ``scan_mode`` are static in every mode and get
+1 ns only in the flow's own constraints. The resets assert asynchronously
+and are released through a synchronizer, so they have a bound and no budget.
+
+Clock
+-----
+
+``clk`` enters at x = 3,520.80 um on the south edge and ``ring_clk`` at
+y = 1,334.76 um on the west edge. Inside, the trunk runs along the south
+corridor to the four lane clock pins, and the strips' trees are padded to the
+lanes' mean register arrival. The chip's tree must deliver ``clk`` to the pin
+early enough that the block's registers, at the insertion below, see the same
+edge as the neighbours' registers.
+
+.. list-table:: Clock arrival after the pin, slow corner (to be renewed by the final run)
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``ring_clk``
+   * - earliest flop or macro clock pin
+     - 2.645 ns
+     - 1.467 ns
+   * - latest, the insertion delay (specification: at most 5.1 ns)
+     - 3.316 ns
+     - 1.505 ns
+   * - spread over every flop and macro (specification: at most 0.7 ns)
+     - 0.671 ns
+     - 0.038 ns
+   * - mean arrival at the port registers, which the budgets count from
+     - 3.069 ns
+     - 1.477 ns
+
+The first three rows are from the project's own clock tree check on the flat
+design of the second top pass, with the lanes' netlists and parasitics in
+place (``make checks-clock-tree-top checks-clock-tree-ring``). The last row is
+from sign-off's port skew check on the same run, which also gives the mean
+arrival at the typical corner (1.969 ns for ``clk``, 0.924 ns for
+``ring_clk``) and at the fast corner (1.346 ns, 0.606 ns). The clock slew at
+the registers is at most 54 ps at the typical corner.
+
+Note that the clock tree paths in ``sif_slow.lib`` do not give the insertion.
+Its ``max_clock_tree_path`` on ``clk`` is 1.664 ns (rise), which matches the
+arrival at the lanes' clock pins (1.620 to 1.659 ns) rather than at their
+registers, and its ``min_clock_tree_path`` is 2.668 ns. The chip should
+balance on the table above until the Liberty model carries the lanes' own
+trees.
+
+``clk`` runs at 115 MHz in ``func`` and ``bist`` and at 25 MHz in ``shift``.
+``ring_clk`` runs at 25 MHz in every mode and is asynchronous to ``clk``. Only
+the ring's handshake crosses between the two, through synchronizers, so the
+chip needs no phase relation between them.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
-     - requirement
-   * - ``clk``
-     - 115 MHz (8.695 ns) in ``func`` and ``bist``, 25 MHz in ``shift``. The
-       block's own insertion from its ``clk`` pin to every flop and macro is at
-       most 5.1 ns, matched to the neighbours on the same tree. Port budgets
-       count from the mean clock arrival at the block's registers, so the chip
-       balances the block's pin against its neighbours with the insertion that
-       the block's Liberty reports.
-   * - ``ring_clk``
-     - 25 MHz in every mode, asynchronous to ``clk``.
+   * - reset
+     - minimum length
+     - while low
+     - after release
    * - ``rst_n``
-     - Asserted asynchronously, at least 4 ``clk`` cycles long with ``clk``
-       running. The release is synchronized inside.
+     - 4 ``clk`` cycles, with ``clk`` running
+     - ``echo_tready`` and ``img_tvalid`` are 0, and every ``clk`` register
+       is cleared, the configuration included
+     - the lanes clear their accumulators, and ``echo_tready`` stays low for
+       about 525 cycles
    * - ``ring_rst_n``
-     - Asserted asynchronously, at least 4 ``ring_clk`` cycles long with both
-       clocks running. The release is synchronized inside.
-   * - ``scan_mode``, ``scan_en``
-     - Held at 0 outside scan test. In scan shift both are 1 and ``clk`` runs
-       at 25 MHz.
+     - 4 ``ring_clk`` cycles, with both clocks running
+     - ``ring_dout`` is 1, and ``ring_en`` and ``ring_upd`` are ignored
+     - ``ring_dout`` stays 1 until the ring has seen the core's acknowledge
+       low, so the host polls it for 0 before the first shift
 
-The port budgets of every mode are derived in the timing section of the
-specification. The echo stream has 3.5 ns and the image stream 3.9 ns of
-outside delay at 115 MHz, and the ring ports 20 ns.
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. A reset of one domain leaves the other alone,
+as the specification's reset section gives. After ``rst_n`` the configuration
+is zero, so the host writes the grid again. While ``scan_mode`` is 1 the
+synchronizers pass their ports straight through, so the tester controls every
+flop's reset.
 
 Power
 -----
 
-The block is fed only through ten TopMetal2 taps on its core ring, five for
-``VDD`` and five for ``VSS``, alternating along the north and south edges at
-x = 705, 2,115, 3,525, 4,935 and 6,345 um from the west die edge (planned). The
-north edge carries VDD, VSS, VDD, VSS, VDD from west to east and the south
-edge the opposite. The chip grid must reach every tap. At the estimated
-280 mW (typical corner, sustained workload) a tap carries about 47 mA. The
-block's 2% drop limit at 1.25 times peak power is shared between the lane and
-the top and ends at the taps, so the chip's own drop up to the taps is not
-included in it. The block's power straps cover the whole die on TopMetal2,
-the kit's top layer, so no chip wiring can cross the block.
+The block is fed only at the ten TopMetal2 taps in the supply pin table, five
+for ``VDD`` and five for ``VSS``, alternating along the north and south edges
+with three ``VDD`` taps on the north edge and three ``VSS`` taps on the south
+edge. Each tap is 20 um wide. A ``VDD`` tap on the south edge reaches 23.92 um
+into the die, to the ring's outer side, and a ``VSS`` tap 48.92 um, across the
+outer side to the inner one, and the same from the north edge. The chip grid
+must reach every tap on TopMetal2 at the die edge. The block's straps cover
+the whole die, so no chip supply crosses it.
 
-Programming over the ring
--------------------------
+Sign-off's workload run (the sustained testbench run with all lanes at full
+footprint and the combiner draining, ``func`` mode, typical corner) gives
+198.1 mW for the block. It counts each lane with the 47.2 mW of the lane's own
+run, so 188.8 mW is the four lanes, 9.0 mW the top's own cells and 0.4 mW the
+image SRAMs. At 1.2 V that is 165 mA through each supply, or 33 mA a tap if
+the taps share it evenly.
+
+The requirements allow a static drop of 2% on each rail at 1.25 times the
+peak workload's power (247.6 mW), and the specification shares it as 0.8% in
+each level at the workload's own power. Measured, the two levels use much
+less. Static drop scales with current, so the table adds the two levels'
+worst drops and scales them by 1.25.
+
+.. list-table:: Static IR drop, typical corner (to be renewed by the final run)
+   :header-rows: 1
+
+   * - figure
+     - ``VDD``
+     - ``VSS``
+   * - lane, its own analysis (third pass)
+     - 0.079%
+     - 0.074%
+   * - top, with the lanes as abstracts (second pass)
+     - 0.182%
+     - 0.291%
+   * - both levels at the workload's power
+     - 0.261%
+     - 0.365%
+   * - both levels at 1.25 times that power
+     - 0.326%
+     - 0.456%
+   * - left to the chip within 2%, up to the taps
+     - 1.674% (20.1 mV)
+     - 1.544% (18.5 mV)
+
+The sum is conservative, since the worst point of the lane and that of the top
+are not in the same place. The top's figure rests on the lanes' abstracts.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use inside the block
+   * - Metal1
+     - cell rails and pins
+   * - Metal2 to Metal5
+     - signals and clock, the ``clk`` pin on Metal2 and the other signal pins
+       on Metal3, and Metal5 straps over the lanes' SRAMs
+   * - TopMetal1
+     - the lanes' supply stripes, the top's own stripes and the core ring
+   * - TopMetal2
+     - straps over the whole die, the core ring and the ten taps
+
+The LEF abstract blocks Metal1 to TopMetal2 over the whole outline, so the
+block leaves no layer free and chip nets must go around it. The keep-outs
+for the chip are these:
+
+- No chip cell, wire, via or fill inside the outline. The filled GDS carries
+  its own fill up to the die edge, Activ, Metal2 and Metal3 in the margins
+  included, and the kit's density windows that straddle the edge see it.
+- The ring's 20 um TopMetal2 sides lie 1.40 um inside the west and east edges
+  and 3.92 um inside the north and south edges. They are wider than 5 um, so a
+  chip TopMetal2 line that runs beside an edge for more than 50 um must keep
+  5 um from them (the kit's TM2.bR), that is 3.60 um outside the west and east
+  edges and 1.08 um outside the north and south edges, except where it lands
+  on a tap.
+- Signal pins are reached at the die edge on their own layer.
+
+Scan
+----
+
+Scan replaces every flop, and the flow stitches ten chains. The chip's tester
+holds ``scan_mode`` and ``scan_en`` at 1 and shifts at 25 MHz on ``clk`` and
+``ring_clk``. With ``scan_mode`` at 1 every clock gate is open and every reset
+synchronizer passes its port through. The two clocks never share a chain, so
+there are no lockup latches.
+
+.. list-table:: Scan chains (lengths from the next run)
+   :header-rows: 1
+
+   * - chain
+     - input
+     - path
+     - output
+     - clock
+     - flops
+   * - 0 to 7
+     - ``scan_in[i]``, west
+     - lanes 0 to 3, then the east strip's flops
+     - ``scan_out[i]``, east
+     - ``clk``
+     - next run
+   * - 8
+     - ``scan_in[8]``, west
+     - the ring's flops
+     - ``scan_out[8]``, west
+     - ``ring_clk``
+     - next run
+   * - 9
+     - ``scan_in[9]``, west
+     - the west strip's ``clk`` flops
+     - ``scan_out[9]``, west
+     - ``clk``
+     - next run
+
+The load time of a pattern is the longest chain times 40 ns. For scale, the
+second pass, which still had the west strip's flops at the head of chains 0 to
+7, traced 397 or 398 flops in each lane on every chain, 75 to 77 west strip
+flops and 219 to 222 east strip flops on chains 0 to 7, and 197 flops on
+chain 8. The project simulates shifting through every chain of the final
+netlists (``scripts/scan_shift``), and the block comes with no test patterns.
+
+Bring-up and BIST over the ring
+-------------------------------
 
 Every ring transfer is: shift a 96-bit request in on ``ring_din`` with
 ``ring_en`` high (bit 0 first), pulse ``ring_upd`` for one cycle, poll
 ``ring_dout`` until it reads 0, then shift the 96-bit response out on
-``ring_dout`` while shifting the next request in. After ``ring_rst_n`` the
-host polls ``ring_dout`` for 0 before the first shift. After ``rst_n`` the
-configuration is zero, so the host writes the grid again.
+``ring_dout`` while shifting the next request in. A transfer that the block
+answers at once takes about 100 ``ring_clk`` cycles (4 us): 96 shifts, the
+update and the handshake through two synchronizers each way.
 
 A bring-up sequence, with a grid of 32 x 32 pixels at a pitch of two samples
 (128 u), column 0 at x = −2,048 u, row 0 at y = 6,400 u, and a phase step of
@@ -117,45 +585,75 @@ A bring-up sequence, with a grid of 32 x 32 pixels at a pitch of two samples
      - request (hex, bit 95 first)
      - what to check
    * - 1
+     - none
+     - After ``ring_rst_n`` and ``rst_n``, poll ``ring_dout`` for 0.
+   * - 2
      - ``2000 0080 0000 1900 03f8 0001``, configuration write
      - ``ring_dout`` reads 0 once the block is idle. The response is the status
        after the write.
-   * - 2
-     - ``0000 0000 0000 0000 0000 0000``, status read
-     - The response arrives a few ``ring_clk`` cycles after the update. Bit 4
-       (idle) is 1, bits 15:8 and bit 3 are 0.
    * - 3
+     - ``0000 0000 0000 0000 0000 0000``, status read
+     - Bit 4 (idle) is 1, bits 15:8 and bit 3 are 0.
+   * - 4
      - ``0000 0000 0000 0000 0000 0002``, BIST start
      - The response has bit 2 (running) set. ``echo_tready`` stays low.
-   * - 4
-     - status reads, repeated
-     - Poll until bit 1 (done) is 1, about 45 us after the start. Bits 33:16
-       must then all be 0. The lanes then clear their accumulators, and
-       ``echo_tready`` rises about 5 us later.
    * - 5
+     - status reads, repeated
+     - Poll until bit 1 (done) is 1. Bits 33:16, one fail bit for each of the
+       18 SRAMs, must then all be 0.
+   * - 6
      - none
-     - Pings can be sent. BIST keeps the configuration, so the grid of step 1
-       still holds.
+     - The lanes clear their accumulators and ``echo_tready`` rises. Pings
+       can be sent, and the grid of step 2 still holds.
 
-Each transfer takes about 100 ``ring_clk`` cycles (4 us) when the block
-answers at once. A write or BIST start during traffic is served only once the
-current image has streamed out, and the ring stays busy until then.
+.. list-table:: BIST timing at 115 MHz
+   :header-rows: 1
+
+   * - phase
+     - ``clk`` cycles
+     - time
+   * - March C− on all 18 SRAMs in lockstep
+     - 5,120
+     - 44.5 us
+   * - idle cycles around the change of ``bist_en``
+     - 4
+     - 0.03 us
+   * - accumulator clear and credit return after the run
+     - 512 + 8
+     - 4.5 us
+   * - BIST start to ``echo_tready``
+     - about 5,650
+     - about 49 us
+
+Polling adds at most one status transfer (4 us) to the time at which done is
+seen. A configuration write or BIST start during traffic is served only once
+the current image has streamed out, and the ring stays busy until then.
+
+Estimates and figures awaiting the final run
+--------------------------------------------
+
+These figures rest on an estimate or an abstract:
+
+- the top's power (198.1 mW) counts each lane with its own run's power, and
+  the activity comes from a simulation without cell delays, so glitch power is
+  left out,
+- 33 mA a tap assumes that the taps share the current evenly,
+- the top's IR drop (0.182% and 0.291%) takes the lanes as abstracts, and the
+  drop left to the chip adds two worst points that lie in different places,
+- the ring transfer of about 100 ``ring_clk`` cycles and the BIST start to
+  ``echo_tready`` of about 5,650 ``clk`` cycles are counted from the protocol
+  and the March C− elements, not measured,
+- about 525 cycles from ``rst_n`` to ``echo_tready`` is the specification's
+  figure for the clear and the credit return.
+
+These wait for the final run and are renewed from it: the pin table (scan
+chain 9 adds two pins), every chain length, the clock insertion, spread and
+mean arrivals, the power and both IR drops, and the views themselves.
 
 Not signed off yet
 ------------------
 
-The block is not signed off. The lane passes its whole sign-off run. The
-open items of the top stand in ``signoff/pending`` with their figures. In
-short:
-
-- Five drivers of nets that run the corridor from the west strip past the lanes
-  see up to 681 fF against 600 fF at the slow corner, and one
-  input sees a 2.597 ns slew against 2.507 ns. Their repeaters stand 2 to
-  3 mm apart.
-- Chains 0 to 7 reach lane 0's scan inputs through the west strip's flops,
-  which the sign-off command's equivalence check cannot be told about. The
-  project's scan shift check shifts every chain through them.
-- The top's row of sign-off figures is not recorded yet.
-- The supply taps are those that the top's grid stage prints, and the tables
-  above give the hand-off paths that ``make sif_lane-views`` and
-  ``make sif-views`` write.
+The block is not signed off. The lane passes its whole sign-off run. The open
+items of the top stand in ``signoff/pending`` with their figures, and until
+one run gives SIGNOFF PASS at every level the views come from the best routed
+database.

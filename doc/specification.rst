@@ -616,6 +616,140 @@ reading. If ``ring_rst_n`` drops the request before the core has served it, the
 core does not serve it. If ``rst_n`` resets the core during a transfer, the
 request is still high when the core leaves reset and is served again.
 
+Size
+----
+
+The requirements estimated about 18,000 instances a lane and 12,500 at the
+top, and sign-off's size check allows twice that (36,000 and 25,000). The
+lane's figure was made before the RTL from about 3,000 scan flops and 15,000
+other cells (the physical design section gives the estimate). As routed, a
+lane has 31,504 placed instances and the top 21,375, counted as sign-off counts
+them, without decap, fill and macros.
+
+The table splits them by kind. It is printed by ``scripts/cell_kinds.tcl``,
+which sorts the cells by master and by the names that each stage of the flow
+gives the cells it adds, and stops on a buffer or delay cell whose name no
+stage gives. The figures are from the final databases of the lane's third pass
+(flow of commit 8a41c8e) and the top's second pass (flow of commit a61f0a0),
+both on the RTL of commit 74f348c. The script is run again on each new final
+database and the table renewed from it::
+
+    INPUT=build/sif_lane/final.odb openroad -no_init -no_splash -exit scripts/cell_kinds.tcl
+    INPUT=build/sif/final.odb openroad -no_init -no_splash -exit scripts/cell_kinds.tcl
+
+.. list-table:: Placed instances by kind (lane third pass, top second pass)
+   :header-rows: 1
+
+   * - kind
+     - ``sif_lane``
+     - area (um²)
+     - ``sif``
+     - area (um²)
+   * - logic
+     - 21,005
+     - 201,794
+     - 12,204
+     - 109,292
+   * - flops (scan)
+     - 3,179
+     - 201,883
+     - 2,563
+     - 162,933
+   * - clock gates
+     - 45
+     - 1,388
+     - 30
+     - 925
+   * - tie cells
+     - 796
+     - 5,777
+     - 410
+     - 2,976
+   * - clock tree buffers and delay cells
+     - 884
+     - 30,453
+     - 782
+     - 30,640
+   * - hold delay cells
+     - 949
+     - 15,497
+     - 1,020
+     - 16,656
+   * - delay cells on chain inputs
+     - 216
+     - 3,527
+     - none
+     -
+   * - port buffers
+     - 242
+     - 2,201
+     - 194
+     - 1,780
+   * - repeaters and repair buffers
+     - 3,246
+     - 26,512
+     - 2,200
+     - 23,939
+   * - spare cells
+     - 666
+     - 9,869
+     - 792
+     - 11,736
+   * - antenna diodes
+     - 276
+     - 1,502
+     - 1,180
+     - 6,423
+   * - placed instances
+     - 31,504
+     - 500,402
+     - 21,375
+     - 367,300
+   * - decap, not counted above
+     - 28,330
+     - 330,518
+     - 44,724
+     - 534,103
+   * - fill, not counted above
+     - 59,592
+     - 524,077
+     - 84,424
+     - 883,894
+   * - macros, not counted above
+     - 4 SRAMs
+     - 602,601
+     - 2 SRAMs, 4 lanes
+     - 300,205, 8,077,709
+
+The kit has no tap cells. Two things make the difference to the estimate.
+Synthesis gave more logic than we expected, and the physical flow adds cells
+that the estimate left out as instances.
+
+In the lane, synthesis gave 24,229 cells that the final database still holds
+(flops, clock gates and logic, without the synthesis buffers that the
+floorplan removes). The 3,179 flops are close to the estimated 3,000. The
+21,005 logic cells are 40% more than estimated but smaller (9.6 um² on
+average against 11 um²), so flops and logic take 405,000 um² against the
+estimated 360,000 um². The phase table, which the requirements name as the
+main lever, does not explain it, since scratch synthesis moved by less than
+900 cells over its whole range (see Datapath). The physical flow then added
+7,275 cells: 3,488 port buffers and repeaters, 1,165 delay cells (19,024 um²,
+where the estimate had 15,000 um² of them), 884 clock tree cells, 796 tie
+cells, 666 spare cells and 276 antenna diodes.
+
+At the top, synthesis gave 14,797 such cells (2,563 flops, 30 clock gates and
+12,204 logic cells), 18% more than the whole estimate, and the flow added
+6,578: 2,394 port buffers and repeaters, 1,180 antenna diodes, 1,020 delay
+cells, 792 spare cells, 782 clock tree cells and 410 tie cells. Of the diodes,
+1,056 stand at the lanes' edges, because the lane's abstract carries no
+antenna values and the router cannot judge a wire that ends on a lane input
+or that a lane output drives. Of the delay cells, 434 sit at the inputs of the
+image SRAMs for their hold.
+
+Both levels stay inside twice the estimate. The outline was set from the
+lane's first synthesis and held at RTL freeze, so these counts do not move
+the floorplan.
+
 Memory BIST
 -----------
 
@@ -672,12 +806,16 @@ Test
 
 Scan replaces every flop. Each lane has eight chains of about 375 flops on
 ``scan_in[7:0]`` and ``scan_out[7:0]``. At the top, chain i (0 to 7) runs from
-``scan_in[i]`` through the west strip, lanes 0 to 3 and the east strip to
-``scan_out[i]``, and chain 8 holds the ``ring_clk`` flops and starts and ends on
-the west edge. No chain ends on a synchronizer's first stage. Register banks
-with a common enable are gated through a wrapped ``sg13g2_slgcp_1`` whose test
-enable is ``scan_mode``. The RTL declares the scan ports and ties the scan
-outputs to zero. The flow stitches the chains.
+``scan_in[i]`` straight into lane 0, through lanes 0 to 3 and then through the
+east strip's flops to ``scan_out[i]``. No top flop sits before lane 0, so every
+lane scan pin is wired as in the RTL and only top ports are rewired. Chain 8
+holds the ``ring_clk`` flops and chain 9 the west strip's ``clk`` flops, and
+both start and end on the west edge. No chain ends on a synchronizer's first
+stage. Register banks with a common enable are gated through a wrapped
+``sg13g2_slgcp_1`` whose test enable is ``scan_mode``. The RTL joins
+``scan_in[7:0]`` through the lanes to ``scan_out[7:0]`` and ties
+``scan_out[8]`` and ``scan_out[9]`` to zero. The flow stitches the top's flops
+into the chains.
 
 .. include:: lane_pipeline.rst
 
