@@ -204,13 +204,15 @@ clean-lane:
 # command's whole run of each (lane first, since the top's levels check reads
 # it), then the project's own checks. Every part runs, and the target fails
 # if any of them does. DRC and LVS of the top need most of the
-# machine's memory, so the two runs go one after the other.
+# machine's memory, so the two runs go one after the other. SIGNOFF_ARGS
+# passes --record or --release to both runs.
+SIGNOFF_ARGS ?=
 include scripts/checks.mk
 
 signoff: sif_lane-views sif-views
 	@status=0; \
-	  signoff run signoff/sif_lane.toml --out $(BUILD)/signoff/sif_lane -j $(SIGNOFF_JOBS) || status=1; \
-	  signoff run signoff/sif.toml --out $(BUILD)/signoff/sif -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/sif_lane.toml --out $(BUILD)/signoff/sif_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/sif.toml --out $(BUILD)/signoff/sif -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k checks || status=1; \
 	  exit $$status
 
