@@ -71,6 +71,10 @@ checks-scan-lane:
 checks-scan-top:
 	$(call run_check,scan_shift_top,scripts/scan_shift sif $(CHECKS)/scan_top $(LANE_OUT)/layout/final.v $(TOP_OUT)/layout/final.v)
 
+# Memory BIST over the ring on the final netlists of both levels
+checks-bist-netlist:
+	$(call run_check,bist_netlist,scripts/bist_netlist $(TOP_OUT)/layout/final.v $(LANE_OUT)/layout/final.v $(CHECKS)/bist_netlist)
+
 # Four-state check of the top's RTL after reset
 checks-xcheck:
 	$(call run_check,xcheck,scripts/xcheck)
@@ -80,7 +84,7 @@ checks-utilization:
 	$(call run_check,utilization,INPUT=$(LANE_DB) $(OPENROAD) scripts/utilization.tcl)
 
 checks: checks-utilization checks-flat-timing checks-clock-tree-lane checks-clock-tree-top checks-clock-tree-ring checks-decap-lane checks-decap-top \
-  checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck
+  checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck checks-bist-netlist
 
 .PHONY: checks checks-utilization checks-flat-timing $(CHECKS_FLAT_TIMING) checks-clock-tree-lane checks-clock-tree-top checks-clock-tree-ring \
-  checks-decap-lane checks-decap-top checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck
+  checks-decap-lane checks-decap-top checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck checks-bist-netlist
