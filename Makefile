@@ -208,6 +208,7 @@ clean-lane:
 # passes --record or --release to both runs.
 SIGNOFF_ARGS ?=
 include scripts/checks.mk
+include scripts/handoff.mk
 
 signoff: sif_lane-views sif-views
 	@status=0; \

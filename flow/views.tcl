@@ -42,7 +42,13 @@ if {$view eq "abstract"} {
 
 } else {
   # Constraints of one mode as the level was timed
+  # The port budgets count from the mean clock arrival at the registers, so
+  # the slow corner's parasitics are read before the SDC.
   read_corner slow
+  extract_nominal $out/${level}_${view}_nominal.spef
+  write_corner_spef $out/${level}_${view}_nominal.spef slow $out/${level}_${view}_slow.spef
+  read_spef $out/${level}_${view}_slow.spef
+  file delete $out/${level}_${view}_nominal.spef $out/${level}_${view}_slow.spef
   set ::clock_tree_built 1
   foreach file $views(sdc,$view) {
     read_sdc $file
