@@ -160,3 +160,258 @@ the row.
      - The held status word has no reset, and the request is served again
        after ``rst_n``.
      - ``reset_core``
+
+Scan chains after RTL freeze
+----------------------------
+
+Commit 0df42d9 takes the west strip's ``clk`` flops off the head of chains 0
+to 7, so that ``scan_in[i]`` reaches lane 0 through its port buffer alone, and
+gives them chain 9 with its own ports ``scan_in[9]`` and ``scan_out[9]`` on
+the west edge. The change was reviewed by a reviewer who had no part in it.
+The question was whether the new chains keep their order, their shift timing
+and their port budgets in every mode, and what else the change leaves
+behind.
+
+Two databases were read. The top placed from commit 0df42d9 (global and legal
+placement with ideal clocks and placement parasitics, a scratch run that is
+not in runs/) was timed in OpenSTA with the SDC set of each mode as the top's
+sign-off configuration lists it, at the slow and fast corners. What the clock
+tree adds was read on the routed top of the second pass (old chain order,
+sign-off's extraction, clocks propagated), which has the same tree scripts,
+the same lane views and nearly the same east strip bands. Both read the lane
+as its Liberty abstract, so every figure on a hop into or out of a lane is an
+estimate. With ideal clocks OpenSTA takes the lane's own insertion (1.34 to
+1.65 ns at the slow corner, 0.57 to 0.72 ns at the fast corner) out of the
+lane's arcs, so the placed figures are those of a tree without skew.
+
+.. list-table:: Shift hops of the placed top (ns, worst over the chains)
+   :header-rows: 1
+   :widths: 30 10 10 10 10 30
+
+   * - hop
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+     - hold fast on the routed second pass
+   * - ``scan_in[i]`` to lane 0
+     - 17.605
+     - 18.897
+     - 1.893
+     - 0.758
+     - new hop, about 0.6 (estimate)
+   * - lane k to lane k + 1
+     - 36.361
+     - 38.481
+     - 2.517
+     - 0.989
+     - 0.708 (flat, every chain pin)
+   * - lane 3 to the first east flop
+     - 37.664
+     - 38.993
+     - 1.088
+     - 0.399
+     - 0.325
+   * - east flop to east flop
+     - 36.065
+     - 38.436
+     - 0.483
+     - 0.170
+     -
+   * - last east flop to ``scan_out[i]``
+     - 18.106
+     - 19.038
+     - 0.741
+     - 0.279
+     - 0.260
+   * - ``scan_in[8]`` to the first ring flop
+     - 19.189
+     - 19.524
+     - 0.370
+     - 0.119
+     - 0.270, behind one hold cell
+   * - ring flop to ring flop
+     - 38.538
+     - 39.255
+     - 0.466
+     - 0.163
+     -
+   * - last ring flop to ``scan_out[8]``
+     - 18.283
+     - 19.110
+     - 1.157
+     - 0.471
+     - 0.322
+   * - ``scan_in[9]`` to the first west flop
+     - 19.121
+     - 19.494
+     - 0.433
+     - 0.145
+     - 0.257 on the same flop from ``scan_in[6]``, behind one hold cell
+   * - west flop to west flop
+     - 37.814
+     - 39.011
+     - 0.483
+     - 0.170
+     -
+   * - last west flop to ``scan_out[9]``
+     - 18.994
+     - 19.428
+     - 0.598
+     - 0.220
+     - new hop, about 0.07 before repair (estimate)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - case
+     - severity
+     - fix or reason
+     - to recheck on the routed top
+   * - C1
+     - Chain order, traced pin by pin on the placed database. Chain i (0 to
+       7) runs from ``scan_in[i]`` through one ``sg13g2_buf_2`` at the core
+       edge into ``u_lane0/scan_in[i]``, from each lane's ``scan_out[i]``
+       straight into the next lane's ``scan_in[i]``, and from
+       ``u_lane3/scan_out[i]`` through 219 or 220 east strip flops to
+       ``scan_out[i]``. No top flop precedes lane 0. Chain 8 holds 197
+       ``ring_clk`` flops and chain 9 all 608 ``clk`` flops west of lane 0,
+       so every one of the 2,563 top flops is on exactly one chain. Each of
+       the six synchronizers is followed on its chain by its second stage,
+       and no chain ends on a first stage (chain 8 ends on
+       ``u_ring/request_word[32]``, chain 9 on
+       ``u_config/view_number_arrived[11]``). No hop inverts.
+     - fine
+     - None needed.
+     - the scan shift check and the placed-design check
+   * - C2
+     - Shift setup. Every hop has at least 17.6 ns at the slow corner. The
+       tree adds about 3 ns on both sides of every hop, and the ports count
+       from the mean arrival (3.054 ns at the slow corner on the second
+       pass), so none of this margin is at stake.
+     - fine
+     - None needed.
+     - signoff timing in ``shift``
+   * - C3
+     - Hold at the port hops of chains 8 and 9 after the tree. At placement
+       ``scan_in[9]`` has 0.145 ns and ``scan_in[8]`` 0.119 ns at the fast
+       corner. On the second pass both kinds of hop needed one
+       ``sg13g2_dlygate4sd3_1`` (about 0.24 ns) from hold repair, and
+       ``scan_in[6]`` into the flop that now heads chain 9
+       (``u_config/phase_step[5]``) ended at 0.257 ns. The new last hop of
+       chain 9 leaves a flop that was clocked 1.189 to 1.315 ns at the fast
+       corner against a mean of 1.340 ns, and output hold counts from the
+       mean, so up to 0.15 ns of its 0.220 ns comes off.
+     - risk
+     - Hold repair after the tree and after global route reaches these nets,
+       since they belong to the top and the flow's constraints give
+       ``scan_in[9]`` and ``scan_out[9]`` the same zero minimum as every
+       sign-off mode (0.145 and 0.220 ns there too).
+     - hold at the fast corner in ``shift`` from ``scan_in[9]`` and to
+       ``scan_out[9]``
+   * - C4
+     - Hold from ``scan_in[i]`` into lane 0 after the tree. On the second
+       pass lane 0's scan inputs of chains 0 and 7 ask for data no earlier
+       than 0.744 and 0.619 ns at the fast corner. Port data leave the mean
+       arrival (1.28 ns at the reference register) through a buffer and 190
+       um of wire and arrive at about 1.36 ns, so about 0.6 ns is left
+       (about 1.6 ns at the slow corner). The lane's own delay cell on
+       ``scan_in`` stays, and any repair would go on the top's net before
+       the lane pin.
+     - fine
+     - None needed (estimate on the lane's abstract).
+     - hold at the fast corner in ``shift`` into ``u_lane0/scan_in*``
+   * - C5
+     - Hold out of lane 3 and into ``scan_out[7:0]``. The east strip is cut
+       into bands as before (the first flop of chains 0 to 3 and 6 and the
+       last flop of every chain are the same cells), and the second pass
+       held these hops at 0.325 and 0.260 ns at the fast corner, the worst
+       of them without a hold cell. There the east flops were clocked 1.225
+       to 1.489 ns at the fast corner, against lane 3's pin at 0.681 to
+       0.753 ns plus the lane's own 0.57 to 0.72 ns, so an east flop can be
+       clocked about 0.2 ns after lane 3's last scan flop.
+     - fine
+     - None needed. The wires between bands 0 and 7 and the pins at the
+       middle of the edge run up to 540 and 720 um, which only adds hold
+       margin.
+     - the same hops at the fast corner, and the flat hop out of
+       ``u_lane3``
+   * - C6
+     - Port budgets and constraints in every mode. ``scan_in[9]`` has [0,
+       3.5] and ``scan_out[9]`` [0, 3.9] on ``clk`` in ``func`` and
+       ``bist`` (setup slack 4.316 and 3.789 ns at the slow corner) and [0,
+       20] in ``shift``, as the shift limits ask for every port. A tester
+       shifting at 25 MHz gets half the period on each side. In ``func`` and
+       ``bist`` the chains carry nothing, and the budgets only keep their
+       paths timed. In each mode every scan port reaches a checked endpoint,
+       and the only inputs without an input delay are ``rst_n`` and
+       ``ring_rst_n``, which carry the 8 ns bound.
+     - fine
+     - None needed.
+     - signoff's constrained and port checks in every mode
+   * - C7
+     - ``scan_out[9]`` sits on the west edge but takes the image stream's
+       3.9 ns output budget. The integration notes say that chain ports on
+       ``clk`` take the budgets of the stream ports on the same edge, which
+       would give it ``echo_tready``'s 3.5 ns.
+     - problem (minor)
+     - Either budget fits (3.789 ns of slack with 3.9). Give
+       ``scan_out[9]`` the west edge's 3.5 ns, or write the rule as the SDC
+       has it (echo input and image output budgets).
+     - port budgets in ``func`` and ``bist``
+   * - C8
+     - The timing section's top port budget table and the sentence under it
+       still list only ``scan_in[7:0]``, ``scan_out[7:0]`` and chain 8.
+     - problem (minor)
+     - Add ``scan_in[9]`` and ``scan_out[9]`` to the table and the text.
+     - none (documents)
+   * - C9
+     - ``signoff/pending`` still holds the two ``tool:`` rows on lane 0's
+       rewired scan inputs (equivalence and RTL), and the README lists them
+       as open. On the placed netlist both checks pass and report that
+       nothing fails under these rows, which a whole run counts as a
+       failure. The README also still gives the RTL as frozen at 74f348c and
+       the top with nine chains.
+     - problem
+     - Remove both rows, and renew the README's open items, RTL commit and
+       scan row, with the routed run that shows equivalence and RTL passing.
+     - signoff equiv and rtl on the routed top
+   * - C10
+     - The placed-design check that holds the top's chains (no flop before
+       lane 0, chain 9 with every west strip ``clk`` flop) runs only in
+       ``make sif-check-place``, so CI would not catch a stitcher change that
+       puts a flop before lane 0 again.
+     - risk
+     - None in CI, because the top cannot be placed without the routed
+       lane's views. Sign-off's equivalence check catches the same fault on
+       the routed top.
+     - ``make sif-check-place`` on the rebuilt top
+   * - C11
+     - The committed flat timing reports each lane's hops over its echo,
+       drain and scan pins together, so the port hop into lane 0 and chain
+       9's port hops have no line of their own and only the whole-design
+       figures cover them.
+     - risk
+     - The flat timing script that times each chain's hops in either order
+       must land before the routed run.
+     - flat timing in ``shift`` at both corners
+   * - C12
+     - Scan shift on the placed netlist with the lane's netlist: 10 chains
+       and 15,279 flops, every pattern intact. Chains 0 to 7 hold 1,808 to
+       1,812 flops, each without the 75 to 77 west strip flops it held
+       before, chain 8 holds 197 and chain 9 608, so the longest load is
+       1,812 cycles (72.5 us at 25 MHz). The testbench and the four-state
+       testbench tie the wider ports (read, not run here).
+     - fine
+     - None needed.
+     - the scan shift check on the final netlists
+
+On the routed top with the new chains, the hops of the first table must be
+read again at both corners in ``shift`` with the tree in place, with most
+care at ``scan_in[8]``, ``scan_in[9]`` and ``scan_out[9]`` (C3). Lane 3's
+hop into the east strip and the east strip's clock arrivals against lane 3's
+registers must be read from the flat design (C5). The stale pending rows
+must go (C9). Equivalence, RTL, the scan shift check and the placed-design
+check must pass on it.
