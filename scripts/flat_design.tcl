@@ -49,8 +49,26 @@ proc read_flat_design {check corner} {
   # lets the port budgets find the mean clock arrival on the extracted tree.
   read_flat_spefs $spefs
   set ::clock_tree_built 1
+
+  # The blocks' inputs are cut while the SDC finds its reference, because sign-off, with each
+  # block as a Liberty view, counts the port budgets from the top's own registers alone.
+  set inputs {}
+  foreach block $blocks {
+    set inputs [concat $inputs [get_pins -filter "direction == input" $block/*]]
+  }
+  if {[llength $inputs]} {
+    set_disable_timing $inputs
+  }
   foreach path $::env(SDC) {
     read_sdc $path
+  }
+  if {[llength $inputs]} {
+    unset_disable_timing $inputs
+
+    # The delays are found before the parasitics are read again. A second
+    # reading adds to the network of a net that no delay calculation has used
+    # since the first, which left the blocks' nets with twice their wire load.
+    sta::find_delays
   }
   set_propagated_clock [all_clocks]
   read_flat_spefs $spefs
