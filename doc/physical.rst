@@ -166,8 +166,8 @@ and 52.92 um make the die 7,041.60 x 1,587.60 um.
      - ports
      - layer
    * - west and east, at equal heights
-     - ``drn_i_*`` and ``drn_o_*`` from 270 um, ``scan_in`` and ``scan_out``
-       from 420 um, ``ech_i_*`` and ``ech_o_*`` from 640 um, 1.68 um apart
+     - ``drn_i_*`` and ``drn_o_*`` from 300 um, ``scan_in`` and ``scan_out``
+       from 560 um, ``ech_i_*`` and ``ech_o_*`` from 800 um, 1.68 um apart
      - Metal3
    * - south, in the gap between the accumulators
      - ``clk``, ``rst_n``, ``lane_id``, ``scan_en``, ``scan_mode``,

@@ -176,7 +176,11 @@ Top port budgets
      - ``ring_clk``
      - [0, 20]
      - [0, 20]
-   * - ``scan_in[7:0]``
+   * - ``scan_in[7:0]``, ``scan_in[9]``
+     - ``clk``
+     - [0, 3.5]
+     - [0, 20]
+   * - ``scan_out[9]``
      - ``clk``
      - [0, 3.5]
      - [0, 20]
@@ -193,10 +197,50 @@ Top port budgets
      - 8 ns bound
      - 8 ns bound
 
-Scan chains 0 to 7 take the budgets of the stream ports on their edges. Chain
-8 runs through the ring's flops, so its ports are timed with the ring. The
+The chains on ``clk`` (0 to 7 and 9) take the budgets of the stream ports on
+their edges, so chain 9, whose ports are both on the west edge, has the echo
+stream's 3.5 ns at each end. They carry no data outside scan shift, but the
+lane abstract checks ``scan_in`` against ``clk`` inside its Liberty model and
+the kit's scan flops check SCD whatever SCE is, so case analysis does not
+remove these paths. Chain 8 runs through the ring's flops, so its ports are
+timed with the ring. The
 scan controls only matter in the flow, and get 1 ns so that the corridor to
 lane 3 fits after them.
+
+Corridor repeaters
+~~~~~~~~~~~~~~~~~~
+
+The lanes block every signal layer of the top, so a top net that passes a
+lane runs down its strip or channel, along the corridor and up again. From the
+distributor to the combiner that is about 8 mm. The place stage gives each
+such net a chain of ``sg13g2_buf_8`` repeaters along that path, starting
+beside its driver, and no later repair changes them.
+
+We size a segment between two repeaters to the 600 fF that the kit allows the
+cells that start these nets at the slow corner (``sg13g2_sdfrbpq_2`` and the
+port buffers' ``sg13g2_buf_2``), less the flow's 20% margin, which leaves
+480 fF. A segment may carry the full fanout of 8 pins. Each counts at 9.1 fF,
+the repeater's input of 8.0 fF and the antenna diode beside it, which covers
+every lane and flop pin that a segment meets, so 407 fF remain for wire. The
+densest layer on the routed top is Metal5 under the corridor's TopMetal1
+stripes, at 0.219 fF/um in the nominal extraction and 1.12 x 0.219 =
+0.246 fF/um at the slow corner. A segment may therefore be 407 / 0.246 =
+1,654 um long, and the flow places repeaters at most 1,650 um of path apart.
+A net counts as long when its farthest load is more than 650 um of path from
+its driver, which is what a ``sg13g2_sdfrbpq_1`` (300 fF) can drive by the
+same rule ((240 − 73) / 0.246 = 679 um). The repeater itself may drive 2.4 pF
+and the transition limit is 2.507 ns, so it works far inside both. On the
+global route of a trial build with these repeaters, the worst segment carried
+430 fF and the worst transition at a segment's end was 0.99 ns at the slow
+corner, with the fitted capacitance below. A segment then takes about 0.8 ns,
+and the view header from the distributor to the combiner kept 3.06 ns of
+setup slack.
+
+The capacitance per um is a least-squares fit of the nominal extraction of
+829 nets of the routed top (second pass, flow of commit a61f0a0) against their
+routed length on each layer: 0.136, 0.204, 0.148 and 0.219 fF/um on Metal2 to
+Metal5. The flow's own estimate takes Metal5 at 0.086 fF/um, so it does not
+see these loads before extraction.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~

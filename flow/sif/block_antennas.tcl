@@ -36,7 +36,13 @@ proc block_antennas_place {} {
     set diode [odb::dbInst_create $block $master "lane_diode_$count"]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
-    [$diode findITerm $diode_pin] connect [$iterm getNet]
+    # A corridor repeater's net is dont_touch, which odb enforces on connect
+    # too (ODB-0373), so it is lifted for the diode alone.
+    set net [$iterm getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm $diode_pin] connect $net
+    $net setDoNotTouch $kept
     incr count
   }
   puts "lane edge diodes: $count"

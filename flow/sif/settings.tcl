@@ -93,6 +93,15 @@ set place(chain_delay_cell) sg13g2_dlygate4sd3_1
 set place(hold_macros) {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set place(hold_cell) sg13g2_dlygate4sd3_1
 set place(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Nets that pass a lane get repeaters along the corridor before repair, at
+# most a pitch of wire apart, and no later repair touches them. The pitch
+# holds a segment with its full fanout to 600 fF less the margin, and a net
+# is long beyond the reach of a 300 fF flop (the specification's Timing
+# section, Corridor repeaters).
+set place(repeater_cell) sg13g2_buf_8
+set place(repeater_pitch_um) 1650
+set place(repeater_reach_um) 650
+set place(repeater_fanout) 8
 
 # spares
 # Groups of about 240 um2 are placed greedily at the top's flops until every
