@@ -180,11 +180,7 @@ Top port budgets
      - ``clk``
      - [0, 3.5]
      - [0, 20]
-   * - ``scan_out[9]``
-     - ``clk``
-     - [0, 3.5]
-     - [0, 20]
-   * - ``scan_out[7:0]``
+   * - ``scan_out[7:0]``, ``scan_out[9]``
      - ``clk``
      - [0, 3.9]
      - [0, 20]
@@ -197,9 +193,11 @@ Top port budgets
      - 8 ns bound
      - 8 ns bound
 
-The chains on ``clk`` (0 to 7 and 9) take the budgets of the stream ports on
-their edges, so chain 9, whose ports are both on the west edge, has the echo
-stream's 3.5 ns at each end. They carry no data outside scan shift, but the
+The chains on ``clk`` (0 to 7 and 9) take the echo stream's input budget and
+the image stream's output budget, on either edge, which is what the sign-off
+configuration holds every scan port to. Chain 9 has both ports on the west
+edge, so its output keeps the image stream's 3.9 ns rather than the echo
+output's 3.5 ns. They carry no data outside scan shift, but the
 lane abstract checks ``scan_in`` against ``clk`` inside its Liberty model and
 the kit's scan flops check SCD whatever SCE is, so case analysis does not
 remove these paths. Chain 8 runs through the ring's flops, so its ports are

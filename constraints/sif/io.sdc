@@ -17,8 +17,7 @@ set echo_outputs [get_ports echo_tready]
 set image_inputs [get_ports img_tready]
 set image_outputs [get_ports {img_tdata* img_tvalid img_tlast img_tuser}]
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
-set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set west_scan_outputs [get_ports {scan_out[9]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9]}]
 set scan_controls [get_ports {scan_en scan_mode}]
 
 # Configuration ring, and scan chain 8 through the ring's flops
@@ -30,7 +29,7 @@ port_budget $ring_edge output $ring_outputs 0.0 20.0
 if {$scan_shift} {
     # Scan shift, every port at half the period
     port_budget $core_edge input [concat $echo_inputs $image_inputs $scan_inputs $scan_controls] 0.0 20.0
-    port_budget $core_edge output [concat $echo_outputs $image_outputs $scan_outputs $west_scan_outputs] 0.0 20.0
+    port_budget $core_edge output [concat $echo_outputs $image_outputs $scan_outputs] 0.0 20.0
 } else {
     # Echo stream, west edge
     port_budget $core_edge input $echo_inputs 0.0 3.5
@@ -44,11 +43,10 @@ if {$scan_shift} {
     # The chains carry no data here, but their paths are still timed. The
     # lane abstract checks scan_in against clk inside its Liberty model, and
     # the kit's scan flops check SCD whatever SCE is, so case analysis on
-    # scan_en removes neither. The chain ports take the budgets of the stream
-    # ports on their edge.
+    # scan_en removes neither. Chain inputs take the echo stream's budget and
+    # chain outputs the image stream's, on either edge.
     port_budget $core_edge input $scan_inputs 0.0 3.5
     port_budget $core_edge output $scan_outputs 0.0 3.9
-    port_budget $core_edge output $west_scan_outputs 0.0 3.5
 
     # The scan controls are static outside test. They are timed only where
     # the flow leaves them free, with room for the corridor to lane 3.
