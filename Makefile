@@ -89,8 +89,10 @@ $$($(1)_OUT)/eco.hash: $$($(1)_OUT)/6_groute.odb $$($(1)_OUT)/6_route.spef FORCE
 	$$(call stamp,$$@,$(1) settings place route eco views,$$< $$($(1)_OUT)/6_route.spef $$($(1)_ECO) flow/routed.tcl $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/6_eco.odb: $$($(1)_OUT)/eco.hash
 	SDC=$$($(1)_SDC) SPEF=$$($(1)_OUT)/6_route.spef $(RUN) $(1) eco openroad $$($(1)_ECO) $$($(1)_OUT)/6_groute.odb
-$$($(1)_OUT)/6_eco_route.odb: $$($(1)_OUT)/6_eco.odb flow/droute.tcl
-	ROUTED=6_eco_route $(RUN) $(1) eco_route openroad flow/droute.tcl $$<
+$$($(1)_OUT)/eco_route.hash: $$($(1)_OUT)/6_eco.odb FORCE
+	$$(call stamp,$$@,$(1) settings route,$$< flow/droute.tcl $(FLOW_COMMON) $$($(1)_BLOCK_VIEWS))
+$$($(1)_OUT)/6_eco_route.odb: $$($(1)_OUT)/eco_route.hash
+	ROUTED=6_eco_route $(RUN) $(1) eco_route openroad flow/droute.tcl $$($(1)_OUT)/6_eco.odb
 endif
 
 # Last repairs on the routed database, for a level that names its script in
@@ -113,7 +115,9 @@ $$($(1)_OUT)/klayout.lyt: flow/kit.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $$@ \
 	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM)/lef/$(2).lef $(3) \
 	  --reference-dir $$($(1)_OUT) --map-files $(KIT)/sg13g2.map
-$$($(1)_OUT)/final.gds: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt flow/stream.sh $$(wildcard flow/$(1)/gds_fill.py) $(4)
+$$($(1)_OUT)/gds.hash: $$($(1)_OUT)/final.odb $$($(1)_OUT)/klayout.lyt $(4) FORCE
+	$$(call stamp,$$@,$(1) settings finish,$$< $$($(1)_OUT)/klayout.lyt flow/stream.sh $$(wildcard flow/$(1)/gds_fill.py flow/$(1)/fill.json) $(4))
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/gds.hash
 	flow/stream.sh $(1) $$($(1)_OUT) "$(KIT)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(2).gds $(4)"
 
 # Hand-off views, each corner in a session of its own
