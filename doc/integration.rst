@@ -11,10 +11,11 @@ interface document (Corncrake-SIF interface) and its behaviour in the
 specification (Corncrake-SIF image former). These notes give what the chip
 needs from the block's build and what the block needs at its pins.
 
-Figures come from the top's second pass (flow of commit a61f0a0) and the
-lane's third pass (flow of commit 8a41c8e), both on the RTL of commit 74f348c,
-and are renewed by the final run. Figures that rest on an estimate are listed
-at the end.
+Figures come from the top layout of commit de2d9d1, measured by a whole
+sign-off run of that layout and the project's own checks on it, and from the
+lane signed off on the flow of 1f82b5c. The final rebuild of the top, from
+placement with the 3.9 ns budget on ``scan_out[9]``, may move them by a few
+ps and a few cells. Figures that rest on an estimate are listed at the end.
 
 .. image:: ../runs/sif_units.png
    :width: 100%
@@ -22,7 +23,7 @@ at the end.
 The picture shows the top's cells coloured by unit, the lanes and SRAMs, and
 the routed clock nets that drive no flop, with the power grid left out. The
 two strips are drawn again twice as large below the die. It was made from
-the second pass's DEF with the kit's and the lane's LEF files::
+the DEF of the same top layout with the kit's and the lane's LEF files::
 
     $PYTHON_EXE scripts/layout_png.py --units build/sif/final.def runs/sif_units.png 2400 \
       --detail "0:260:west strip" --detail "6120:7041.6:east strip" \
@@ -43,11 +44,12 @@ stream pins line up with lane 0's echo chain inputs and ``scan_in[7:0]`` and
 the order of the chains inside.
 
 The tables below are printed by ``scripts/pin_table.tcl`` from the routed
-database of the top's second pass
+database of the same layout
 (``INPUT=build/sif/final.odb openroad -no_init -no_splash -exit scripts/pin_table.tcl``),
-and are pasted here as it prints them. Note that this database predates scan
-chain 9. The next run adds ``scan_in[9]`` and ``scan_out[9]`` on the west edge
-after ``scan_out[8]``, 1.68 um apart, and the table is printed again from it.
+and are pasted here as it prints them. The script joins evenly spaced bits of
+one bus into a row, so ``scan_in[9:8]`` and ``scan_out[9:8]`` stand for pins
+that alternate on the west edge (``scan_in[8]``, ``scan_out[8]``,
+``scan_in[9]``, ``scan_out[9]``, 1.68 um apart).
 
 .. list-table:: Signal pins of sif
    :header-rows: 1
@@ -133,15 +135,15 @@ after ``scan_out[8]``, 1.68 um apart, and the table is printed again from it.
      - Metal3
      - 1,343.16
    * - west
-     - ``scan_in[8]``
+     - ``scan_in[9:8]``
      - input
      - Metal3
-     - 1,344.84
+     - 1,344.84 (bit 8) to 1,348.20 (bit 9), 3.36 apart
    * - west
-     - ``scan_out[8]``
+     - ``scan_out[9:8]``
      - output
      - Metal3
-     - 1,346.52
+     - 1,346.52 (bit 8) to 1,349.88 (bit 9), 3.36 apart
    * - east
      - ``scan_out[7:0]``
      - output
@@ -368,37 +370,39 @@ lanes' mean register arrival. The chip's tree must deliver ``clk`` to the pin
 early enough that the block's registers, at the insertion below, see the same
 edge as the neighbours' registers.
 
-.. list-table:: Clock arrival after the pin, slow corner (to be renewed by the final run)
+.. list-table:: Clock arrival after the pin, slow corner
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``ring_clk``
    * - earliest flop or macro clock pin
-     - 2.645 ns
-     - 1.467 ns
+     - 2.854 ns
+     - 1.504 ns
    * - latest, the insertion delay (specification: at most 5.1 ns)
-     - 3.316 ns
-     - 1.505 ns
+     - 3.518 ns
+     - 1.534 ns
    * - spread over every flop and macro (specification: at most 0.7 ns)
-     - 0.671 ns
-     - 0.038 ns
+     - 0.664 ns
+     - 0.030 ns
    * - mean arrival at the port registers, which the budgets count from
-     - 3.069 ns
-     - 1.477 ns
+     - 3.275 ns
+     - 1.520 ns
 
 The first three rows are from the project's own clock tree check on the flat
-design of the second top pass, with the lanes' netlists and parasitics in
-place (``make checks-clock-tree-top checks-clock-tree-ring``). The last row is
-from sign-off's port skew check on the same run, which also gives the mean
-arrival at the typical corner (1.969 ns for ``clk``, 0.924 ns for
-``ring_clk``) and at the fast corner (1.346 ns, 0.606 ns). The clock slew at
-the registers is at most 54 ps at the typical corner.
+design, with the lanes' netlists and parasitics in place
+(``make checks-clock-tree-top checks-clock-tree-ring``). The latest pin is in
+lane 0, whose registers see 1.654 ns of insertion from the lane's own clock
+pin. The last row is from sign-off's port skew check on the same layout,
+which also gives the mean arrival at the typical corner (2.096 ns for
+``clk``, 0.951 ns for ``ring_clk``) and at the fast corner (1.429 ns,
+0.621 ns). The clock slew at the registers is at most 50 ps at the typical
+corner.
 
 Note that the clock tree paths in ``sif_slow.lib`` do not give the insertion.
-Its ``max_clock_tree_path`` on ``clk`` is 1.664 ns (rise), which matches the
-arrival at the lanes' clock pins (1.620 to 1.659 ns) rather than at their
-registers, and its ``min_clock_tree_path`` is 2.668 ns. The chip should
+Its ``max_clock_tree_path`` on ``clk`` is 1.861 ns (rise), which matches the
+arrival at the lanes' clock pins (1.824 to 1.864 ns) rather than at their
+registers, and its ``min_clock_tree_path`` is 2.854 ns. The chip should
 balance on the table above until the Liberty model carries the lanes' own
 trees.
 
@@ -450,38 +454,38 @@ the whole die, so no chip supply crosses it.
 
 Sign-off's workload run (the sustained testbench run with all lanes at full
 footprint and the combiner draining, ``func`` mode, typical corner) gives
-198.1 mW for the block. It counts each lane with the 47.2 mW of the lane's own
+198.2 mW for the block. It counts each lane with the 47.2 mW of the lane's own
 run, so 188.8 mW is the four lanes, 9.0 mW the top's own cells and 0.4 mW the
 image SRAMs. At 1.2 V that is 165 mA through each supply, or 33 mA a tap if
 the taps share it evenly.
 
 The requirements allow a static drop of 2% on each rail at 1.25 times the
-peak workload's power (247.6 mW), and the specification shares it as 0.8% in
+peak workload's power (247.7 mW), and the specification shares it as 0.8% in
 each level at the workload's own power. Measured, the two levels use much
 less. Static drop scales with current, so the table adds the two levels'
 worst drops and scales them by 1.25.
 
-.. list-table:: Static IR drop, typical corner (to be renewed by the final run)
+.. list-table:: Static IR drop, typical corner
    :header-rows: 1
 
    * - figure
      - ``VDD``
      - ``VSS``
-   * - lane, its own analysis (third pass)
+   * - lane, its own analysis
      - 0.079%
      - 0.074%
-   * - top, with the lanes as abstracts (second pass)
-     - 0.182%
-     - 0.291%
+   * - top, with the lanes as abstracts
+     - 0.191%
+     - 0.299%
    * - both levels at the workload's power
-     - 0.261%
-     - 0.365%
+     - 0.270%
+     - 0.372%
    * - both levels at 1.25 times that power
-     - 0.326%
-     - 0.456%
+     - 0.337%
+     - 0.466%
    * - left to the chip within 2%, up to the taps
-     - 1.674% (20.1 mV)
-     - 1.544% (18.5 mV)
+     - 1.663% (20.0 mV)
+     - 1.534% (18.4 mV)
 
 The sum is conservative, since the worst point of the lane and that of the top
 are not in the same place. The top's figure rests on the lanes' abstracts.
@@ -528,7 +532,7 @@ holds ``scan_mode`` and ``scan_en`` at 1 and shifts at 25 MHz on ``clk`` and
 synchronizer passes its port through. The two clocks never share a chain, so
 there are no lockup latches.
 
-.. list-table:: Scan chains (lengths from the next run)
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - chain
@@ -542,26 +546,26 @@ there are no lockup latches.
      - lanes 0 to 3, then the east strip's flops
      - ``scan_out[i]``, east
      - ``clk``
-     - next run
+     - 1,808 (chains 0, 1, 2, 4, 6), 1,811 (3, 7), 1,812 (5)
    * - 8
      - ``scan_in[8]``, west
      - the ring's flops
      - ``scan_out[8]``, west
      - ``ring_clk``
-     - next run
+     - 197
    * - 9
      - ``scan_in[9]``, west
      - the west strip's ``clk`` flops
      - ``scan_out[9]``, west
      - ``clk``
-     - next run
+     - 608
 
-The load time of a pattern is the longest chain times 40 ns. For scale, the
-second pass, which still had the west strip's flops at the head of chains 0 to
-7, traced 397 or 398 flops in each lane on every chain, 75 to 77 west strip
-flops and 219 to 222 east strip flops on chains 0 to 7, and 197 flops on
-chain 8. The project simulates shifting through every chain of the final
-netlists (``scripts/scan_shift``), and the block comes with no test patterns.
+Each lane holds 397 or 398 flops of each of chains 0 to 7 and the east strip
+219 or 220, as the placement logs of both levels give them. The 15,279 flops
+of the ten chains are every flop of the block. The load time of a pattern is
+the longest chain times 40 ns, 72.5 us for 1,812 flops. The project simulates
+shifting through every chain of the final netlists (``scripts/scan_shift``),
+and the block comes with no test patterns.
 
 Bring-up and BIST over the ring
 -------------------------------
@@ -629,16 +633,16 @@ Polling adds at most one status transfer (4 us) to the time at which done is
 seen. A configuration write or BIST start during traffic is served only once
 the current image has streamed out, and the ring stays busy until then.
 
-Estimates and figures awaiting the final run
---------------------------------------------
+Estimates
+---------
 
 These figures rest on an estimate or an abstract:
 
-- the top's power (198.1 mW) counts each lane with its own run's power, and
+- the top's power (198.2 mW) counts each lane with its own run's power, and
   the activity comes from a simulation without cell delays, so glitch power is
   left out,
 - 33 mA a tap assumes that the taps share the current evenly,
-- the top's IR drop (0.182% and 0.291%) takes the lanes as abstracts, and the
+- the top's IR drop (0.191% and 0.299%) takes the lanes as abstracts, and the
   drop left to the chip adds two worst points that lie in different places,
 - the ring transfer of about 100 ``ring_clk`` cycles and the BIST start to
   ``echo_tready`` of about 5,650 ``clk`` cycles are counted from the protocol
@@ -646,14 +650,12 @@ These figures rest on an estimate or an abstract:
 - about 525 cycles from ``rst_n`` to ``echo_tready`` is the specification's
   figure for the clear and the credit return.
 
-These wait for the final run and are renewed from it: the pin table (scan
-chain 9 adds two pins), every chain length, the clock insertion, spread and
-mean arrivals, the power and both IR drops, and the views themselves.
-
 Not signed off yet
 ------------------
 
-The block is not signed off. The lane passes its whole sign-off run. The open
-items of the top stand in ``signoff/pending`` with their figures, and until
-one run gives SIGNOFF PASS at every level the views come from the best routed
-database.
+The block is not signed off. The lane passes its whole sign-off run. The
+top's whole run on the layout of commit de2d9d1 failed one check alone, the
+output budget of ``scan_out[9]`` (3.5 ns in ``func`` and ``bist``, where
+sign-off holds every scan output to 3.9 ns), which the constraints now set to
+3.9 ns. ``signoff/pending`` holds no item, and until one run gives SIGNOFF
+PASS at every level the views come from the best routed database.

@@ -620,24 +620,27 @@ Size
 ----
 
 The requirements estimated about 18,000 instances a lane and 12,500 at the
-top, and sign-off's size check allows twice that (36,000 and 25,000). The
-lane's figure was made before the RTL from about 3,000 scan flops and 15,000
-other cells (the physical design section gives the estimate). As routed, a
-lane has 31,504 placed instances and the top 21,375, counted as sign-off counts
-them, without decap, fill and macros.
+top. The limits plan twice that (36,000 and 25,000), and sign-off's size check
+holds the synthesized cells, buffers and ties aside, to one and a half times
+the plan (24,229 of at most 54,000 in a lane, 14,797 of 37,500 at the top).
+The lane's figure was made before the RTL from about 3,000 scan flops and
+15,000 other cells (the physical design section gives the estimate). As
+routed, a lane has 31,504 placed instances and the top 21,796, counted as
+sign-off counts them, without decap, fill and macros.
 
 The table splits them by kind. It is printed by ``scripts/cell_kinds.tcl``,
 which sorts the cells by master and by the names that each stage of the flow
 gives the cells it adds, and stops on a buffer or delay cell whose name no
-stage gives. The figures are from the final databases of the lane's third pass
-(flow of commit 8a41c8e) and the top's second pass (flow of commit a61f0a0),
-both on the RTL of commit 74f348c. The script is run again on each new final
-database and the table renewed from it::
+stage gives. The figures are from the final databases of the lane signed off
+on the flow of 1f82b5c and of the top layout of commit de2d9d1, which a whole
+sign-off run measured, both on the RTL of commit 0df42d9. The final rebuild of
+the top, from placement, may move its counts by a few cells. The script is run
+again on each new final database and the table renewed from it::
 
     INPUT=build/sif_lane/final.odb openroad -no_init -no_splash -exit scripts/cell_kinds.tcl
     INPUT=build/sif/final.odb openroad -no_init -no_splash -exit scripts/cell_kinds.tcl
 
-.. list-table:: Placed instances by kind (lane third pass, top second pass)
+.. list-table:: Placed instances by kind (lane on the flow of 1f82b5c, top layout of de2d9d1)
    :header-rows: 1
 
    * - kind
@@ -649,12 +652,12 @@ database and the table renewed from it::
      - 21,005
      - 201,794
      - 12,204
-     - 109,292
+     - 109,318
    * - flops (scan)
      - 3,179
      - 201,883
      - 2,563
-     - 162,933
+     - 162,799
    * - clock gates
      - 45
      - 1,388
@@ -668,13 +671,13 @@ database and the table renewed from it::
    * - clock tree buffers and delay cells
      - 884
      - 30,453
-     - 782
-     - 30,640
+     - 776
+     - 30,498
    * - hold delay cells
      - 949
      - 15,497
-     - 1,020
-     - 16,656
+     - 927
+     - 15,138
    * - delay cells on chain inputs
      - 216
      - 3,527
@@ -683,38 +686,38 @@ database and the table renewed from it::
    * - port buffers
      - 242
      - 2,201
-     - 194
-     - 1,780
+     - 196
+     - 1,804
    * - repeaters and repair buffers
      - 3,246
      - 26,512
-     - 2,200
-     - 23,939
+     - 2,347
+     - 28,370
    * - spare cells
      - 666
      - 9,869
-     - 792
-     - 11,736
+     - 774
+     - 11,469
    * - antenna diodes
      - 276
      - 1,502
-     - 1,180
-     - 6,423
+     - 1,569
+     - 8,540
    * - placed instances
      - 31,504
      - 500,402
-     - 21,375
-     - 367,300
+     - 21,796
+     - 371,836
    * - decap, not counted above
      - 28,330
      - 330,518
-     - 44,724
-     - 534,103
+     - 44,666
+     - 532,866
    * - fill, not counted above
      - 59,592
      - 524,077
-     - 84,424
-     - 883,894
+     - 84,877
+     - 880,595
    * - macros, not counted above
      - 4 SRAMs
      - 602,601
@@ -739,12 +742,14 @@ cells, 666 spare cells and 276 antenna diodes.
 
 At the top, synthesis gave 14,797 such cells (2,563 flops, 30 clock gates and
 12,204 logic cells), 18% more than the whole estimate, and the flow added
-6,578: 2,394 port buffers and repeaters, 1,180 antenna diodes, 1,020 delay
-cells, 792 spare cells, 782 clock tree cells and 410 tie cells. Of the diodes,
-1,056 stand at the lanes' edges, because the lane's abstract carries no
-antenna values and the router cannot judge a wire that ends on a lane input
-or that a lane output drives. Of the delay cells, 434 sit at the inputs of the
-image SRAMs for their hold.
+6,999: 2,543 port buffers and repeaters, 1,569 antenna diodes, 927 delay
+cells, 776 clock tree cells, 774 spare cells and 410 tie cells. Of the
+repeaters, 438 are the long-net repeaters (``long_net_repeater_*``) that
+placement sets along the nets that pass a lane. Of the diodes, 1,052 stand at
+the lanes' edges, because the lane's abstract carries no antenna values and
+the router cannot judge a wire that ends on a lane input or that a lane output
+drives, and 439 (``long_net_diode_*``) at the gates on the repeated nets. Of
+the delay cells, 434 sit at the inputs of the image SRAMs for their hold.
 
 Both levels stay inside twice the estimate. The outline was set from the
 lane's first synthesis and held at RTL freeze, so these counts do not move

@@ -17,7 +17,7 @@ set name_kinds {
   clock {clkbuf_* clkfanout_* delaybuf_* clk_trunk_* clk_balance_* clk_strip_* clk_image*}
   hold {hold[0-9]* memory_hold_* eco_hold_* post_eco_hold_*}
   port {input[0-9]* output[0-9]*}
-  repeater {fanout[0-9]* wire[0-9]* load_slew[0-9]* max_cap[0-9]* rebuffer[0-9]* split[0-9]* eco_split_* eco_macro_* scan_buffer_*}
+  repeater {fanout[0-9]* wire[0-9]* load_slew[0-9]* max_cap[0-9]* rebuffer[0-9]* split[0-9]* eco_split_* eco_macro_* scan_buffer_* long_net_repeater_*}
 }
 
 proc name_kind {leaf} {

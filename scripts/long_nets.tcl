@@ -10,7 +10,7 @@ set reasons {
   u_combiner>u_lane "drain hold, one for each lane"
   u_combiner>u_config "combiner status for the ring"
   u_image_out>u_config "image status and image memory BIST results for the ring"
-  u_lane>u_distributor "ping done, which the distributor waits for before the next ping"
+  u_lane>u_distributor "ping done, which returns the lane's credit to the distributor"
   u_lane>u_config "lane memory BIST results for the ring"
   u_bist>u_lane "BIST command bus to every memory"
   u_bist>u_combiner "BIST running, which holds the combiner and the stream"
@@ -70,7 +70,7 @@ if {[llength $lanes] == 0} {
   check_fail long_nets "no lane in $::env(INPUT)"
 }
 
-set rows {}
+set signals {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     continue
@@ -125,7 +125,40 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Routed length by layer, or the half perimeter of an unrouted net
+  lappend signals [list $net $nets $driver_unit $units]
+}
+
+# Routed length by layer, or the half perimeter of an unrouted net. The
+# lengths go through a file, since the router prints its per-net message
+# only a thousand times.
+set routed {}
+foreach signal $signals {
+  foreach part [lindex $signal 1] {
+    if {[$part getWire] ne "NULL"} {
+      lappend routed [get_nets [$part getName]]
+    }
+  }
+}
+set lengths [dict create]
+if {[llength $routed] > 0} {
+  set wire_file $::env(OUTPUT).wires
+  utl::redirectStringBegin
+  report_wire_length -net $routed -detailed_route -verbose -file $wire_file
+  utl::redirectStringEnd
+  set handle [open $wire_file]
+  set header [gets $handle]
+  while {[gets $handle line] >= 0} {
+    set fields [lrange $line 1 end]
+    dict set lengths [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $handle
+  file delete $wire_file
+  set layer_names [lmap column [lrange $header 5 end] {regsub {_wl$} $column ""}]
+}
+
+set rows {}
+foreach signal $signals {
+  lassign $signal net nets driver_unit units
   set length 0.0
   set estimated 0
   set layers [dict create]
@@ -136,20 +169,24 @@ foreach net [$block getNets] {
       set estimated 1
       continue
     }
-    utl::redirectStringBegin
-    report_wire_length -net [get_nets [$part getName]] -detailed_route -verbose
-    set text [utl::redirectStringEnd]
-    if {![regexp {wire length: ([0-9.]+)um} $text -> part_length]} {
-      check_fail long_nets "no routed length for [$part getName]"
+    set name [get_full_name [get_nets [$part getName]]]
+    if {![dict exists $lengths $name]} {
+      check_fail long_nets "no routed length for $name"
     }
-    set length [expr {$length + $part_length}]
-    foreach {match layer layer_length} [regexp -all -inline {Layer (\S+): +([0-9.]+)um} $text] {
-      dict set layers $layer [expr {([dict exists $layers $layer] ? [dict get $layers $layer] : 0.0) + $layer_length}]
+    set values [dict get $lengths $name]
+    set length [expr {$length + [lindex $values 0]}]
+    foreach layer $layer_names value [lrange $values 3 end] {
+      if {$value > 0} {
+        dict set layers $layer [expr {([dict exists $layers $layer] ? [dict get $layers $layer] : 0.0) + $value}]
+      }
     }
   }
   set layer_text {}
   foreach layer [lsort [dict keys $layers]] {
-    lappend layer_text [format "%s %.0f%%" $layer [expr {100.0 * [dict get $layers $layer] / $length}]]
+    set share [expr {round(100.0 * [dict get $layers $layer] / $length)}]
+    if {$share > 0} {
+      lappend layer_text "$layer $share%"
+    }
   }
   if {$estimated} {
     lappend layer_text "HPWL"
