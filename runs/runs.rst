@@ -85,3 +85,39 @@ Runs
      - 0
      - 11 (M2Fil.c)
      - 367,300
+   * - lane on the shared extraction (sif_extraction)
+     - 8587d63
+     - sign-off, PASS (recorded)
+     - +0.142
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 500,402
+   * - top third pass, first whole run (sif_third_pass)
+     - de2d9d1
+     - sign-off, stopped (stale pending row)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 371,836
+   * - top third pass, second whole run (sif_third_pass)
+     - 3b45b88
+     - sign-off, FAIL (scan_out[9] budget)
+     - +0.194
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 371,836
+   * - top third pass, final whole run (sif_third_pass)
+     - e7b8130
+     - sign-off, PASS (recorded)
+     - +0.194
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 371,836

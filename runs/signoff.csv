@@ -1,4 +1,18 @@
 name,figure,value
+sif,bench_ping_cycles,272
+sif,cell_area_um2,371836
+sif,core_area_um2,1.02846e+07
+sif,die_area_um2,1.11792e+07
+sif,excepted_endpoints,5728
+sif,exceptions,12
+sif,hold_slack_ns,0.070667
+sif,max_delays_ns,8
+sif,period_ns,8.695
+sif,power_mw,198.151
+sif,setup_slack_ns,0.193949
+sif,synth_cells,15884
+sif,timed_endpoints,26641
+sif,wire_length_um,1.87163e+06
 sif_lane,bench_ping_cycles,272
 sif_lane,cell_area_um2,500402
 sif_lane,core_area_um2,1.99649e+06

@@ -9,54 +9,80 @@ finished images out on a 32-bit AXI4-Stream. It is built in IHP SG13G2 at
 with the distributor, combiner, two image SRAMs, configuration ring and memory
 BIST. The design holds 18 SRAM macros.
 
-![The routed top, sif: west strip, four lanes, east strip with the two image SRAMs](runs/sif_layout.png)
+<img src="runs/sif_units.png" width="640" alt="The routed top by unit: west strip, four lanes, east strip with the two image SRAMs, clock trunk">
 
-The design is **not signed off**. The lane `sif_lane` passes its whole
-sign-off run (SIGNOFF PASS). The top's whole run leaves open items, which
-`signoff/pending` lists with their figures: loads over 600 fF and one slew
-on nets that run the corridor past the lanes, and lane 0's eight rewired scan
-inputs, which the command cannot be told about (a `tool:` row, with the
-project's scan shift check standing in), and the top's row in
-`runs/signoff.csv`, which needs a whole run with `--record`. The whole run
-also had 11 Metal2 fill spacing markers, whose cause is fixed in the fill
-script; DRC and LVS on the restreamed GDS pass. The project's
-own checks all pass.
+Both levels pass their whole sign-off runs: `signoff run` gives SIGNOFF PASS
+for `sif_lane` and for `sif`, with nothing in `signoff/pending`, and every
+one of the project's own checks passes. These runs were made stage by stage
+with the Makefile's targets on a build that already held the earlier stages;
+`make signoff` has not yet run in one piece from a clean checkout, and no
+release run (`--release`) has been made, so there is no release yet.
 
-The RTL is frozen at commit 74f348c. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The outline is held
-with it: the lane is 1,440.00 x 1,402.38 um (2,019,427 um², core 1,431.36 x
-1,394.82 um), which at 54% utilization leaves 475,500 um² for standard cells
-beside its four macros, and the top is 7,041.60 x 1,587.60 um (11,179,244 um²).
-The derivation is in the specification's physical design section.
+The RTL was frozen at commit 74f348c with the outline held below. One change
+came after the freeze, in commit 0df42d9: the top's scan ports widened to
+`scan_in[9:0]` and `scan_out[9:0]` so that chains 0 to 7 enter lane 0
+straight from their ports, because sign-off's equivalence check could not be
+told about lane scan inputs that the west strip's flops rewired (its record is
+in the design review). The lane is 1,440.00 x 1,402.38 um (2,019,427 um²,
+core 1,431.36 x 1,394.82 um) and the top 7,041.60 x 1,587.60 um
+(11,179,244 um²). The derivation is in the specification's physical design
+section.
 
 ## Targets and results
 
-Lane figures are from `signoff run signoff/sif_lane.toml` on the lane built
-with the flow of commit 8a41c8e (record in `runs/sif_lane_signoff.rst`), top
-figures from `signoff run signoff/sif.toml` on the top built with the flow of
-commit a61f0a0 (record in `runs/sif_second_pass.rst`), both on the RTL of
-74f348c. Insertion, spread, utilization, decap, spares, TopMetal2 spacing,
-flat timing and scan shift are the project's own checks (`make checks`) on
-the netlists, parasitics and databases of those two runs. Slack figures are
-the worst over the func, shift and bist modes.
+Figures are from the whole sign-off runs recorded in `runs/signoff.csv`: the
+lane on the flow of commit 8587d63 (record in `runs/sif_extraction.rst`) and
+the top on the flow of commit e7b8130 (record in `runs/sif_third_pass.rst`),
+both on the RTL of 0df42d9. Insertion, spread, utilization, decap, spares,
+TopMetal2 spacing, flat timing, scan shift, the netlist BIST and the X check
+are the project's own checks (`make checks`) on those runs' outputs. Slack
+figures are the worst over the func, shift and bist modes, and TNS is 0 in
+every mode and corner at both levels.
 
 | target | specification | lane | top |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.142 ns slow | setup +0.138 ns slow; flat, both levels: +0.057 ns |
-| hold | slow and fast corners | +0.049 ns fast, +0.190 ns slow | +0.083 ns fast, +0.302 ns slow; flat: +0.049 ns |
-| throughput | a full ping in at most 272 cycles | 272 cycles (`FIGURE ping_cycles`, workload run) | |
-| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.060 ns | 3.316 ns flat, 1.653 to 1.657 ns inside each lane |
-| skew | at most 0.7 ns over every flop and macro | 0.310 ns | 0.671 ns flat |
+| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.142 ns slow | setup +0.194 ns slow; flat, both levels: +0.144 ns |
+| hold | slow and fast corners | +0.049 ns fast, +0.190 ns slow | +0.071 ns fast, +0.276 ns slow; flat: +0.049 ns |
+| throughput | a full ping in at most 272 cycles | 272 cycles (`FIGURE ping_cycles`, workload run) | 272 cycles |
+| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.060 ns | 3.518 ns flat, 1.653 to 1.654 ns inside each lane |
+| skew | at most 0.7 ns over every flop and macro | 0.310 ns | 0.664 ns flat |
 | utilization | lanes at 54% | 54.75% in 1,440 x 1,402.38 um | |
 | channels | at most 40 um | | 39.84 um, die 7,041.60 x 1,587.60 um |
-| IR drop | 0.8% per level at the workload power | 0.079% | 0.29% |
-| decap | at least 3% of row area | 24.39% | 29.92% |
-| spares | at least 1.5% of cell area, every flop within 150 um | 2.01%, 137.1 um | 3.30%, 120.7 um |
+| IR drop | 0.8% per level at the workload power | 0.079% | 0.30% |
+| power | workload at typical | 47.19 mW | 198.15 mW (four lanes included) |
+| decap | at least 3% of row area | 24.39% | 29.85% |
+| spares | at least 1.5% of cell area, every flop within 150 um | 2.01%, 137.1 um | 3.18%, 120.8 um |
 | TopMetal2 | 5 um between wide lines side by side | | 5.000 um |
-| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 | DRC 0 and LVS clean on the restreamed GDS (the whole run had 11 Metal2 fill spacing markers at the west edge, since fixed), antennas 0 |
-| slew, load | Liberty limits | met | 5 loads over 600 fF (681.4 fF), 1 slew 2.597 ns against 2.507 (open) |
-| scan | every chain shifts | 8 chains, 3,179 flops | 9 chains, 15,279 flops |
-| cells | about 18,000 a lane, 12,500 at the top | 31,504 placed instances (`PHASE_ENTRIES` 256) | 21,375 placed instances |
+| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 | DRC 0, LVS clean, antennas 0 |
+| slew, load, fanout | Liberty limits | met | met at every corner (worst corridor segment 494 fF of 600 at slow) |
+| scan | every chain shifts | 8 chains of 397 or 398 flops | 10 chains: 0 to 7 of 1,808 to 1,812, 8 of 197 (`ring_clk`), 9 of 608 |
+| memory BIST | March C− on all 18 macros, netlist simulation | | passes on both final netlists, each of 18 stuck cells found in its own macro |
+| cells | about 18,000 a lane, 12,500 at the top | 31,504 placed instances | 21,796 placed instances |
+
+The margins that are left are small in three places. Flat setup (+0.144 ns)
+is set inside each lane, on the accumulator's carry from `sum_i[0]` to
+`sum_i[26]` at slow. Flat hold (+0.049 ns) is also inside each lane, from
+`ingress/second_samples[0]` to the even echo bank's `A_DIN[0]` at fast. The
+flat spread (0.664 ns against 0.7) runs from the image store's BIST flops at
+2.854 ns to lane 0's ingress flops at 3.518 ns.
+
+## Open items and release
+
+Closed in this pass: the corridor loads and slew (repeaters along the
+corridor, kept from later repairs), lane 0's scan inputs against the RTL (new
+chain order and chain 9), the top's record row, and the memory BIST on both
+final netlists together. Still open:
+
+- `make signoff` from a clean checkout, which is the condition for calling
+  the design signed off in one run, and the release run with `--release` on
+  top of it. There is no release 1.0 yet.
+- The corridor repeaters stand 1,650 um apart, derived from a capacitance fit
+  that reads low for the densest buses. The worst segment carries 494 fF
+  against the 600 fF limit and the 480 fF that the derivation aims at
+  (`scripts/repeater_loads.tcl` on the final run).
+- `repair_antennas` cannot put a diode on a repeater's net (ODB-0373), and the
+  post-route ECO cannot put a hold cell on one (RSZ-3017). Neither was needed
+  in this pass.
 
 ## Tools
 
@@ -78,13 +104,25 @@ checks, `signoff run --early` on the placed lane and on the synthesized top,
 and the four-state X check.
 
 `make lane-gds`, `make lane-views`, `make sif-gds` and `make sif-views` build
-each level's filled GDS and its hand-off views (LEF, Liberty for slow, typical and fast, netlist, SPEF, SDC by
-mode) under `build/sif_lane/` and `build/sif/`. `make signoff` rebuilds both levels, runs
-`signoff run` on the lane and then the top, and then the project's own checks
-(`scripts/checks.mk`), and fails if any of them fails. It takes hours. The
-figures above come from runs started stage by stage with the same make
-targets and commands; `make signoff` itself has not run in one piece from a
-clean checkout. A stage reruns only when the content of its inputs changes.
+each level's filled GDS and its views (LEF, Liberty and SPEF for slow,
+typical and fast, netlist, SDC by mode) under `build/sif_lane/` and
+`build/sif/`. A stage reruns only when the content of its inputs changes.
+
+`make signoff` rebuilds both levels, runs `signoff run` on the lane and then
+the top, and then the project's own checks (`scripts/checks.mk`: flat timing,
+clock trees, utilization, decap, spares, TopMetal2 spacing, scan shift, the
+memory BIST on both final netlists and the X check), and fails if any of them
+fails. `SIGNOFF_ARGS=--record` or `--release` is passed to both runs. It takes
+hours. The figures above come from the same targets and commands run stage by
+stage; `make signoff` itself has not yet run in one piece from a clean
+checkout.
+
+`make handoff` collects the set that the chip receives into `build/handoff/`
+(filled GDS, LEF, Liberty and SPEF of each corner, netlists of both levels,
+the top's SDC by mode) with a manifest of digests, the commit and the
+sign-off runs, and reads each view back with the tool that uses it. It stops
+if a view differs from what sign-off read. `doc/integration.rst` describes
+the block for the chip.
 
 ## Layout of the repository
 
