@@ -11,11 +11,12 @@ interface document (Corncrake-SIF interface) and its behaviour in the
 specification (Corncrake-SIF image former). These notes give what the chip
 needs from the block's build and what the block needs at its pins.
 
-Figures come from the top layout of commit de2d9d1, measured by a whole
-sign-off run of that layout and the project's own checks on it, and from the
-lane signed off on the flow of 1f82b5c. The final rebuild of the top, from
-placement with the 3.9 ns budget on ``scan_out[9]``, may move them by a few
-ps and a few cells. Figures that rest on an estimate are listed at the end.
+Figures come from the top built on the flow of commit e7b8130 and the lane
+built on the flow of 8587d63, both signed off by whole runs (SIGNOFF PASS)
+and measured by the project's own checks on those runs. The top's database is
+the same as that of commit de2d9d1, because the last rebuild changed only an
+output budget and every stage came out identical. Figures that rest on an
+estimate are listed at the end.
 
 .. image:: ../runs/sif_units.png
    :width: 100%
@@ -650,12 +651,10 @@ These figures rest on an estimate or an abstract:
 - about 525 cycles from ``rst_n`` to ``echo_tready`` is the specification's
   figure for the clear and the credit return.
 
-Not signed off yet
-------------------
+Sign-off state
+--------------
 
-The block is not signed off. The lane passes its whole sign-off run. The
-top's whole run on the layout of commit de2d9d1 failed one check alone, the
-output budget of ``scan_out[9]`` (3.5 ns in ``func`` and ``bist``, where
-sign-off holds every scan output to 3.9 ns), which the constraints now set to
-3.9 ns. ``signoff/pending`` holds no item, and until one run gives SIGNOFF
-PASS at every level the views come from the best routed database.
+Both levels give SIGNOFF PASS in their whole runs and ``signoff/pending``
+holds no item. These runs were made on builds put together stage by stage;
+the run of ``make signoff`` from a clean checkout and the release run have
+not been made yet, so these views are not a release.

@@ -632,15 +632,15 @@ The table splits them by kind. It is printed by ``scripts/cell_kinds.tcl``,
 which sorts the cells by master and by the names that each stage of the flow
 gives the cells it adds, and stops on a buffer or delay cell whose name no
 stage gives. The figures are from the final databases of the lane signed off
-on the flow of 1f82b5c and of the top layout of commit de2d9d1, which a whole
-sign-off run measured, both on the RTL of commit 0df42d9. The final rebuild of
-the top, from placement, may move its counts by a few cells. The script is run
+on the flow of 8587d63 and of the top built on the flow of e7b8130 (the same
+database as the layout of commit de2d9d1), both signed off by whole runs on
+the RTL of commit 0df42d9. The script is run
 again on each new final database and the table renewed from it::
 
     INPUT=build/sif_lane/final.odb openroad -no_init -no_splash -exit scripts/cell_kinds.tcl
     INPUT=build/sif/final.odb openroad -no_init -no_splash -exit scripts/cell_kinds.tcl
 
-.. list-table:: Placed instances by kind (lane on the flow of 1f82b5c, top layout of de2d9d1)
+.. list-table:: Placed instances by kind (lane on the flow of 8587d63, top layout of de2d9d1)
    :header-rows: 1
 
    * - kind

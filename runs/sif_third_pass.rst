@@ -199,3 +199,15 @@ What failed or went unchecked
   corridor path needed one (hold on them is +0.43 ns or more at fast).
 - The lane was not rebuilt from synthesis in this pass, and ``make signoff``
   has not run from a clean checkout.
+
+Hand-off set
+------------
+
+``make handoff`` on the two signed-off runs collected 21 files into
+``build/handoff/`` and read each back: the three mode SDC files stand alone
+and match the six constraint files that the top's run read, both netlists
+with every SPEF time without unannotated loads in func at slow, shift at
+typical and bist at fast, both GDS files have one top cell and no undefined
+cells (the lane inside the top's GDS matches the lane's own), and both LEF
+abstracts and the Liberty views of both levels read into OpenROAD at slow,
+typical and fast. Every step passed.
