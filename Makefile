@@ -205,20 +205,33 @@ clean-lane:
 .PHONY: clean-lane
 
 # Sign-off: both levels from a clean checkout to filled GDS and views, the
-# command's whole run of each (lane first, since the top's levels check reads
-# it), then the project's own checks. Every part runs, and the target fails
-# if any of them does. DRC and LVS of the top need most of the
-# machine's memory, so the two runs go one after the other. SIGNOFF_ARGS
-# passes --record or --release to both runs.
+# command's whole run of each, then the project's own checks. The lane's run
+# starts once its views exist and goes on beside the top's flow (make -j 2);
+# the top's run waits for it, since the top's levels check reads it. DRC and
+# LVS of the top need most of the machine's memory, so the two runs never
+# overlap. Every part runs whatever another gave, each run's exit status is
+# kept beside its folder, and the target fails if any part failed.
+# SIGNOFF_ARGS passes --record or --release to both runs.
 SIGNOFF_ARGS ?=
 include scripts/checks.mk
 include scripts/handoff.mk
 
-signoff: sif_lane-views sif-views
-	@status=0; \
-	  signoff run signoff/sif_lane.toml --out $(BUILD)/signoff/sif_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/sif.toml --out $(BUILD)/signoff/sif -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k checks || status=1; \
+signoff-lane: sif_lane-views
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/sif_lane.status
+	signoff run signoff/sif_lane.toml --out $(BUILD)/signoff/sif_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	  echo $$? > $(BUILD)/signoff/sif_lane.status
+
+signoff-top: sif-views signoff-lane
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/sif.status
+	signoff run signoff/sif.toml --out $(BUILD)/signoff/sif -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	  echo $$? > $(BUILD)/signoff/sif.status
+
+signoff: signoff-top
+	@status=0; $(MAKE) -k checks || status=1; \
+	  for level in sif_lane sif; do \
+	    rc=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
+	    echo "signoff run of $$level: exit $$rc"; [ "$$rc" = 0 ] || status=1; \
+	  done; \
 	  exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-lane signoff-top

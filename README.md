@@ -108,14 +108,14 @@ each level's filled GDS and its views (LEF, Liberty and SPEF for slow,
 typical and fast, netlist, SDC by mode) under `build/sif_lane/` and
 `build/sif/`. A stage reruns only when the content of its inputs changes.
 
-`make signoff` rebuilds both levels, runs `signoff run` on the lane and then
-the top, and then the project's own checks (`scripts/checks.mk`: flat timing,
-clock trees, utilization, decap, spares, TopMetal2 spacing, scan shift, the
-memory BIST on both final netlists and the X check), and fails if any of them
-fails. `SIGNOFF_ARGS=--record` or `--release` is passed to both runs. It takes
-hours. The figures above come from the same targets and commands run stage by
-stage; `make signoff` itself has not yet run in one piece from a clean
-checkout.
+`make -j 2 signoff` rebuilds both levels, runs `signoff run` on the lane
+(beside the top's flow, once the lane's views exist) and then on the top,
+and then the project's own checks (`scripts/checks.mk`: flat timing, clock
+trees, utilization, decap, spares, TopMetal2 spacing, scan shift, the memory
+BIST on both final netlists and the X check). Every part runs whatever
+another gave, and the target fails if any of them fails.
+`SIGNOFF_ARGS=--record` or `--release` is passed to both runs, and
+`SIGNOFF_JOBS` (default 4) gives each run its cores. It takes hours.
 
 `make handoff` collects the set that the chip receives into `build/handoff/`
 (filled GDS, LEF, Liberty and SPEF of each corner, netlists of both levels,
