@@ -15,8 +15,10 @@ Figures come from the top built on the flow of commit e7b8130 and the lane
 built on the flow of 8587d63, both signed off by whole runs (SIGNOFF PASS)
 and measured by the project's own checks on those runs. The top's database is
 the same as that of commit de2d9d1, because the last rebuild changed only an
-output budget and every stage came out identical. Figures that rest on an
-estimate are listed at the end.
+output budget and every stage came out identical. The release 1.0 run of
+commit 131d827 rebuilt both levels from a clean checkout into the same
+databases and gave the same sign-off figures (see Sign-off state). Figures
+that rest on an estimate are listed at the end.
 
 .. image:: ../runs/sif_units.png
    :width: 100%
@@ -654,7 +656,10 @@ These figures rest on an estimate or an abstract:
 Sign-off state
 --------------
 
-Both levels give SIGNOFF PASS in their whole runs and ``signoff/pending``
-holds no item. These runs were made on builds put together stage by stage;
-the run of ``make signoff`` from a clean checkout and the release run have
-not been made yet, so these views are not a release.
+These views are release 1.0, commit 131d827. On a fresh clone of that
+commit with an empty build folder, ``make -j 2 signoff SIGNOFF_ARGS=--release``
+built both levels and gave SIGNOFF PASS at both with the release bars and
+``signoff/pending`` empty, and every own check passed; ``make handoff`` then
+built this set and read every view back. The release build's databases,
+netlists, LEF and Liberty views equal, byte for byte, those of the earlier
+whole runs whose figures this note quotes (the release record in ``runs/``).

@@ -121,3 +121,21 @@ Runs
      - 0
      - 0
      - 371,836
+   * - release 1.0, lane (release_1.0)
+     - 131d827
+     - clean build, sign-off with --release, PASS
+     - +0.142
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 500,402
+   * - release 1.0, top (release_1.0)
+     - 131d827
+     - clean build, sign-off with --release, PASS
+     - +0.194
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 371,836

@@ -11,12 +11,12 @@ BIST. The design holds 18 SRAM macros.
 
 <img src="runs/sif_units.png" width="640" alt="The routed top by unit: west strip, four lanes, east strip with the two image SRAMs, clock trunk">
 
-Both levels pass their whole sign-off runs: `signoff run` gives SIGNOFF PASS
-for `sif_lane` and for `sif`, with nothing in `signoff/pending`, and every
-one of the project's own checks passes. These runs were made stage by stage
-with the Makefile's targets on a build that already held the earlier stages;
-`make signoff` has not yet run in one piece from a clean checkout, and no
-release run (`--release`) has been made, so there is no release yet.
+Release 1.0 is commit 131d827. On a fresh clone of that commit with an
+empty build folder, `make -j 2 signoff SIGNOFF_ARGS=--release` built both
+levels and gave SIGNOFF PASS for `sif_lane` and for `sif` with the release
+bars and nothing in `signoff/pending`, and every one of the project's own
+checks passed, the memory BIST on both final netlists included. The record
+of that run, with what it did not run, is `runs/release_1.0.rst`.
 
 The RTL was frozen at commit 74f348c with the outline held below. One change
 came after the freeze, in commit 0df42d9: the top's scan ports widened to
@@ -30,14 +30,14 @@ section.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs recorded in `runs/signoff.csv`: the
-lane on the flow of commit 8587d63 (record in `runs/sif_extraction.rst`) and
-the top on the flow of commit e7b8130 (record in `runs/sif_third_pass.rst`),
-both on the RTL of 0df42d9. Insertion, spread, utilization, decap, spares,
-TopMetal2 spacing, flat timing, scan shift, the netlist BIST and the X check
-are the project's own checks (`make checks`) on those runs' outputs. Slack
-figures are the worst over the func, shift and bist modes, and TNS is 0 in
-every mode and corner at both levels.
+Figures are from the release run of commit 131d827 (`runs/release_1.0.rst`):
+`signoff run --release` at each level, and the project's own checks
+(`make checks`: insertion, spread, utilization, decap, spares, TopMetal2
+spacing, flat timing, scan shift, the netlist BIST and the X check) on those
+runs' outputs. The release build's databases, netlists, LEF and Liberty views are byte
+for byte those of the earlier whole runs that wrote `runs/signoff.csv`.
+Slack figures are the worst over the func, shift and bist modes, and TNS is
+0 in every mode and corner at both levels.
 
 | target | specification | lane | top |
 |---|---|---|---|
@@ -66,23 +66,35 @@ is set inside each lane, on the accumulator's carry from `sum_i[0]` to
 flat spread (0.664 ns against 0.7) runs from the image store's BIST flops at
 2.854 ns to lane 0's ingress flops at 3.518 ns.
 
-## Open items and release
+## Release, closed and open items
 
-Closed in this pass: the corridor loads and slew (repeaters along the
-corridor, kept from later repairs), lane 0's scan inputs against the RTL (new
-chain order and chain 9), the top's record row, and the memory BIST on both
-final netlists together. Still open:
+Release 1.0 (commit 131d827) ran, from a clean checkout, both levels' flows
+from synthesis to filled GDS and views, `signoff run --release` on the lane
+and then on the top, and the project's own checks. Its first invocation
+asked for `--release` and `--record` together, which the command refuses;
+both runs stopped at once and were made again with `--release` alone on the
+same build, where no flow stage had to run again. No `--record` run was made
+on the release build: its figures equal the rows in `runs/signoff.csv`,
+against which the release runs' record check passes. The release run did not
+run the kit's stricter antenna deck, and CI does not run the release flow.
 
-- `make signoff` from a clean checkout, which is the condition for calling
-  the design signed off in one run, and the release run with `--release` on
-  top of it. There is no release 1.0 yet.
+Closed: every target in the table above, at both levels and flat. Still open
+or weak:
+
 - The corridor repeaters stand 1,650 um apart, derived from a capacitance fit
   that reads low for the densest buses. The worst segment carries 494 fF
   against the 600 fF limit and the 480 fF that the derivation aims at
-  (`scripts/repeater_loads.tcl` on the final run).
+  (`scripts/repeater_loads.tcl` on the signed-off top).
 - `repair_antennas` cannot put a diode on a repeater's net (ODB-0373), and the
   post-route ECO cannot put a hold cell on one (RSZ-3017). Neither was needed
-  in this pass.
+  in this layout.
+- The netlist BIST simulation holds both resets with `scan_mode` high for ten
+  ring cycles, because the kit's cell models reset only on an edge in the
+  simulator (`runs/bist_netlist.rst`).
+- The top's slow Liberty view gives a maximum clock-tree path below its
+  minimum (as `write_timing_model` writes it); the integration notes tell the
+  chip to balance on the flat figures.
+- CI does not place the top, since that needs the routed lane's views.
 
 ## Tools
 
@@ -114,8 +126,11 @@ and then the project's own checks (`scripts/checks.mk`: flat timing, clock
 trees, utilization, decap, spares, TopMetal2 spacing, scan shift, the memory
 BIST on both final netlists and the X check). Every part runs whatever
 another gave, and the target fails if any of them fails.
-`SIGNOFF_ARGS=--record` or `--release` is passed to both runs, and
-`SIGNOFF_JOBS` (default 4) gives each run its cores. It takes hours.
+`SIGNOFF_ARGS=--record` or `--release` is passed to both runs (the command
+takes the two only in separate runs), and
+`SIGNOFF_JOBS` (default 4) gives each run its cores. On this machine the release run's flow took
+2 h 9 min from an empty build folder, and the two sign-off runs with the own
+checks 1 h 12 min (`SIGNOFF_JOBS=3`).
 
 `make handoff` collects the set that the chip receives into `build/handoff/`
 (filled GDS, LEF, Liberty and SPEF of each corner, netlists of both levels,
