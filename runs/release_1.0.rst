@@ -259,8 +259,16 @@ What was not run
   below it.
 - Flat timing, the own check, runs at slow and fast only; typical is timed
   at each level by sign-off.
-- The kit's stricter antenna deck was not run on the release GDS; sign-off's
-  antenna check and the top's diodes beside each lane pin are what stand.
+- The kit's stricter antenna deck is no part of the release run. It was run
+  once by hand after it on the release top's GDS (lanes merged): the kit's
+  antenna deck with the driver counted as a diode only on the layers that
+  join it, and a diode only where it joins at that layer (klayout, 1,169 s).
+  It flags one net, and nothing in the lanes: ``net4045`` into the input of
+  the hold delay cell ``u_image_out/memory_hold_49246`` in the image store,
+  whose driver joins only through a higher metal, with a cumulative ratio of
+  200.6 to Metal3 against 200 (Metal1 3.9, Metal2 3.6, Metal3 193.1). This
+  stays as it is in release 1.0 and is listed in the README; a diode beside
+  that cell would change the layout.
 - CI runs the function checks, the lane to placement and the early runs,
   not this release run (it takes about three and a half hours on this
   machine).

@@ -75,8 +75,8 @@ asked for `--release` and `--record` together, which the command refuses;
 both runs stopped at once and were made again with `--release` alone on the
 same build, where no flow stage had to run again. No `--record` run was made
 on the release build: its figures equal the rows in `runs/signoff.csv`,
-against which the release runs' record check passes. The release run did not
-run the kit's stricter antenna deck, and CI does not run the release flow.
+against which the release runs' record check passes. CI does not run the
+release flow.
 
 Closed: every target in the table above, at both levels and flat. Still open
 or weak:
@@ -95,6 +95,11 @@ or weak:
   minimum (as `write_timing_model` writes it); the integration notes tell the
   chip to balance on the flat figures.
 - CI does not place the top, since that needs the routed lane's views.
+- The kit's antenna deck made stricter (a driver counts as a diode only on
+  the layers that join it), run by hand on the release top's GDS and no part
+  of sign-off, flags one net: the input of the image store's hold delay cell
+  `u_image_out/memory_hold_49246`, cumulative ratio 200.6 to Metal3 against
+  200. Sign-off's antenna and DRC checks pass.
 
 ## Tools
 
