@@ -253,6 +253,11 @@ lane's c93ea39d8ef54c8f; these carry this build's header dates.
 What was not run
 ----------------
 
+- No single invocation of ``make signoff`` went from an empty build folder
+  to PASS: the one that passed ran on the build that the invocation before
+  it had made from the same clean checkout. One uninterrupted run would take
+  about 2 h 55 min on this machine (lane flow, then the top's flow beside
+  the lane's sign-off, the top's sign-off and the own checks).
 - The release runs list no ``[[fault]]``, no ``[[rebuilt]]`` view and no
   ``[frozen]`` layout, so sign-off's faults, rebuilt and frozen checks had
   nothing to judge (N/A), and the lane's levels check has no hardened block
