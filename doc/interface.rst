@@ -209,6 +209,16 @@ testbench must not count on it. Within a ping the block takes one beat a
 cycle. At full footprint it finishes a ping every 272 cycles at most, so a
 fabric that sends faster meets ``echo_tready`` low at header beat 0.
 
+From release 1.1 the status word tells the host when the fabric had to wait.
+Stream throttled (response bit 5) is set at every ``clk`` edge at which
+``echo_tvalid`` is high and ``echo_tready`` is low in that cycle and stays low
+in the next one. The single cycle without ready that the block leaves at
+every header beat 0 therefore never sets it, and a fabric that streams pings
+back to back while every lane has a free slot keeps it clear. A beat that
+waits for credits, for the clear after ``rst_n``, for a BIST run or behind a
+configuration write that waits for idle sets it. At the survey rate a set bit
+means that the image former fell behind the sonar.
+
 The distributor checks the framing of every beat. The cases and the action in
 each are listed in the specification (Echo stream and framing). At the ports
 an abort is seen only in the status word, where the framing error flag is set
@@ -292,6 +302,9 @@ The grid fields are used only by a configuration write.
      - framing error, sticky until command 3 or ``rst_n``
    * - 4
      - idle
+   * - 5
+     - stream throttled, sticky until command 3 or ``rst_n`` (release 1.1;
+       reads 0 in release 1.0)
    * - 15:8
      - abort count, saturating at 255
    * - 33:16
@@ -327,7 +340,8 @@ The grid fields are used only by a configuration write.
      - status with BIST running set
    * - 3 status read and clear
      - at once
-     - clears the framing error flag and the abort count after the capture
+     - clears the framing error flag, the abort count and stream throttled
+       after the capture
      - status before the clear
 
 The block is idle when no ping is buffered or in flight, no view is open, no
@@ -620,6 +634,9 @@ Configuration ring and BIST
    * - status read and clear (command 3) in the cycle of an abort
      - The response shows the status before the abort. The abort counts after
        the clear, so the flag is set and the count is 1.
+   * - status read and clear (command 3) at an edge that sets stream throttled
+     - The response shows the bit as it was before that edge, and the bit is
+       set again after the clear.
    * - configuration write or BIST start during traffic
      - Held as above, then served once the last image has streamed out and the
        block is idle. The ring stays busy meanwhile.

@@ -577,6 +577,8 @@ and reserved response bits read as 0.
      - framing error (sticky)
    * - 4
      - idle, at the capture (so a BIST start answers with idle 0)
+   * - 5
+     - stream throttled (sticky, release 1.1; 0 in release 1.0)
    * - 15:8
      - abort count
    * - 33:16
@@ -594,8 +596,16 @@ A configuration write puts ``x0``, ``y0``, ``pitch`` and ``phase_step`` into the
 core's configuration registers and sends one configuration beat down the echo
 chain. The response is the status captured after the command has been served,
 so a BIST start answers with BIST running set. Command 3 captures the status
-and clears the error flag and the abort counter on the same edge, so an abort in
-that cycle is counted after the clear.
+and clears the error flag, the abort counter and stream throttled on the same
+edge, so an abort in that cycle is counted after the clear, and a throttled
+cycle at that edge sets stream throttled again.
+
+Stream throttled is a flop in the distributor, beside the ``echo_tready``
+register. It is set at every ``clk`` edge at which ``echo_tvalid`` is 1,
+``echo_tready`` is 0 and the D input of the ``echo_tready`` register is 0, so
+it sees a beat that waits for more than the one cycle without ready that the
+distributor leaves at every header beat 0. ``rst_n`` clears it. The held
+status word takes it as bit 5 at the capture, like its other bits.
 
 Crossings
 ~~~~~~~~~
