@@ -285,6 +285,80 @@ The corners are the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
 fast (1.32 V, −40 C). Each SDC is written from the constraints of its mode in
 ``constraints/sif`` as the block was timed.
 
+Antenna data
+~~~~~~~~~~~~
+
+OpenROAD writes the abstracts without antenna data, so a chip check that
+reads ``sif.lef`` cannot judge the wires that the chip draws to the block's
+pins. Each abstract therefore also comes as a copy with antenna data
+(``build/sif_lane/sif_lane_antenna.lef``, and ``build/sif_eco1/sif_antenna.lef``
+for the release 1.1 top). ``scripts/antenna_lef.py`` writes the copy from the
+level's final database, and ``scripts/antenna_lef.mk`` keeps it only after
+``scripts/antenna_lef_check.py`` has found its geometry equal to the plain
+abstract's and OpenROAD has read it back without new messages. Only antenna
+lines are added to the pins, in the LEF 5.8 form of the kit's SRAM abstracts,
+and the supply pins get none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - pins
+     - value (um²)
+   * - ``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``
+     - inputs, the clocks included
+     - sum of the kit's gate areas of the cell inputs on the pin's net inside
+       the block
+   * - ``ANTENNADIFFAREA``
+     - outputs, and inputs whose net has an ``sg13g2_antennanp``
+     - diffusion area of the driving cell's output and of any diode on the net
+   * - ``ANTENNAPARTIALMETALAREA``, one line per layer
+     - every signal pin
+     - area of the net's routed wire inside the block on that layer, with via
+       pads and the router's patches, overlaps counted once
+   * - ``ANTENNAPARTIALCUTAREA``, one line per cut layer
+     - every signal pin
+     - cut area of the net's vias on that layer
+
+Gate and diffusion areas are given on the pin's own layer. Most inputs of
+both levels reach a single gate of 0.1092 um², the input of a hold delay cell
+(``sg13g2_dlygate4sd3_1``), and each clock input reaches the root buffers of
+its tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (database)
+     - signal pins
+     - largest gate area
+     - largest partial metal area on one layer
+   * - ``sif_lane`` (release 1.0)
+     - 459 (238 inputs, 221 outputs)
+     - 2.9016 um² (``clk``)
+     - 118.97 um² on Metal2 (``clk``)
+   * - ``sif`` (release 1.0)
+     - 198 (151 inputs, 47 outputs)
+     - 2.9016 um² (``ring_clk``)
+     - 152.26 um² on Metal2 (``ring_clk``)
+
+The chip should read the annotated copy wherever it checks antennas.
+Placement and routing can keep either file, because the geometry is the same.
+The block's inputs have no diodes of their own, and the wire inside already
+takes part of the kit's cumulative ratio of 200. On release 1.0's top, 200
+times an input's gate area less the sum of its partial metal areas leaves
+between 2.8 and 382 um² for the chip's wire, and 7.2 um² on the median input,
+which is about 36 um of 0.2 um wire. The chip should therefore place a diode
+beside each input pin, as the top does beside the lanes' inputs, unless its
+own check finds the wire short enough.
+
+OpenROAD's ``check_antennas`` (26Q2) takes a block pin's gate and diffusion
+areas from the block's master in the database, that is from the LEF that was
+read when the database was made, and it leaves the partial areas out. With it
+the chip must keep that margin itself. A database whose block master came
+from the plain abstract takes the data afterwards with::
+
+    openroad -python -no_init -no_splash scripts/antenna_master.py IN.odb sif_antenna.lef OUT.odb --macro sif
+
 Port budgets
 ------------
 

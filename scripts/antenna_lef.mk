@@ -1,0 +1,28 @@
+# Abstracts with antenna data for the chip's antenna check (include from the Makefile)
+
+BUILD ?= build
+ANTENNA_LEF := openroad -python -no_init -no_splash scripts/antenna_lef.py
+ANTENNA_LEF_CHECK := python3 scripts/antenna_lef_check.py
+ANTENNA_LANE_LEF := $(BUILD)/sif_lane/sif_lane_antenna.lef
+
+.DELETE_ON_ERROR:
+
+# antenna_lef: database, abstract
+define antenna_lef
+	$(ANTENNA_LEF) $(1) $(2) $@
+	$(ANTENNA_LEF_CHECK) $(2) $@
+endef
+
+# Lane, from release 1.0's final database and abstract
+$(ANTENNA_LANE_LEF): $(BUILD)/sif_lane/final.odb $(BUILD)/sif_lane/sif_lane.lef scripts/antenna_lef.py scripts/antenna_lef_check.py
+	$(call antenna_lef,$(word 1,$^),$(word 2,$^))
+
+# A top level from its own folder (build/sif_eco1/sif_antenna.lef)
+%/sif_antenna.lef: %/final.odb %/sif.lef scripts/antenna_lef.py scripts/antenna_lef_check.py
+	$(call antenna_lef,$*/final.odb,$*/sif.lef)
+
+antenna-lef-lane: $(ANTENNA_LANE_LEF)
+
+antenna-lef-eco1: $(BUILD)/sif_eco1/sif_antenna.lef
+
+.PHONY: antenna-lef-lane antenna-lef-eco1
