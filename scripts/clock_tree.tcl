@@ -1,4 +1,4 @@
-# Clock insertion and spread at the slow corner (sta -exit scripts/clock_tree.tcl, inputs as in scripts/flat_design.tcl)
+# Clock insertion and spread at the slow corner (sta -exit scripts/clock_tree.tcl, inputs as in scripts/flat_design.tcl, USED an optional list of spares that an ECO used)
 source scripts/flat_design.tcl
 
 set check clock_tree
@@ -60,6 +60,7 @@ proc is_clock_gate {pin} {
 # Sinks: every flop and macro clock pin, each with its level and kind
 set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}]
 set arrivals {}
+set sink_cells {}
 set gates 0
 set other_clocks 0
 foreach pin [sta::all_registers -clock_pins] {
@@ -85,6 +86,7 @@ foreach pin [sta::all_registers -clock_pins] {
     append group " flops"
   }
   lappend arrivals [list $time $name $group]
+  dict set sink_cells [get_full_name [$pin instance]] 1
 }
 if {![llength $arrivals]} {
   check_fail $check "no flop or macro is clocked by $clock_name"
@@ -109,6 +111,33 @@ foreach key [lsort [dict keys $groups]] {
 }
 
 set failures {}
+
+# Spare flops that an ECO used
+# They take their clock from a leaf like any other flop, so each must be a sink
+# here.
+if {[info exists ::env(USED)]} {
+  set used_flops {}
+  foreach entry [read_used_spares $check $::env(USED)] {
+    lassign $entry name master
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      check_fail $check "$name of $::env(USED) is not in the netlist"
+    }
+    if {[get_property $cell ref_name] ne $master} {
+      check_fail $check "$name is a [get_property $cell ref_name] in the netlist, not a $master"
+    }
+    if {![string match sg13g2_*df* $master]} {
+      continue
+    }
+    lappend used_flops $name
+    if {![dict exists $sink_cells $name]} {
+      puts "  used spare flop $name is no sink of $clock_name"
+      lappend failures "$name no sink"
+    }
+  }
+  puts "  used spare flops of $::env(USED): [expr {[llength $used_flops] ? [join $used_flops {, }] : "none"}]"
+}
+
 if {[llength $missing]} {
   lappend failures "[llength $missing] clock loads without parasitics"
 }

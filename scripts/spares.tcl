@@ -1,4 +1,4 @@
-# Spare cells: share of the cell area, tied inputs and reach of every flop (openroad -exit, INPUT is a database)
+# Spare cells: share of the cell area, tied inputs and reach of every flop (openroad -exit, INPUT is a database, USED an optional list of spares that an ECO used)
 source scripts/odb_common.tcl
 
 set check spares
@@ -6,6 +6,32 @@ set block [open_input $check]
 set share_limit 1.5
 set reach_um 150.0
 set group_um 20.0
+
+# Spares that an ECO used
+# They are functional cells now, so they leave the tie test and the share and
+# count as cells, and as flops for the reach.
+set used {}
+set used_flops 0
+if {[info exists ::env(USED)]} {
+  foreach entry [read_used_spares $check $::env(USED)] {
+    lassign $entry name master x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_spare $inst]} {
+      check_fail $check "$name of $::env(USED) is no spare instance in $::env(INPUT)"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      check_fail $check "$name is a [[$inst getMaster] getName] in $::env(INPUT), not a $master"
+    }
+    lassign [inst_box $inst] x0 y0 x1 y1
+    if {[box_distance $x $y $x0 $y0 $x1 $y1] > 0.01} {
+      check_fail $check "$name is not at $x $y in $::env(INPUT)"
+    }
+    dict set used $name $master
+    if {[is_flop $inst]} {
+      incr used_flops
+    }
+  }
+}
 
 # Cell area without fill, decap and spares, as the utilization counts it
 set spares {}
@@ -17,7 +43,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
     continue
   }
-  if {[is_spare $inst]} {
+  if {[is_spare $inst] && ![dict exists $used [$inst getName]]} {
     lappend spares $inst
     set spare_area [expr {$spare_area + [inst_area $inst]}]
   } else {
@@ -115,6 +141,9 @@ puts [format "spares: %d cells, %.0f um2 against %.0f um2 of cells, %d groups of
   [llength $spares] $spare_area $cell_area [llength $centers] [lindex $sizes 0] [lindex $sizes end] [llength $flops]]
 if {$worst_flop ne ""} {
   puts [format "  farthest flop %s, %.1f um from a group" $worst_flop $worst]
+}
+if {[info exists ::env(USED)]} {
+  puts "  [dict size $used] used spares of $::env(USED) counted as cells, $used_flops of them as flops"
 }
 foreach pin [lrange $untied 0 19] {
   puts "  untied input $pin"
