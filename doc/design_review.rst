@@ -415,3 +415,71 @@ hop into the east strip and the east strip's clock arrivals against lane 3's
 registers must be read from the flat design (C5). The stale pending rows
 must go (C9). Equivalence, RTL, the scan shift check and the placed-design
 check must pass on it.
+
+Release 1.1
+-----------
+
+The plan for response bit 5 as a metal-only change on release 1.0's top was
+reviewed in the same way. Its faults are rows E1 to E5, and every fix is in
+the ECO stage (``eco/``), its sign-off configuration or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Two pings back to back with free credits. The distributor drops
+       ``echo_tready`` for one cycle as it enters header beat 0 while the
+       fabric holds header beat 0 valid, so a flag set on ``echo_tvalid`` and
+       not ``echo_tready`` sets on every ping.
+     - serious
+     - The flag also needs the D input of the ``echo_tready`` register at 0,
+       so only a wait longer than that gap sets it.
+     - ``saturate`` (386 one-cycle gaps, bit clear), ``workload`` and
+       ``backpressure`` (credits), ``reset_core`` (the clear after
+       ``rst_n``), ``ring`` (BIST, a write waiting for idle, command 3 at a
+       throttled edge), ``reset_ring``
+   * - E2
+     - An ordinary ECO route moves neighbouring wires and clock trunks on
+       Metal5 and Via4 in the west strip, so the held layers differ from
+       release 1.0's.
+     - serious
+     - The changed nets are routed with every other net held as special
+       wiring, and only their wiring is spliced into the database. A held net
+       that blocks a pin is routed again only if its old wiring stays within
+       Metal1 to Metal4.
+     - ``frozen`` of ``sif_eco1`` (Metal5 and above held), the mask list from
+       ``scripts/gds_layers_diff.py``
+   * - E3
+     - The spare check takes every ``spare_*`` instance as a spare with tied
+       inputs, so the used ones fail its tie test and still count in the
+       share.
+     - serious
+     - The ECO writes the spares that it used, and the check leaves them out
+       of the tie test and the share and counts the used flops as flops for
+       the reach.
+     - the spare check on ``sif_eco1``, and its test with the list emptied,
+       which must fail
+   * - E4
+     - Bit 5 of the held status word is a tie-low in release 1.0, so it has no
+       crossing. In release 1.1 a spare flop on ``clk`` feeds the ring's load
+       gate on ``ring_clk``, and the qualified entry names only
+       ``u_config.status_word``.
+     - serious
+     - The ECO's configuration names the new flop (``spare_g36_1``) in that
+       entry, with the same reason.
+     - ``crossings`` of ``sif_eco1``
+   * - E5
+     - The tree is built in clusters of eight and sign-off holds clock nets to
+       a fanout of 8, so a ninth sink on the nearest leaf fails the electrical
+       check.
+     - serious
+     - Each new flop takes the nearest leaf of its tree with fewer than eight
+       sinks.
+     - ``electrical`` and ``clocks`` of ``sif_eco1``, the flat clock tree
+       check with both new flops among the sinks

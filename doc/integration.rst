@@ -737,3 +737,70 @@ built both levels and gave SIGNOFF PASS at both with the release bars and
 built this set and read every view back. The release build's databases,
 netlists, LEF and Liberty views equal, byte for byte, those of the earlier
 whole runs whose figures this note quotes (the release record in ``runs/``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds response bit 5, stream throttled (interface document,
+Configuration ring), by a metal-only change on release 1.0's routed top. The
+lanes, the pins, the outline and every cell's place are release 1.0's, so the
+floorplan, the pin table and the lanes' views above hold for both releases.
+The top's own views (GDS, LEF, Liberty, SPEF, netlist and SDC) are rebuilt from
+the ECO's database, and the hand-off set of release 1.1 comes from
+``make handoff-1.1``.
+
+Only these GDS layers differ from release 1.0's, as ``scripts/gds_layers_diff.py``
+lists them shape by shape (header dates aside). They are the masks that change.
+
+.. list-table:: Layers changed in release 1.1
+   :header-rows: 1
+
+   * - layer
+     - GDS layer and datatype
+   * - Metal1
+     - 8/0
+   * - Metal2, and its fill
+     - 10/0, 10/22
+   * - Metal3, and its fill
+     - 30/0, 30/22
+   * - Metal4, and its fill
+     - 50/0, 50/22
+   * - Via1, Via2, Via3
+     - 19/0, 29/0, 49/0
+
+The change uses six spare cells of one group in the west strip, and one pin
+of the ring's load gate for response bit 5 (``u_ring/_712_/B``) moves from its
+tie-low onto the new status flop.
+
+.. list-table:: Spare cells used by release 1.1
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - place (um)
+     - function
+   * - ``spare_g36_0``
+     - ``sg13g2_sdfrbpq_1``
+     - 61.44, 653.94
+     - stream throttled flag, on ``clk``
+   * - ``spare_g36_1``
+     - ``sg13g2_sdfrbpq_1``
+     - 61.44, 650.16
+     - bit 5 of the held status word
+   * - ``spare_g36_6``
+     - ``sg13g2_inv_1``
+     - 63.36, 665.28
+     - flag logic
+   * - ``spare_g36_2``, ``spare_g36_3``
+     - ``sg13g2_nand2_1``
+     - 50.40, 653.94 and 67.20, 657.72
+     - flag logic
+   * - ``spare_g36_12``
+     - ``sg13g2_o21ai_1``
+     - 59.52, 661.50
+     - flag logic
+
+Both new flops are on scan chain 9, which holds 610 flops in release 1.1, so
+the longest load is still 1,812 cycles. ``build/sif_eco1/spares_used.txt``
+lists the used spares, and every other spare keeps its tied inputs for the
+next change.

@@ -832,6 +832,38 @@ stage. Register banks with a common enable are gated through a wrapped
 ``scan_out[8]`` and ``scan_out[9]`` to zero. The flow stitches the top's flops
 into the chains.
 
+Release 1.1
+-----------
+
+Release 1.1 adds stream throttled, response bit 5 (Configuration ring). The
+host uses it to learn that the fabric had to wait for the block, which at the
+survey rate means that the image former fell behind. Nothing else in the
+block changes, and release 1.0 stays buildable as it is: its RTL, constraints
+and scripts are unchanged, and the change is a patch in ``eco/`` that make
+applies to a copy of the sources.
+
+The bit needs three registers' worth of logic in the west strip: the flag
+beside the distributor's ``echo_tready`` register, bit 5 of the held status
+word, and the ring's load of that bit, which took a tie-low in release 1.0. The
+top had spare cells placed for such a change, so we made it in metal on release
+1.0's routed top. Two spare scan flops and four spare gates are connected, and
+one pin of the ring's load gate moves from its tie onto the new status flop.
+No cell is added, removed, moved or resized, so every base layer (wells,
+implants, Activ, GatPoly, Cont and their fill) stays release 1.0's. The new
+wires run on Metal1 to Metal4, which leaves Metal5, the top metals and their
+vias unchanged as well. The masks that change are Metal1 to Metal4 and Via1 to
+Via3, with the fill of Metal2 to Metal4. The lanes are not touched, and their
+GDS and timing views are release 1.0's.
+
+Both new flops join scan chain 9, which grows from 608 to 610 flops. The flag
+takes the ``clk`` domain's synchronized reset. The status word has no reset, so
+its new flop takes a tie-high on its reset pin, like the word's other bits.
+
+The same change reroutes the input of the image store's hold delay cell
+(``u_image_out/memory_hold_49246``) with a jumper on Metal4 near the gate. In
+release 1.0 that net reached a cumulative antenna ratio of 200.6 to Metal3
+under the kit's antenna rules made stricter, against a limit of 200.
+
 .. include:: lane_pipeline.rst
 
 .. include:: timing.rst
