@@ -471,7 +471,7 @@ the ECO stage (``eco/``), its sign-off configuration or the specification.
        gate on ``ring_clk``, and the qualified entry names only
        ``u_config.status_word``.
      - serious
-     - The ECO's configuration names the new flop (``spare_g36_1``) in that
+     - The ECO's configuration names the new flop (``spare_g18_0``) in that
        entry, with the same reason.
      - ``crossings`` of ``sif_eco1``
    * - E5

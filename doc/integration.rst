@@ -768,9 +768,11 @@ lists them shape by shape (header dates aside). They are the masks that change.
    * - Via1, Via2, Via3
      - 19/0, 29/0, 49/0
 
-The change uses six spare cells of one group in the west strip, and one pin
-of the ring's load gate for response bit 5 (``u_ring/_712_/B``) moves from its
-tie-low onto the new status flop.
+The change uses eight spare cells of the west strip, and one pin of the ring's
+load gate for response bit 5 (``u_ring/_712_/B``) moves from its tie-low onto
+the new status flop. The flag logic sits in the group nearest the ready
+register's D input, because that input ends a path with little slack and
+drives the flag's last gate.
 
 .. list-table:: Spare cells used by release 1.1
    :header-rows: 1
@@ -779,26 +781,26 @@ tie-low onto the new status flop.
      - cell
      - place (um)
      - function
-   * - ``spare_g36_0``
+   * - ``spare_g18_1``
      - ``sg13g2_sdfrbpq_1``
-     - 61.44, 653.94
+     - 191.04, 684.18
      - stream throttled flag, on ``clk``
-   * - ``spare_g36_1``
+   * - ``spare_g18_0``
      - ``sg13g2_sdfrbpq_1``
-     - 61.44, 650.16
+     - 191.04, 687.96
      - bit 5 of the held status word
-   * - ``spare_g36_6``
-     - ``sg13g2_inv_1``
-     - 63.36, 665.28
-     - flag logic
-   * - ``spare_g36_2``, ``spare_g36_3``
-     - ``sg13g2_nand2_1``
-     - 50.40, 653.94 and 67.20, 657.72
-     - flag logic
-   * - ``spare_g36_12``
+   * - ``spare_g18_12``
      - ``sg13g2_o21ai_1``
-     - 59.52, 661.50
+     - 186.24, 684.18
+     - flag's last gate, on the ready register's D input
+   * - ``spare_g18_6``, ``spare_g18_2``, ``spare_g18_4``, ``spare_g18_11``
+     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
+     - 176.64 to 183.84, 684.18
      - flag logic
+   * - ``spare_g31_10``
+     - ``sg13g2_buf_2``
+     - 75.84, 956.34
+     - buffer of ``echo_tvalid`` for the flag logic
 
 Both new flops are on scan chain 9, which holds 610 flops in release 1.1, so
 the longest load is still 1,812 cycles. ``build/sif_eco1/spares_used.txt``

@@ -846,8 +846,9 @@ The bit needs three registers' worth of logic in the west strip: the flag
 beside the distributor's ``echo_tready`` register, bit 5 of the held status
 word, and the ring's load of that bit, which took a tie-low in release 1.0. The
 top had spare cells placed for such a change, so we made it in metal on release
-1.0's routed top. Two spare scan flops and four spare gates are connected, and
-one pin of the ring's load gate moves from its tie onto the new status flop.
+1.0's routed top. Two spare scan flops, five spare gates and a spare buffer
+are connected, and one pin of the ring's load gate moves from its tie onto the
+new status flop.
 No cell is added, removed, moved or resized, so every base layer (wells,
 implants, Activ, GatPoly, Cont and their fill) stays release 1.0's. The new
 wires run on Metal1 to Metal4, which leaves Metal5, the top metals and their

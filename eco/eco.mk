@@ -31,13 +31,13 @@ eco1-synth: $(ECO1)/synth.v
 
 # Plan: the new registers, their cones on spare types and the pins that move
 ECO1_SPARE_TYPES = $(shell echo 'source flow/sif/settings.tcl; foreach {master count} $$spare(cells) {puts -nonewline "$$master "}' | tclsh)
-$(ECO1)/plan.hash: $(ECO1)/synth.v $(sif_OUT)/synth.v FORCE
-	$(call stamp,$@,sif settings synth spare,$(ECO1)/design.json $(eco1_rtl) $(ECO1)/synth.v $(sif_OUT)/synth.v eco/generic.tcl eco/flatten.tcl eco/plan.py flow/kit.tcl)
+$(ECO1)/plan.hash: $(ECO1)/synth.v $(sif_OUT)/synth.v $(sif_OUT)/final.odb $(sif_OUT)/sif_slow.lib FORCE
+	$(call stamp,$@,sif settings synth spare,$(ECO1)/design.json $(eco1_rtl) $(ECO1)/synth.v $(sif_OUT)/synth.v $(sif_OUT)/final.odb $(sif_OUT)/sif_slow.spef eco/generic.tcl eco/flatten.tcl eco/plan.py eco/arrivals.tcl flow/kit.tcl $(sif_CONSTRAINTS) constraints/sif/func.sdc constraints/sif/crossings.sdc $(sif_BLOCK_VIEWS))
 $(ECO1)/plan.json: $(ECO1)/plan.hash
 	LEVEL=sif OUT=$(ECO1) RTL_FILES="$(eco1_rtl)" TMPDIR=/tmp yosys -c eco/generic.tcl > $(ECO1)/logs/generic.log 2>&1 || { tail -n 20 $(ECO1)/logs/generic.log; exit 1; }
 	NETLIST=$(sif_OUT)/synth.v JSON=$(ECO1)/base.json yosys -q -c eco/flatten.tcl > $(ECO1)/logs/flatten.log 2>&1
 	NETLIST=$(ECO1)/synth.v JSON=$(ECO1)/patched.json yosys -q -c eco/flatten.tcl >> $(ECO1)/logs/flatten.log 2>&1
-	set -o pipefail; python3 eco/plan.py $(ECO1)/generic.json $(ECO1)/patched.json $(ECO1)/base.json \
+	set -o pipefail; INPUT=$(sif_OUT)/final.odb SPEF=$(sif_OUT)/sif_slow.spef SDC="$(call mode_sdc,signoff/sif.toml,func)" python3 eco/plan.py $(ECO1)/generic.json $(ECO1)/patched.json $(ECO1)/base.json \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib "$(ECO1_SPARE_TYPES)" $(ECO1)/plan | tee $(ECO1)/logs/plan.log
 	cp $(ECO1)/plan/plan.json $@
 
@@ -47,25 +47,26 @@ $(ECO1)/start.hash: $(sif_OUT)/final.odb $(ANTENNA_LANE_LEF) FORCE
 $(ECO1)/start.odb: $(ECO1)/start.hash
 	openroad -python -no_init -no_splash scripts/antenna_master.py $(sif_OUT)/final.odb $(ANTENNA_LANE_LEF) $@ > $(ECO1)/logs/start.log 2>&1 || { tail -n 20 $(ECO1)/logs/start.log; exit 1; }
 
-# Edit: spares connected by the plan
-$(ECO1)/edit.hash: $(ECO1)/start.odb $(ECO1)/plan.json FORCE
-	$(call stamp,$@,sif settings floorplan spare,$(ECO1)/start.odb $(ECO1)/plan.json eco/eco.tcl $(FLOW_COMMON) $(sif_BLOCK_VIEWS))
-$(ECO1)/eco_edit.odb: $(ECO1)/edit.hash
-	LEVEL=sif OUT=$(ECO1) INPUT=$(ECO1)/start.odb PLAN=$(ECO1)/plan.json openroad -no_init -no_splash -exit eco/eco.tcl > $(ECO1)/logs/eco.log 2>&1 || { tail -n 20 $(ECO1)/logs/eco.log; exit 1; }
-	grep '^ECO' $(ECO1)/logs/eco.log
-
-# Route: the changed nets with every other net held; a held net in the way
-# joins them in the next round, up to four rounds.
+# Edit and route: spares connected by the plan, then the changed nets routed
+# with every other net held. A held net in the way joins them in the next
+# round if its wiring keeps to Metal1 to Metal4. A spare whose pin a net on
+# Metal5 covers is left out, and the edit is made again.
 ECO1_DRT_ARGS := -no_pin_access -droute_end_iter 12
-$(ECO1)/route.hash: $(ECO1)/eco_edit.odb FORCE
-	$(call stamp,$@,sif settings route,$(ECO1)/eco_edit.odb $(ECO1)/eco_nets.txt $(sif_OUT)/final.odb eco/route.py flow/sif/fill.json $(sif_BLOCK_VIEWS))
-$(ECO1)/eco_routed.odb: $(ECO1)/route.hash
-	rm -f $(ECO1)/eco_nets_extra.txt $@
-	for round in 1 2 3 4; do \
-	  DRT_ARGS="$(ECO1_DRT_ARGS)" OUT=$(ECO1) INPUT=$(ECO1)/eco_edit.odb BASE=$(sif_OUT)/final.odb NETS=$(ECO1)/eco_nets.txt \
-	    FILL_RULES=flow/sif/fill.json openroad -python -no_init -no_splash eco/route.py > $(ECO1)/logs/route_$$round.log 2>&1; \
-	  grep '^ECO ROUTE' $(ECO1)/logs/route_$$round.log; \
-	  grep -q 'routed again next round' $(ECO1)/logs/route_$$round.log || break; \
+$(ECO1)/eco.hash: $(ECO1)/start.odb $(ECO1)/plan.json FORCE
+	$(call stamp,$@,sif settings floorplan spare route,$(ECO1)/start.odb $(ECO1)/plan.json $(sif_OUT)/final.odb eco/eco.tcl eco/route.py eco/wires.py flow/sif/fill.json $(FLOW_COMMON) $(sif_BLOCK_VIEWS))
+$(ECO1)/eco_routed.odb: $(ECO1)/eco.hash
+	rm -f $(ECO1)/spares_avoid.txt $@
+	for edit in 1 2 3 4 5 6; do \
+	  LEVEL=sif OUT=$(ECO1) INPUT=$(ECO1)/start.odb PLAN=$(ECO1)/plan.json openroad -no_init -no_splash -exit eco/eco.tcl > $(ECO1)/logs/eco_$$edit.log 2>&1 || { tail -n 20 $(ECO1)/logs/eco_$$edit.log; exit 1; }; \
+	  grep '^ECO' $(ECO1)/logs/eco_$$edit.log; \
+	  rm -f $(ECO1)/eco_nets_extra.txt; \
+	  for round in 1 2 3 4; do \
+	    DRT_ARGS="$(ECO1_DRT_ARGS)" OUT=$(ECO1) INPUT=$(ECO1)/eco_edit.odb BASE=$(sif_OUT)/final.odb NETS=$(ECO1)/eco_nets.txt \
+	      FILL_RULES=flow/sif/fill.json openroad -python -no_init -no_splash eco/route.py > $(ECO1)/logs/route_$${edit}_$$round.log 2>&1; \
+	    grep '^ECO ROUTE' $(ECO1)/logs/route_$${edit}_$$round.log; \
+	    grep -q 'routed again next round' $(ECO1)/logs/route_$${edit}_$$round.log || break; \
+	  done; \
+	  grep -q 'edit again without' $(ECO1)/logs/route_$${edit}_$$round.log || break; \
 	done; \
 	test -f $@ || { echo "ECO routing did not finish, see $(ECO1)/logs"; exit 1; }
 
@@ -85,15 +86,20 @@ $(ECO1)/final.odb: $(ECO1)/finish.hash
 	LEVEL=sif OUT=$(ECO1) INPUT=$(ECO1)/eco_jumper.odb openroad -no_init -no_splash -exit eco/finish.tcl > $(ECO1)/logs/finish.log 2>&1 || { tail -n 20 $(ECO1)/logs/finish.log; exit 1; }
 	grep '^ECO FINISH' $(ECO1)/logs/finish.log
 
-# Stream, with the top's layer map and fill script
-$(ECO1)/klayout.lyt: flow/kit.tcl
+# Stream, with the top's layer map and fill script, from a folder of its own:
+# KLayout reads every LEF beside the DEF, and the views put the top's abstract
+# into the ECO's folder.
+$(ECO1)/stream/klayout.lyt: flow/kit.tcl
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $@ \
 	  --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/sif_lane/sif_lane.lef \
-	  --reference-dir $(ECO1) --map-files $(KIT)/sg13g2.map
-$(ECO1)/gds.hash: $(ECO1)/final.odb $(ECO1)/klayout.lyt $(BUILD)/sif_lane/final.gds FORCE
-	$(call stamp,$@,sif settings finish,$(ECO1)/final.odb $(ECO1)/klayout.lyt flow/stream.sh flow/sif/gds_fill.py flow/sif/fill.json $(BUILD)/sif_lane/final.gds)
+	  --reference-dir $(ECO1)/stream --map-files $(KIT)/sg13g2.map
+$(ECO1)/gds.hash: $(ECO1)/final.odb $(ECO1)/stream/klayout.lyt $(BUILD)/sif_lane/final.gds FORCE
+	$(call stamp,$@,sif settings finish,$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/stream/klayout.lyt flow/stream.sh flow/sif/gds_fill.py flow/sif/fill.json $(BUILD)/sif_lane/final.gds)
 $(ECO1)/final.gds: $(ECO1)/gds.hash
-	flow/stream.sh sif $(ECO1) "$(KIT)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BUILD)/sif_lane/final.gds"
+	cp $(ECO1)/final.def $(ECO1)/stream/final.def
+	flow/stream.sh sif $(ECO1)/stream "$(KIT)/gds/sg13g2_stdcell.gds $(SRAM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(BUILD)/sif_lane/final.gds"
+	mv $(ECO1)/stream/final.gds $@
 
 # Hand-off views of the ECO's top, each in a session of its own
 $(ECO1)/views.hash: $(ECO1)/final.odb FORCE
@@ -106,7 +112,6 @@ $(ECO1)/sif_%.sdc: $(ECO1)/views.hash
 	LEVEL=sif OUT=$(ECO1) VIEW=$* openroad -no_init -no_splash -exit flow/views.tcl > $(ECO1)/logs/views_$*.log 2>&1 || { tail -n 20 $(ECO1)/logs/views_$*.log; exit 1; }
 
 eco1-plan: $(ECO1)/plan.json
-eco1-edit: $(ECO1)/eco_edit.odb
 eco1-route: $(ECO1)/eco_routed.odb
 eco1-finish: $(ECO1)/final.odb
 eco1-gds: $(ECO1)/final.gds
@@ -117,4 +122,4 @@ eco1-views: $(ECO1)/final.gds $(ECO1)/sif.lef $(ECO1)/sif_slow.lib $(ECO1)/sif_t
 ci-function-eco1: eco1-sources
 	signoff run signoff/sif_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function_eco1 -j $(SIGNOFF_JOBS)
 
-.PHONY: eco1-sources eco1-synth eco1-plan eco1-edit eco1-route eco1-finish eco1-gds eco1-views ci-function-eco1
+.PHONY: eco1-sources eco1-synth eco1-plan eco1-route eco1-finish eco1-gds eco1-views ci-function-eco1

@@ -60,9 +60,14 @@ proc register_inst {path} {
   return $register($path)
 }
 
-# Unused spares of the west strip, by group
+# Unused spares of the west strip, by group, but for those that routing found
+# covered by a held net
+set avoid {}
+if {[file exists $out/spares_avoid.txt]} {
+  set avoid [split [string trim [read [open $out/spares_avoid.txt]]]]
+}
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_(g[0-9]+)_[0-9]+$} [$inst getName] -> group]} {
+  if {![regexp {^spare_(g[0-9]+)_[0-9]+$} [$inst getName] -> group] || [lsearch -exact $avoid [$inst getName]] >= 0} {
     continue
   }
   if {[lindex [$inst getLocation] 0] >= $west_edge} {
@@ -95,9 +100,19 @@ proc input_net {key} {
       return [[[register_inst $name] findITerm D] getNet]
     }
     port {
-      # The port's own net, since the net past its input buffer may run on
-      # Metal5, which the change must not touch.
-      return [[$block findBTerm $name] getNet]
+      # The port's own net, since the net past its input buffer runs on
+      # Metal5, which the change must not touch. Sign-off wants a buffer
+      # between a port and its logic, so the cone reads it through a spare
+      # buffer of its own.
+      return [list port_buffer [[$block findBTerm $name] getNet]]
+    }
+    pin {
+      set index [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$index - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "no instance for the pin $name"
+      }
+      return [[$inst findITerm [string range $name [expr {$index + 1}] end]] getNet]
     }
     net {
       set net [$block findNet $name]
@@ -110,17 +125,24 @@ proc input_net {key} {
   fail "input $key is of no known kind"
 }
 
+set spare_buffer sg13g2_buf_2
 set registers [dict get $plan registers]
 set gates [dict get $plan gates]
 set new_registers {}
 foreach entry $registers {
   lappend new_registers q:[dict get $entry name]
 }
+set port_buffers {}
 foreach key [dict get $plan inputs] {
   if {[lsearch -exact $new_registers $key] >= 0} {
     continue
   }
-  set net_of($key) [input_net $key]
+  set net [input_net $key]
+  if {[lindex $net 0] eq "port_buffer"} {
+    lappend port_buffers $key [lindex $net 1]
+    set net [lindex $net 1]
+  }
+  set net_of($key) $net
 }
 
 # An inverter whose input net already drives one in the database takes that
@@ -181,68 +203,73 @@ proc nearest_net {nets point} {
   return $best
 }
 
-# Group: the one nearest to the cone's inputs and to an open clock leaf of
-# each register that has every spare kind the plan needs
-set needed {}
-foreach gate $gates {
-  dict incr needed [dict get $gate master]
-}
-dict incr needed sg13g2_sdfrbpq_1 [llength $registers]
+# Places: the cone's gates and flops go near the mean of its inputs, where a
+# late input (the D input of an existing register, or a pin of its driver)
+# counts four times.
 foreach entry $registers {
   set clock_nets([dict get $entry name]) [open_nets [dict get $entry clock_peers] CLK]
   if {![llength $clock_nets([dict get $entry name])]} {
     fail "no clock leaf of [dict get $entry name]'s tree has room for a sink"
   }
 }
-set best_group ""
-set groups [lsort [array names group_cells]]
-if {[info exists ::env(ECO_GROUPS)]} {
-  set groups $::env(ECO_GROUPS)
-}
-foreach group $groups {
-  set complete 1
-  dict for {master count} $needed {
-    if {![info exists spares($group,$master)] || [llength $spares($group,$master)] < $count} {
-      set complete 0
-    }
-  }
-  if {!$complete} {
-    continue
-  }
-  set point [center [lindex $group_cells($group) 0]]
-  set cost 0
-  foreach key [array names net_of] {
-    set source [driver $net_of($key)]
-    if {$source ne "NULL"} {
-      set cost [expr {$cost + [distance $point [center $source]]}]
-    }
-  }
-  foreach entry $registers {
-    set leaf [nearest_net $clock_nets([dict get $entry name]) $point]
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} {
-        set cost [expr {$cost + [distance $point [center $iterm]]}]
-        break
-      }
-    }
-  }
-  if {$best_group eq "" || $cost < $best_cost} {
-    set best_group $group
-    set best_cost $cost
+set sum_x 0.0
+set sum_y 0.0
+set sum_weight 0.0
+foreach key [array names net_of] {
+  set source [driver $net_of($key)]
+  if {$source ne "NULL"} {
+    set weight [expr {[string match d:* $key] || [string match pin:* $key] ? 4.0 : 1.0}]
+    lassign [center $source] x y
+    set sum_x [expr {$sum_x + $weight * $x}]
+    set sum_y [expr {$sum_y + $weight * $y}]
+    set sum_weight [expr {$sum_weight + $weight}]
   }
 }
-if {$best_group eq ""} {
-  fail "no west strip group has every spare kind that the plan needs"
+if {$sum_weight == 0} {
+  fail "the cone has no driven input to place it by"
 }
-set group_point [center [lindex $group_cells($best_group) 0]]
-puts [format "ECO: group %s at (%.1f, %.1f) um" $best_group {*}[lmap value $group_point {ord::dbu_to_microns $value}]]
+set group_point [list [expr {int($sum_x / $sum_weight)}] [expr {int($sum_y / $sum_weight)}]]
+puts [format "ECO: cone placed about (%.1f, %.1f) um" {*}[lmap value $group_point {ord::dbu_to_microns $value}]]
+
+proc leaf_point {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
 
 # Spares in use, their tied inputs released
 set used {}
-proc take_spare {master purpose} {
-  global spares best_group used
-  set inst [lindex $spares($best_group,$master) 0]
-  set spares($best_group,$master) [lrange $spares($best_group,$master) 1 end]
+proc take_spare {master purpose {target ""}} {
+  global spares group_point used
+  if {$target eq ""} {
+    set target $group_point
+  }
+  # The nearest unused spare of its kind to the target
+  set best ""
+  foreach key [array names spares *,$master] {
+    foreach inst $spares($key) {
+      set gap [distance [center $inst] $target]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $inst
+        set best_key $key
+        set best_gap $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no unused $master left in the west strip"
+  }
+  set inst $best
+  set spares($best_key) [lsearch -all -inline -not -exact $spares($best_key) $inst]
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -278,17 +305,20 @@ proc new_net {name} {
   return $net
 }
 
-# Registers on spare scan flops
-foreach entry $registers {
-  set path [dict get $entry name]
-  set flop [take_spare sg13g2_sdfrbpq_1 "register=$path"]
-  set flop_of($path) $flop
-  set q [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} $path _]"]
-  connect $flop Q $q
-  set net_of(q:$path) $q
+# Port buffers in front of the cone
+foreach {key port_net} $port_buffers {
+  set target $group_point
+  foreach iterm [$port_net getITerms] {
+    set target [center $iterm]
+  }
+  set buffer [take_spare $spare_buffer port_buffer $target]
+  set buffered [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} [lindex [split $key :] 1] _]_buffered"]
+  connect $buffer A $port_net
+  connect $buffer X $buffered
+  set net_of($key) $buffered
 }
 
-# Cone gates on spares, their outputs first so that every pin finds its net
+# Cone gates on spares near the cone, their outputs first
 set gate_insts {}
 foreach gate $gates {
   set inst [take_spare [dict get $gate master] cone_gate]
@@ -296,11 +326,33 @@ foreach gate $gates {
     if {[lsearch -exact [dict get $gate outputs] $pin] >= 0} {
       set net [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} [lindex [split $key :] 1] _]"]
       set net_of($key) $net
+      set gate_of($key) $inst
       connect $inst $pin $net
     }
   }
   lappend gate_insts [list $inst $gate]
 }
+
+# Registers on spare scan flops beside the gate that makes their next state,
+# or the new register that feeds them, each clocked from the nearest open
+# leaf of its tree
+foreach entry $registers {
+  set path [dict get $entry name]
+  set near $group_point
+  set source [dict get $entry next_state]
+  if {[info exists gate_of($source)]} {
+    set near [center $gate_of($source)]
+  } elseif {[string match q:* $source] && [info exists flop_of([string range $source 2 end])]} {
+    set near [center $flop_of([string range $source 2 end])]
+  }
+  set flop [take_spare sg13g2_sdfrbpq_1 "register=$path" $near]
+  set leaf_of($path) [nearest_net $clock_nets($path) [center $flop]]
+  set flop_of($path) $flop
+  set q [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} $path _]"]
+  connect $flop Q $q
+  set net_of(q:$path) $q
+}
+
 foreach item $gate_insts {
   lassign $item inst gate
   dict for {pin key} [dict get $gate pins] {
@@ -320,7 +372,7 @@ foreach entry $registers {
   set point [center $flop]
   connect $flop D $net_of([dict get $entry next_state])
 
-  set leaf [nearest_net $clock_nets($path) $point]
+  set leaf $leaf_of($path)
   connect $flop CLK $leaf
   puts [format "ECO: %s clocked from %s, now %d sinks" $path [$leaf getName] [loads $leaf]]
 

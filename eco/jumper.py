@@ -6,6 +6,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wires import shapes, via_boxes  # noqa: E402
+
 gate_inst, gate_pin = os.environ["JUMPER_GATE"].rsplit("/", 1)
 source = os.environ["INPUT"]
 target = os.environ["OUTPUT"]
@@ -37,6 +40,8 @@ if wire is None:
 
 # The wire as its opcodes
 D = odb.dbWireDecoder
+patches = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 0x0E]
+ops_rect = []
 decoder = D()
 decoder.begin(wire)
 ops = []
@@ -55,13 +60,19 @@ while True:
     elif op == D.TECH_VIA:
         ops.append(["tech_via", decoder.getTechVia()])
     elif op == D.RECT:
-        # A patch, kept as offsets from the point before it
-        patch = odb.dbShape()
-        wire.getShape(decoder.getJunctionId(), patch)
-        ops.append(["rect", (patch.xMin() - current[0], patch.yMin() - current[1],
-                             patch.xMax() - current[0], patch.yMax() - current[1])])
+        # A patch keeps its offsets from the path's last point. The decoder
+        # cannot hand them to Python, so they are read from the raw stream,
+        # where a patch is opcode 0x0E and its four offsets.
+        if len(patches) == len(ops_rect):
+            fail("more patches decoded than the raw stream holds")
+        start = patches[len(ops_rect)]
+        ops_rect.append(start)
+        ops.append(["rect", tuple(wire.getData(start + step) for step in range(4))])
     else:
         fail(f"wire opcode {op} is not handled")
+
+if len(ops_rect) != len(patches):
+    fail(f"the raw stream holds {len(patches)} patches, the decoder gave {len(ops_rect)}")
 
 # Metal3 runs: a path and its two points
 runs = []
@@ -110,36 +121,17 @@ def add_obstacle(layer, x1, y1, x2, y2):
     obstacles.append((layer.getName(), x1, y1, x2, y2))
 
 
-def via_boxes(via_master, x, y):
-    for box in via_master.getBoxes():
-        yield box.getTechLayer(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y
-
-
 for other in block.getNets():
     if other.getId() == net.getId():
         continue
     if other.getWire() is not None:
-        paths = odb.dbWirePathItr()
-        paths.begin(other.getWire())
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                item = shape.shape
-                if item.isVia():
-                    master = item.getTechVia() or item.getVia()
-                    for layer, *box in via_boxes(master, shape.point.getX(), shape.point.getY()):
-                        add_obstacle(layer, *box)
-                else:
-                    add_obstacle(item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax())
+        for layer, *box in shapes(other.getWire()):
+            add_obstacle(layer, *box)
     for special in other.getSWires():
         for box in special.getWires():
             if box.isVia():
-                boxes = []
                 master = box.getTechVia() or box.getBlockVia()
-                center_x = (box.xMin() + box.xMax()) // 2
-                center_y = (box.yMin() + box.yMax()) // 2
-                for layer, *rect in via_boxes(master, center_x, center_y):
+                for layer, *rect in via_boxes(master, *box.getViaXY()):
                     add_obstacle(layer, *rect)
             else:
                 add_obstacle(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
@@ -163,11 +155,11 @@ placed = None
 for step in range(2, (abs(end[0] - start[0]) - length) // pitch - 2):
     near = start[0] + direction * step * pitch
     far = near + direction * length
-    shapes = list(via_boxes(via, near, start[1])) + list(via_boxes(via, far, start[1]))
-    shapes.append((tech.findLayer(bridge), min(near, far) - half_width, start[1] - half_width,
+    bridge_shapes = list(via_boxes(via, near, start[1])) + list(via_boxes(via, far, start[1]))
+    bridge_shapes.append((tech.findLayer(bridge), min(near, far) - half_width, start[1] - half_width,
                    max(near, far) + half_width, start[1] + half_width))
     if all(clear(layer.getName(), x1, y1, x2, y2, int((cut_space_um if layer.getType() == "CUT" else space_um) * dbu))
-           for layer, x1, y1, x2, y2 in shapes if layer.getName() in (bridge, cut_layer.getName())):
+           for layer, x1, y1, x2, y2 in bridge_shapes if layer.getName() in (bridge, cut_layer.getName())):
         placed = (near, far)
         break
 if placed is None:

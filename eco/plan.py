@@ -163,48 +163,217 @@ inputs = {}
 assigns = []
 visited = {}
 outputs = []
+EVALUATE = {
+    "$_AND_": lambda a, b, s: a & b, "$_OR_": lambda a, b, s: a | b, "$_XOR_": lambda a, b, s: a ^ b,
+    "$_NAND_": lambda a, b, s: 1 - (a & b), "$_NOR_": lambda a, b, s: 1 - (a | b),
+    "$_XNOR_": lambda a, b, s: 1 - (a ^ b), "$_ANDNOT_": lambda a, b, s: a & (1 - b),
+    "$_ORNOT_": lambda a, b, s: a | (1 - b), "$_NOT_": lambda a, b, s: 1 - a,
+    "$_BUF_": lambda a, b, s: a, "$_MUX_": lambda a, b, s: b if s else a,
+}
 
 
-def signal(bit):
+def signal(bit, fixed=None):
+    """Verilog name of a bit in the cone, with the inputs in fixed held at constants."""
+    fixed = fixed or {}
+    memo = (bit, tuple(sorted(fixed.items())))
     if isinstance(bit, str):
         # An x is a don't-care of the enable's mux, so it may take either value.
         return {"0": "1'b0", "1": "1'b1", "x": "1'b0"}.get(bit) or fail(f"constant {bit} in a cone")
-    if bit in visited:
-        return visited[bit]
+    if memo in visited:
+        return visited[memo]
     found = boundary(bit)
     if found is not None:
         if found[0] == "const":
             return signal(found[1])
         key = f"{found[0]}:{found[1]}"
+        if key in fixed:
+            return f"1'b{fixed[key]}" if isinstance(fixed[key], int) else fixed[key]
         if key not in inputs:
             inputs[key] = f"in{len(inputs)}"
-        visited[bit] = inputs[key]
-        return visited[bit]
+        visited[memo] = inputs[key]
+        return visited[memo]
     cell_name, _ = drivers[bit]
     cell = cells[cell_name]
     if cell["type"] not in GATES:
         fail(f"cone reaches {cell['type']} {cell_name}, which release 1.0 does not name")
     wire = f"n{len(visited)}"
-    visited[bit] = wire
+    visited[memo] = wire
     expression = GATES[cell["type"]]
     for pin in ("S", "A", "B"):
         if pin in cell["connections"]:
-            expression = re.sub(rf"\b{pin}\b", signal(cell["connections"][pin][0]), expression)
+            expression = re.sub(rf"\b{pin}\b", signal(cell["connections"][pin][0], fixed), expression)
     assigns.append(f"  assign {wire} = {expression};")
     return wire
 
 
+def value(bit, assignment):
+    """The bit's value with the cone inputs at the values in assignment."""
+    if isinstance(bit, str):
+        return 1 if bit == "1" else 0
+    found = boundary(bit)
+    if found is not None:
+        if found[0] == "const":
+            return value(found[1], assignment)
+        key = f"{found[0]}:{found[1]}"
+        if key in expanded and key not in assignment:
+            return expanded[key]["evaluate"](assignment)
+        return assignment[key]
+    cell = cells[drivers[bit][0]]
+    pins = [value(cell["connections"][pin][0], assignment) if pin in cell["connections"] else 0 for pin in ("A", "B", "S")]
+    return EVALUATE[cell["type"]](*pins)
+
+
+def next_value(connections, enable, assignment):
+    if enable and not value(connections[enable][0], assignment):
+        return value(connections["Q"][0], assignment)
+    return value(connections["D"][0], assignment)
+
+
+def next_expression(connections, enable, fixed=None):
+    next_state = signal(connections["D"][0], fixed)
+    if enable:
+        next_state = f"{signal(connections[enable][0], fixed)} ? {next_state} : {signal(connections['Q'][0], fixed)}"
+    return next_state
+
+
+expanded = {}
+# Pins of the copied driver within this much of its latest input count as late.
+LATE_WINDOW_NS = 1.0
+liberty_text = open(liberty).read()
+
+
+def liberty_function(master):
+    start = re.search(rf"cell\s*\(\s*\"?{master}\"?\s*\)", liberty_text)
+    if start is None:
+        return None
+    end = liberty_text.find("\n  cell", start.end())
+    body = liberty_text[start.end():end if end > 0 else None]
+    outputs = re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?output"?\s*;[^{}]*?function\s*:\s*"([^"]+)"', body, re.S)
+    if len(outputs) != 1:
+        return None
+    inputs = re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?input"?', body, re.S)
+    return outputs[0][1], inputs
+
+
+def expand_late(key):
+    """The late input's driver in release 1.0, as a function of its own inputs, or None."""
+    register = key[2:]
+    flop = next((name for name in base["cells"] if re.sub(r"\$_[A-Z0-9_]+_$", "", name) == register), None)
+    if flop is None:
+        return None
+    base_drivers, _ = drivers_and_loads(base)
+    source = base_drivers.get(base["cells"][flop]["connections"]["D"][0])
+    if source is None or source[0] == "<port>":
+        return None
+    cell = base["cells"][source[0]]
+    found = liberty_function(cell["type"])
+    if found is None:
+        return None
+    function, pins = found
+    instance = source[0].replace(".", "/")
+    pin_keys = {pin: f"pin:{instance}/{pin}" for pin in pins}
+    arrivals = late_arrivals(list(pin_keys.values()))
+    python = function.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")
+
+    def evaluate(assignment):
+        return int(bool(eval(re.sub(r"\b(\w+)\b", lambda m: str(assignment[pin_keys[m.group(1)]]) if m.group(1) in pin_keys else m.group(1), python))))
+
+    def expression(fixed):
+        verilog = function.replace("!", "~").replace("*", " & ").replace("+", " | ")
+        return "(" + re.sub(r"\b(\w+)\b", lambda m: (f"1'b{fixed[pin_keys[m.group(1)]]}" if pin_keys[m.group(1)] in fixed else inputs[pin_keys[m.group(1)]]) if m.group(1) in pin_keys else m.group(1), verilog) + ")"
+
+    return {"instance": instance, "inputs": list(pin_keys.values()), "arrivals": arrivals, "evaluate": evaluate, "expression": expression}
+
+
+def late_arrivals(pin_keys):
+    pins = [pin_key[4:] for pin_key in pin_keys]
+    environment = dict(os.environ, PINS=" ".join(pins), OUTPUT=f"{out}/arrivals.txt", LEVEL="sif")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "eco/arrivals.tcl"], env=environment, capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.exists(f"{out}/arrivals.txt"):
+        fail(f"arrival times could not be read: {result.stdout[-1000:]}")
+    found = {}
+    for line in open(f"{out}/arrivals.txt"):
+        pin, arrival = line.split()
+        found[f"pin:{pin}"] = float(arrival)
+    if set(found) != set(pin_keys):
+        fail("arrival times are missing for some pins")
+    return found
+
+
+# A D input of an existing register ends a timed path, so it arrives late. A
+# cone with one such input is split on it, and the input drives only the last
+# gate: f = L ? f1 : f0, which is o21ai(L, ~f0, ~f1) where f1 implies f0.
+final_gates = []
 registers = []
 for index, (path, cell_name, cell) in enumerate(new_registers):
     kind, enable = FLOPS[cell["type"]]
     connections = cell["connections"]
-    next_state = signal(connections["D"][0])
+    signal(connections["D"][0])
     if enable:
-        hold = signal(connections["Q"][0])
-        next_state = f"{signal(connections[enable][0])} ? {next_state} : {hold}"
+        signal(connections[enable][0])
+        signal(connections["Q"][0])
+    keys = sorted(inputs)
+    combinations = [dict(zip(keys, (number >> place & 1 for place in range(len(keys))))) for number in range(1 << len(keys))]
+    late = [key for key in keys if key.startswith("d:")
+            and any(next_value(connections, enable, {**row, key: 0}) != next_value(connections, enable, {**row, key: 1}) for row in combinations)]
     output = f"d{index}"
-    assigns.append(f"  assign {output} = {next_state};")
-    outputs.append(output)
+    if len(late) == 1:
+        key = late[0]
+        fixed_low, fixed_high = {key: 0}, {key: 1}
+        driver = expand_late(key) if os.environ.get("ECO_COPY_DRIVER") == "1" else None
+        if driver is not None:
+            # With ECO_COPY_DRIVER=1 the late input's own driver is copied too,
+            # so that its late inputs each pass two gates: f = f0 | (L1 & g1)
+            # | (L2 & g2), made as nand2(nand2(L1, g1), a21oi(L2, g2, f0)).
+            # Off by default: the spares lie too far from that logic, and the
+            # extra wire on its weak gates cost more than the gates saved.
+            expanded[key] = driver
+            for pin_key in driver["inputs"]:
+                if pin_key not in inputs:
+                    inputs[pin_key] = f"in{len(inputs)}"
+            keys = sorted(set(keys) - {key} | set(driver["inputs"]))
+            combinations = [dict(zip(keys, (number >> place & 1 for place in range(len(keys))))) for number in range(1 << len(keys))]
+            latest = sorted((pin for pin in driver["inputs"] if driver["arrivals"][pin] >= max(driver["arrivals"].values()) - LATE_WINDOW_NS),
+                            key=lambda pin: driver["arrivals"][pin])
+            print(f"  late input {key} copied from {driver['instance']}, its late pins {latest}")
+
+            def cofactor(ones):
+                return {key: driver["expression"]({pin: int(pin in ones) for pin in latest})}
+
+            def evaluate(row, ones):
+                return next_value(connections, enable, {**row, **{pin: int(pin in ones) for pin in latest}})
+
+            decomposes = len(latest) <= 2 and all(
+                next_value(connections, enable, row) == max([evaluate(row, [])] + [row[pin] & evaluate(row, [pin]) for pin in latest])
+                for row in combinations)
+            if not decomposes:
+                fail(f"the cone is not f0 | L1 & g1 | L2 & g2 in the late pins {latest}")
+            assigns.append(f"  assign {output}_f0 = {next_expression(connections, enable, cofactor([]))};")
+            outputs.append(f"{output}_f0")
+            terms = []
+            for number, pin in enumerate(reversed(latest)):
+                assigns.append(f"  assign {output}_g{number} = {next_expression(connections, enable, cofactor([pin]))};")
+                outputs.append(f"{output}_g{number}")
+                terms.append((pin, f"cone:{output}_g{number}"))
+            if len(terms) == 1:
+                final_gates.append({"master": "sg13g2_nand2_1", "pins": {"A": terms[0][0], "B": terms[0][1], "Y": f"cone:{output}_t0"}, "outputs": ["Y"]})
+                final_gates.append({"master": "sg13g2_o21ai_1", "pins": {"A1": f"cone:{output}_t0", "A2": f"cone:{output}_t0", "B1": f"cone:{output}_f0n", "Y": f"cone:{output}"}, "outputs": ["Y"]})
+                fail("one late pin: not handled")
+            final_gates.append({"master": "sg13g2_nand2_1", "pins": {"A": terms[0][0], "B": terms[0][1], "Y": f"cone:{output}_t0"}, "outputs": ["Y"]})
+            final_gates.append({"master": "sg13g2_a21oi_1", "pins": {"A1": terms[1][0], "A2": terms[1][1], "B1": f"cone:{output}_f0", "Y": f"cone:{output}_t1"}, "outputs": ["Y"]})
+            final_gates.append({"master": "sg13g2_nand2_1", "pins": {"A": f"cone:{output}_t0", "B": f"cone:{output}_t1", "Y": f"cone:{output}"}, "outputs": ["Y"]})
+        else:
+            implies = all(next_value(connections, enable, {**row, key: 0}) >= next_value(connections, enable, {**row, key: 1}) for row in combinations)
+            low, high = next_expression(connections, enable, {key: 0}), next_expression(connections, enable, {key: 1})
+            if not implies:
+                fail(f"the cone does not fall with its late input {key}")
+            assigns.append(f"  assign {output}_low = ~({low});")
+            assigns.append(f"  assign {output}_high = ~({high});")
+            final_gates.append({"master": "sg13g2_o21ai_1", "pins": {"A2": key, "A1": f"cone:{output}_low", "B1": f"cone:{output}_high", "Y": f"cone:{output}"}, "outputs": ["Y"]})
+            outputs += [f"{output}_low", f"{output}_high"]
+    else:
+        assigns.append(f"  assign {output} = {next_expression(connections, enable)};")
+        outputs.append(output)
 
     clock = connections["C"][0]
     clocked = [other for other in cells.values() if other["type"].startswith("$_DFF") and other["connections"]["C"][0] == clock]
@@ -266,9 +435,23 @@ for cell_name, cell in sorted(mapped["cells"].items()):
     gates.append({"master": cell["type"], "pins": pins,
                   "outputs": [pin for pin, direction in cell["port_directions"].items() if direction == "output"]})
 output_bits = {port: mapped["ports"][port]["bits"][0] for port in outputs}
+
+
+def output_key(port):
+    label = net_of_bit[output_bits[port]]
+    return key_of_input.get(label, f"cone:{label}")
+
+
+for gate in final_gates:
+    for pin, key in gate["pins"].items():
+        if key.startswith("cone:") and key[5:] in output_bits:
+            gate["pins"][pin] = output_key(key[5:])
+    gates.append(gate)
 for register in registers:
-    label = net_of_bit[output_bits[register["next_state"]]]
-    register["next_state"] = key_of_input.get(label, f"cone:{label}")
+    if register["next_state"] in output_bits:
+        register["next_state"] = output_key(register["next_state"])
+    else:
+        register["next_state"] = f"cone:{register['next_state']}"
 # Pins of release 1.0's cells that move onto the new registers
 patched_names = bit_names(patched)
 patched_drivers, patched_loads = drivers_and_loads(patched)

@@ -2,10 +2,14 @@
 # wiring into the edited database (openroad -python)
 import json
 import os
+import re
 import sys
 
 import odb
 import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wires import shapes  # noqa: E402
 
 out = os.environ["OUT"]
 edited = os.environ["INPUT"]
@@ -22,22 +26,6 @@ changed |= extra
 def fail(message):
     print(f"ECO ROUTE ERROR: {message}")
     sys.exit(1)
-
-
-def wire_shapes(wire):
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            yield shape
-
-
-def via_boxes(via, point):
-    x, y = point.getX(), point.getY()
-    for box in via.getBoxes():
-        yield box.getTechLayer(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y
 
 
 # Scratch copy: every other net's wiring becomes special wiring, which the
@@ -60,14 +48,8 @@ for net in block.getNets():
     if wire is None:
         continue
     special = odb.dbSWire_create(net, "ROUTED")
-    for item in wire_shapes(wire):
-        shape = item.shape
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            for layer, x1, y1, x2, y2 in via_boxes(via, item.point):
-                odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
-        else:
-            odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+    for layer, x1, y1, x2, y2 in shapes(wire):
+        odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
     odb.dbWire_destroy(wire)
     # As a DEF reader marks a special net: the net and each of its pins
     net.setSpecial()
@@ -79,7 +61,7 @@ print(f"ECO ROUTE: {held} nets held as special wiring, {len(changed)} to route")
 # The changed nets stay within the lower metals.
 design.evalTclString(f"set_routing_layers -signal {layers[1]}-{layers[-1]}")
 design.evalTclString("global_route -verbose")
-drc_report = f"{out}/eco_route_drc.rpt"
+drc_report = f"{out}/eco_route_drc_{len(extra)}.rpt"
 if os.path.exists(drc_report):
     os.remove(drc_report)
 design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1 {os.environ.get('DRT_ARGS', '')}")
@@ -95,8 +77,43 @@ if violations:
             for source in line.split()[1:]:
                 if source.startswith("net:") and source[4:] not in changed:
                     blocking.add(source[4:])
+    # A held net may be routed again only if its old wiring keeps to the
+    # allowed layers, or the held layers would change.
+    base_db = odb.dbDatabase.create()
+    odb.read_db(base_db, base)
+    movable = set()
+    for name in blocking:
+        net = base_db.getChip().getBlock().findNet(name)
+        wire = None if net is None else net.getWire()
+        if wire is not None and {layer.getName() for layer, *_ in shapes(wire)} <= set(layers) | {"Via1", "Via2", "Via3"}:
+            movable.add(name)
+    if blocking - movable:
+        print(f"ECO ROUTE: held nets in the way that must stay: {sorted(blocking - movable)}")
+    blocking = movable
     if not blocking:
-        fail(f"{violations} routing violations among the routed nets, see {drc_report}")
+        # A spare whose pin an unmovable net covers is left out of the next edit.
+        avoid = set()
+        for violation in report.split("violation type")[1:]:
+            sources = [source[4:] for source in re.findall(r"net:\S+", violation)]
+            box = [float(value) * block.getDbUnitsPerMicron() for value in re.findall(r"\(([-0-9.]+), ([-0-9.]+)\)", violation) for value in value]
+            if len(box) != 4:
+                continue
+            margin = block.getDbUnitsPerMicron()
+            for name in sources:
+                if name not in changed:
+                    continue
+                for iterm in block.findNet(name).getITerms():
+                    inst = iterm.getInst()
+                    bbox = inst.getBBox()
+                    if inst.getName().startswith("spare_") and bbox.xMin() < box[2] + margin and box[0] - margin < bbox.xMax() \
+                            and bbox.yMin() < box[3] + margin and box[1] - margin < bbox.yMax():
+                        avoid.add(inst.getName())
+        if not avoid:
+            fail(f"{violations} routing violations that no movable net or spare explains, see {drc_report}")
+        with open(f"{out}/spares_avoid.txt", "a") as handle:
+            handle.write("\n".join(sorted(avoid)) + "\n")
+        print(f"ECO ROUTE: spares in the way, edit again without: {sorted(avoid)}")
+        sys.exit(3)
     with open(extra_path, "w") as handle:
         handle.write("\n".join(sorted(extra | blocking)) + "\n")
     print(f"ECO ROUTE: held nets in the way, routed again next round: {sorted(blocking)}")
@@ -111,13 +128,7 @@ for name in sorted(changed):
     source = block.findNet(name)
     if source is None or source.getWire() is None:
         fail(f"net {name} was not routed")
-    for item in wire_shapes(source.getWire()):
-        shape = item.shape
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            used_layers.update(layer.getName() for layer, *_ in via_boxes(via, item.point))
-        else:
-            used_layers.add(shape.getTechLayer().getName())
+    used_layers.update(layer.getName() for layer, *_ in shapes(source.getWire()))
     net = target.findNet(name)
     if net.getWire() is not None:
         if name not in extra:
@@ -133,13 +144,7 @@ for name in changed:
     net = base_db.getChip().getBlock().findNet(name)
     if net is None or net.getWire() is None:
         continue
-    for item in wire_shapes(net.getWire()):
-        shape = item.shape
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            used_layers.update(layer.getName() for layer, *_ in via_boxes(via, item.point))
-        else:
-            used_layers.add(shape.getTechLayer().getName())
+    used_layers.update(layer.getName() for layer, *_ in shapes(net.getWire()))
 outside = used_layers - set(layers) - {"Via1", "Via2", "Via3", "Cont"}
 if outside:
     fail(f"the change reaches {sorted(outside)}")

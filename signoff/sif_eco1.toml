@@ -82,8 +82,8 @@ reason = "the request word is held from the update until the acknowledge, and th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.status_word", "spare_g36_1"]
-reason = "the status word is held from its capture until the next request, and the ring loads it only once its synchronized acknowledge is high; spare_g36_1 holds its bit 5 since the ECO"
+from = ["u_config.status_word", "spare_g18_0"]
+reason = "the status word is held from its capture until the next request, and the ring loads it only once its synchronized acknowledge is high; spare_g18_0 holds its bit 5 since the ECO"
 
 # Coverage
 [[coverage.exclude]]
