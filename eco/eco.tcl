@@ -439,7 +439,8 @@ foreach line $used {
   [$block findInst [lindex $line 0]] setDoNotTouch 1
 }
 
-# Dead nets swept: a tie that lost its last load keeps its cell and loses its net
+# Dead nets swept: a tie that lost its last load keeps its cell and its net,
+# which has nothing left to route
 set swept {}
 dict for {name net} $changed {
   if {[loads $net] == 0} {
@@ -447,11 +448,6 @@ dict for {name net} $changed {
     dict unset changed $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-    }
-    # A held spare's tie keeps its net, which now has nothing to route.
-    set source [driver $net]
-    if {$source eq "NULL" || ![[$source getInst] isDoNotTouch]} {
-      odb::dbNet_destroy $net
     }
   }
 }

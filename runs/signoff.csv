@@ -13,6 +13,20 @@ sif,setup_slack_ns,0.193949
 sif,synth_cells,15884
 sif,timed_endpoints,26641
 sif,wire_length_um,1.87163e+06
+sif_eco1,bench_ping_cycles,272
+sif_eco1,cell_area_um2,371836
+sif_eco1,core_area_um2,1.02846e+07
+sif_eco1,die_area_um2,1.11792e+07
+sif_eco1,excepted_endpoints,5736
+sif_eco1,exceptions,12
+sif_eco1,hold_slack_ns,0.006152
+sif_eco1,max_delays_ns,8
+sif_eco1,period_ns,8.695
+sif_eco1,power_mw,198.162
+sif_eco1,setup_slack_ns,0.024635
+sif_eco1,synth_cells,15895
+sif_eco1,timed_endpoints,26656
+sif_eco1,wire_length_um,1.87318e+06
 sif_lane,bench_ping_cycles,272
 sif_lane,cell_area_um2,500402
 sif_lane,core_area_um2,1.99649e+06
