@@ -221,6 +221,7 @@ include scripts/antenna_lef.mk
 include eco/eco.mk
 include scripts/checks_eco1.mk
 include scripts/gds_diff.mk
+include scripts/handoff_eco1.mk
 
 signoff-lane: sif_lane-views
 	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/sif_lane.status

@@ -7,6 +7,10 @@ HANDOFF_LANE_RUN ?= build/signoff/sif_lane
 HANDOFF_TOP_RUN ?= build/signoff/sif
 HANDOFF_RUNS ?=
 HANDOFF_ROOT ?= .
+HANDOFF_CONFIG ?= signoff/sif.toml
+HANDOFF_TOP_LEVEL ?= sif
+HANDOFF_LEF_SUFFIX ?=
+HANDOFF_RELEASE ?=
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift bist
@@ -18,9 +22,10 @@ HANDOFF_STA := sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 HANDOFF_OPENROAD := openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 HANDOFF_PROVENANCE := python3 scripts/handoff/manifest.py --handoff $(HANDOFF) --root $(HANDOFF_ROOT) \
   --lane $(HANDOFF_LANE) --top $(HANDOFF_TOP) --lane-run $(HANDOFF_LANE_RUN) --top-run $(HANDOFF_TOP_RUN) \
-  $(addprefix --run ,$(HANDOFF_RUNS))
+  --config $(HANDOFF_CONFIG) --top-level $(HANDOFF_TOP_LEVEL) $(addprefix --lef-suffix ,$(HANDOFF_LEF_SUFFIX)) \
+  $(addprefix --release ,$(HANDOFF_RELEASE)) $(addprefix --run ,$(HANDOFF_RUNS))
 
-handoff_mode_sdc = $(shell python3 -c 'import sys, tomllib; print(" ".join(next(m["sdc"] for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] == sys.argv[2])))' $(HANDOFF_ROOT)/signoff/sif.toml $(1))
+handoff_mode_sdc = $(shell python3 -c 'import sys, tomllib; print(" ".join(next(m["sdc"] for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] == sys.argv[2])))' $(HANDOFF_ROOT)/$(HANDOFF_CONFIG) $(1))
 
 # A step passes only with exit 0 and its PASS line, and its log stays in $(HANDOFF)/logs.
 define handoff_run
@@ -47,8 +52,14 @@ $(HANDOFF)/$(1): $(2)
 HANDOFF_VIEWS += $(HANDOFF)/$(1)
 endef
 
-handoff_level_files = $(1).gds:final.gds $(1).lef:$(1).lef $(1).v:final.v \
+handoff_level_files = $(1).gds:final.gds $(1).lef:$(1)$(HANDOFF_LEF_SUFFIX).lef $(1).v:final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:$(1)_$(corner).lib $(1)_$(corner).spef:$(1)_$(corner).spef)
+
+# The pattern rule of the annotated abstracts matches their absolute names
+# too. An empty rule holds them as they are, and a missing one stops the copy.
+ifneq ($(HANDOFF_LEF_SUFFIX),)
+$(abspath $(HANDOFF_LANE)/sif_lane$(HANDOFF_LEF_SUFFIX).lef $(HANDOFF_TOP)/sif$(HANDOFF_LEF_SUFFIX).lef): ;
+endif
 
 $(foreach pair,$(call handoff_level_files,sif_lane),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(pair))),$(abspath $(HANDOFF_LANE)/$(word 2,$(subst :, ,$(pair)))))))
 $(foreach pair,$(call handoff_level_files,sif),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(pair))),$(abspath $(HANDOFF_TOP)/$(word 2,$(subst :, ,$(pair)))))))
@@ -86,6 +97,18 @@ endef
 $(foreach session,$(HANDOFF_TIMING),$(eval $(call handoff_timing,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session))))))
 
 HANDOFF_CHECKS += $(HANDOFF)/logs/gds_sif_lane.pass $(HANDOFF)/logs/gds_sif.pass $(HANDOFF)/logs/abstracts.pass
+
+# Antenna data of the abstracts, where the set hands off the annotated ones
+# under the plain names, each against its level's plain abstract
+ifneq ($(HANDOFF_LEF_SUFFIX),)
+define handoff_antenna
+$(HANDOFF)/logs/antenna_$(1).pass: $(HANDOFF)/$(1).lef $(abspath $(2)/$(1).lef) scripts/antenna_lef_check.py
+	$$(call handoff_check,antenna_$(1),python3 scripts/antenna_lef_check.py $(abspath $(2)/$(1).lef) $(HANDOFF)/$(1).lef)
+HANDOFF_CHECKS += $(HANDOFF)/logs/antenna_$(1).pass
+endef
+$(eval $(call handoff_antenna,sif_lane,$(HANDOFF_LANE)))
+$(eval $(call handoff_antenna,sif,$(HANDOFF_TOP)))
+endif
 
 # Manifest, written again on every call since it records the checkout
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)

@@ -54,7 +54,8 @@ def mode_constraints(root, config):
 
 # A file that a run read must be the file that it read. Sign-off names the
 # files of a level by their place in build/, so a level's folder stands for
-# build/LEVEL whatever it is called here.
+# build/LEVEL whatever it is called here. For the top, LEVEL is its sign-off
+# level (sif_eco1 in release 1.1).
 def check_against_runs(key, sha, runs, origin):
     readers = []
     for run in runs:
@@ -78,13 +79,16 @@ def sources(options, runs):
     return constraints
 
 
-# Hand-off name, source in the level's folder, and the stage log that wrote it
-def views(level):
-    rows = [(f"{level}.gds", "final.gds", "stream.log"),
-            (f"{level}.lef", f"{level}.lef", "views_abstract.log")]
-    rows += [(f"{level}_{corner}.lib", f"{level}_{corner}.lib", f"views_{corner}.log") for corner in CORNERS]
-    rows.append((f"{level}.v", "final.v", "finish.log"))
-    rows += [(f"{level}_{corner}.spef", f"{level}_{corner}.spef", f"views_{corner}.log") for corner in CORNERS]
+# Hand-off name, source in the level's folder, and the stage log that wrote it.
+# The ECO streams in a folder of its own, and an abstract with antenna data is
+# written by make without a log.
+def views(level, folder, lef_suffix):
+    stream_log = "stream/logs/stream.log" if (folder / "stream/logs/stream.log").is_file() else "logs/stream.log"
+    rows = [(f"{level}.gds", "final.gds", stream_log),
+            (f"{level}.lef", f"{level}{lef_suffix}.lef", None if lef_suffix else "logs/views_abstract.log")]
+    rows += [(f"{level}_{corner}.lib", f"{level}_{corner}.lib", f"logs/views_{corner}.log") for corner in CORNERS]
+    rows.append((f"{level}.v", "final.v", "logs/finish.log"))
+    rows += [(f"{level}_{corner}.spef", f"{level}_{corner}.spef", f"logs/views_{corner}.log") for corner in CORNERS]
     return rows
 
 
@@ -99,6 +103,7 @@ def write(options, runs):
     root = Path(options.root)
     handoff = Path(options.handoff)
     folders = {"sif_lane": Path(options.lane), "sif": Path(options.top)}
+    built = {"sif_lane": "sif_lane", "sif": options.top_level}
     constraints = sources(options, runs)
     mode_files = mode_constraints(root, options.config)
     every_run = list(runs.values())
@@ -110,25 +115,36 @@ def write(options, runs):
         if not source.is_file():
             fail(f"missing {source}")
         sha = digest(source)
-        readers = check_against_runs(f"build/{level}/final.odb", sha, every_run, source)
+        readers = check_against_runs(f"build/{built[level]}/final.odb", sha, every_run, source)
         if runs[level] not in readers:
             fail(f"{runs[level]['folder']} did not read {source}")
         databases.append((level, source, sha))
 
     # Views
+    # Every view of a level is written after its final database, so an older
+    # one was made from a database that has since been replaced. The plain
+    # abstract under an annotated one counts too.
     rows = []
     for level in LEVELS:
-        for name, source_name, log_name in views(level):
+        database = folders[level] / "final.odb"
+        for name, source_name, log_name in views(level, folders[level], options.lef_suffix):
             path = handoff / name
             source = folders[level] / source_name
             if not path.is_file():
                 fail(f"missing {path}")
+            bases = [source] + ([folders[level] / f"{level}.lef"] if log_name is None else [])
+            for base in bases:
+                if base.stat().st_mtime < database.stat().st_mtime:
+                    fail(f"{base} is older than {database}")
             sha = digest(path)
             if sha != digest(source):
                 fail(f"{path} is no copy of {source}")
-            readers = check_against_runs(f"build/{level}/{source_name}", sha, every_run, path)
-            log = folders[level] / "logs" / log_name
-            made = f"{log} ({stamp(log)})" if log.is_file() else "no stage log"
+            readers = check_against_runs(f"build/{built[level]}/{source_name}", sha, every_run, path)
+            if log_name is None:
+                made = f"scripts/antenna_lef.py from final.odb and {level}.lef ({stamp(source)})"
+            else:
+                log = folders[level] / log_name
+                made = f"{log} ({stamp(log)})" if log.is_file() else "no stage log"
             signed = ", ".join(f"{run['folder']} ({run['verdict']})" for run in readers) or "none"
             rows.append((name, path.stat().st_size, sha, str(source), made, signed))
     for mode in MODES:
@@ -156,7 +172,7 @@ def write(options, runs):
     tracked = [line[3:] for line in changed if not line.startswith("??")]
     untracked = [line[3:] for line in changed if line.startswith("??")]
 
-    lines = ["Corncrake-SIF hand-off set", ""]
+    lines = [f"Corncrake-SIF hand-off set{f', release {options.release}' if options.release else ''}", ""]
     lines.append(f"commit {head}")
     if changed:
         lines.append(f"tree dirty: {len(tracked)} tracked files changed, {len(untracked)} untracked")
@@ -201,14 +217,17 @@ parser.add_argument("--lane", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--lane-run", required=True)
 parser.add_argument("--top-run", required=True)
+parser.add_argument("--top-level", default="sif", help="sign-off level of the top, and its folder in build/")
+parser.add_argument("--lef-suffix", default="", help="hand off LEVEL{suffix}.lef under the name LEVEL.lef")
+parser.add_argument("--release", default="")
 parser.add_argument("--run", action="append", default=[], help="another sign-off run folder to record")
 options = parser.parse_args()
 
 runs = {"sif_lane": read_run(Path(options.lane_run)), "sif": read_run(Path(options.top_run))}
 for index, folder in enumerate(options.run):
     runs[f"extra{index}"] = read_run(Path(folder))
-if runs["sif_lane"]["name"] != "sif_lane" or runs["sif"]["name"] != "sif":
-    fail("the lane and top runs are not of sif_lane and sif")
+if runs["sif_lane"]["name"] != "sif_lane" or runs["sif"]["name"] != options.top_level:
+    fail(f"the lane and top runs are not of sif_lane and {options.top_level}")
 
 if options.command == "sources":
     constraints = sources(options, runs)
