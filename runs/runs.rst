@@ -139,3 +139,21 @@ Runs
      - 0
      - 0
      - 371,836
+   * - release 1.1 ECO, first edit (sif_eco1)
+     - 2d4391d
+     - sign-off, FAIL (slack, electrical, routing)
+     - −0.261
+     - −0.261
+     - −0.007
+     - 0
+     - not run (stopped)
+     - 371,836
+   * - release 1.1 ECO, last gate and flops beside the late input (sif_eco1)
+     - 39a2e98
+     - sign-off on release 1.0's build, PASS
+     - +0.025
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 371,836

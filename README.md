@@ -18,6 +18,14 @@ bars and nothing in `signoff/pending`, and every one of the project's own
 checks passed, the memory BIST on both final netlists included. The record
 of that run, with what it did not run, is `runs/release_1.0.rst`.
 
+Release 1.1 adds response bit 5, stream throttled, by a metal-only ECO on
+release 1.0's routed top (`eco/`, level `sif_eco1` in sign-off). Release 1.0's
+RTL, constraints and scripts are unchanged and `make` still rebuilds its
+databases, and 1.0's commit stays buildable. Release 1.1 is built and signed
+off on release 1.0's build folder, stage by stage, but it is not released yet:
+the one `make signoff` invocation from a clean checkout that a release needs
+has not been made (see the last section).
+
 The RTL was frozen at commit 74f348c with the outline held below. One change
 came after the freeze, in commit 0df42d9: the top's scan ports widened to
 `scan_in[9:0]` and `scan_out[9:0]` so that chains 0 to 7 enter lane 0
@@ -66,6 +74,41 @@ is set inside each lane, on the accumulator's carry from `sum_i[0]` to
 flat spread (0.664 ns against 0.7) runs from the image store's BIST flops at
 2.854 ns to lane 0's ingress flops at 3.518 ns.
 
+## Release 1.1
+
+The patch `eco/1_rtl.patch` adds the flag and the status bit to a copy of the
+RTL, and `eco/2_bench.patch` the testbench's checks of bit 5. The ECO stage
+(`make eco1-gds`, `eco/eco.mk`) synthesizes the patched RTL, copies the new
+registers' fan-in cones onto spare cells of the west strip, routes the changed
+nets on Metal1 to Metal4 with every other net held, and writes
+`build/sif_eco1/spares_used.txt`. Its record is `runs/sif_eco1.rst`.
+
+Figures from `signoff run signoff/sif_eco1.toml --record` (SIGNOFF PASS, 31
+checks) on the ECO made at commit 39a2e98 on release 1.0's build folder, and
+from `make checks-eco1` on that run's outputs. Slack figures are the worst
+over the func, shift and bist modes, and TNS is 0 everywhere.
+
+| target | specification | release 1.1 top (`sif_eco1`) |
+|---|---|---|
+| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.025 ns slow, +1.907 ns typical, +2.869 ns fast (func and bist, on the flag's D input); shift +2.457 / +4.485 / +5.647 ns (recovery from `rst_n`) |
+| hold | slow and fast corners | +0.129 ns slow, +0.050 ns typical, +0.006 ns fast (the scan hop between the two new flops) |
+| flat timing, both levels | | setup +0.025 ns, hold +0.006 ns |
+| insertion and skew | 5.1 ns, 0.7 ns | 3.518 ns, spread 0.664 ns (both new flops among the sinks); `ring_clk` 1.536 ns, 0.032 ns |
+| metal-only | no cell added, removed, moved or resized; base layers, Metal5 and above held | `frozen` passes, 0 cells in each goal, 35 nets rerouted |
+| masks | as few as the change allows | Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4 (`scripts/gds_layers_diff.py`) |
+| spares | at least 1.5% unused, every flop within 150 um | 8 used (`build/sif_eco1/spares_used.txt`), 3.13% left, farthest flop 120.8 um |
+| scan | every chain shifts | 10 chains, 15,281 flops, chain 9 of 610 |
+| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0, with the lane's inputs judged from its annotated LEF |
+| IR drop, power | 0.8%, workload at typical | 0.30%, 198.16 mW |
+| decap, TopMetal2 | 3%, 5 um | 29.85%, 5.000 um |
+| memory BIST, X check | netlist BIST, no unknown control output | 19 runs pass on the ECO's netlist with 1.0's lanes, BIST_EN 5,124 cycles at every macro; X check passes on the patched RTL |
+
+The margins left are thin in two places, both on the new logic. Setup
+(+0.025 ns) ends at the flag's D input, whose last gate reads the ready
+register's D input, a path that release 1.0 already met by only 0.13 ns.
+Hold (+0.006 ns at fast) is the scan hop from the flag to the status flop,
+which sit side by side on different clock trees.
+
 ## Release, closed and open items
 
 Release 1.0 (commit 131d827) ran, from a clean checkout, both levels' flows
@@ -78,8 +121,25 @@ on the release build: its figures equal the rows in `runs/signoff.csv`,
 against which the release runs' record check passes. CI does not run the
 release flow.
 
-Closed: every target in the table above, at both levels and flat. Still open
+Release 1.1 is not released. Its ECO, `signoff run` on `sif_eco1` and every
+own check of it passed on release 1.0's build folder (above), but the one
+`make signoff` invocation from a clean checkout that would build the lane,
+1.0's top and the ECO and sign off all three has not been made; on this
+machine it needs about four hours. That run would also close release 1.0's
+open item below, since no single invocation from an empty build has reached
+SIGNOFF PASS yet either.
+
+Closed: every target in the tables above, at every level and flat. Still open
 or weak:
+
+- The testbench of release 1.1 found a fault that release 1.0 has too. A status
+  read cut by `rst_n` ten cycles after its update can come out one bit late:
+  the ring takes the held response while the core serves the request again
+  after the reset, and the second acknowledge holds the ring busy for one
+  cycle of the shift-out (`reset_core` reads 0x24 in place of 0x10). The bench
+  does not judge bit 5 on reads cut by `rst_n`, and the fault is not fixed.
+- The ECO's setup (+0.025 ns) and hold (+0.006 ns) margins are the thinnest in
+  the design (see Release 1.1).
 
 - The corridor repeaters stand 1,650 um apart, derived from a capacitance fit
   that reads low for the densest buses. The worst segment carries 494 fF
@@ -97,9 +157,12 @@ or weak:
 - CI does not place the top, since that needs the routed lane's views.
 - The kit's antenna deck made stricter (a driver counts as a diode only on
   the layers that join it), run by hand on the release top's GDS and no part
-  of sign-off, flags one net: the input of the image store's hold delay cell
-  `u_image_out/memory_hold_49246`, cumulative ratio 200.6 to Metal3 against
-  200. Sign-off's antenna and DRC checks pass.
+  of sign-off, flags one net in release 1.0: the input of the image store's
+  hold delay cell `u_image_out/memory_hold_49246`, cumulative ratio 200.6 to
+  Metal3 against 200. Sign-off's antenna and DRC checks pass. Release 1.1
+  cuts that net's Metal3 run 0.96 um from the gate and bridges it on Metal4;
+  the same stricter deck, run by hand on release 1.1's GDS (1,070 s), flags
+  nothing.
 
 ## Tools
 
@@ -115,7 +178,8 @@ The test command is
     make ci
 
 (`.ci/run` calls it after checking the tools). It runs the function checks of
-both levels (`signoff run --only lock,design,bench,coverage,mutants`), the
+both levels and of release 1.1's patched sources
+(`signoff run --only lock,design,bench,coverage,mutants`), the
 lane through placement with its constraint, macro, supply, floorplan and scan
 checks, `signoff run --early` on the placed lane and on the synthesized top,
 and the four-state X check.
@@ -137,12 +201,24 @@ takes the two only in separate runs), and
 2 h 9 min from an empty build folder, and the two sign-off runs with the own
 checks 1 h 12 min (`SIGNOFF_JOBS=3`).
 
+`make eco1-gds` and `make eco1-views` build release 1.1's top on release
+1.0's final top (`eco/eco.mk`): the patched sources in `build/sif_eco1/src`,
+their synthesis, the ECO's plan, edit and routing, the antenna jumper, fill
+and stream. `make -j 2 signoff` includes them: the ECO's flow runs beside the
+top's sign-off, then `signoff run` on `sif_eco1`, then its own checks
+(`scripts/checks_eco1.mk`, with the mask list and the layer-difference
+script's own test). CI runs the function checks of `sif_eco1` on the patched
+sources beside those of both levels.
+
 `make handoff` collects the set that the chip receives into `build/handoff/`
 (filled GDS, LEF, Liberty and SPEF of each corner, netlists of both levels,
 the top's SDC by mode) with a manifest of digests, the commit and the
 sign-off runs, and reads each view back with the tool that uses it. It stops
 if a view differs from what sign-off read. `doc/integration.rst` describes
-the block for the chip.
+the block for the chip. `make handoff-1.1` builds release 1.1's set into
+`build/handoff_1.1/` from `build/sif_eco1` and the `sif_eco1` run, with the
+lane's set unchanged and both LEFs carrying antenna data; it takes the views
+as they are, so `make eco1-views build/sif_eco1/sif_antenna.lef` comes first.
 
 ## Layout of the repository
 
@@ -154,6 +230,7 @@ the block for the chip.
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `eco/` | release 1.1: the RTL and testbench patches and the ECO stage's scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
