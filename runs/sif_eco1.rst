@@ -148,6 +148,11 @@ categories): no item. On release 1.0's GDS the same deck flagged the input of
 The jumper cut that net's 105.12 um Metal3 run 0.96 um from the gate and
 bridged it on Metal4 from x = 6,447.84 to 6,448.80 um.
 
+``make handoff-1.1`` built release 1.1's set in ``build/handoff_1.1``
+(21 files, the lane's seven views byte for byte release 1.0's, both LEFs with
+antenna data) and every read-back passed; its manifest names commit 77471a5
+with a clean tree and the runs of ``sif_lane`` and ``sif_eco1``.
+
 Not run here: the one ``make signoff`` invocation from a clean checkout, which
 would build release 1.0's levels and the ECO again from nothing and sign off
 all three.
