@@ -738,6 +738,16 @@ built this set and read every view back. The release build's databases,
 netlists, LEF and Liberty views equal, byte for byte, those of the earlier
 whole runs whose figures this note quotes (the release record in ``runs/``).
 
+Release 1.1 is commit 0e06658. On a fresh clone of that commit with an empty
+build folder, one invocation of ``make -j 2 signoff SIGNOFF_ARGS=--release``
+built the lane, release 1.0's top and the ECO, and gave SIGNOFF PASS at
+``sif_lane``, ``sif`` and ``sif_eco1`` with the release bars and
+``signoff/pending`` empty, and every own check of both releases passed;
+``make handoff-1.1`` then built release 1.1's set and read every view back.
+The lane's views and release 1.0's top came out byte for byte as in release
+1.0's build, so this note's lane figures hold for both releases (the release
+1.1 record in ``runs/``).
+
 Release 1.1
 -----------
 

@@ -157,3 +157,12 @@ Runs
      - 0
      - 0
      - 371,836
+   * - release 1.1, lane, top and ECO in one invocation (release_1.1)
+     - 0e06658
+     - clean build, sign-off with --release at sif_lane, sif and sif_eco1, PASS
+     - +0.025 (sif_eco1; sif_lane +0.142, sif +0.194)
+     - 0
+     - +0.006 (sif_eco1; sif_lane +0.049, sif +0.071)
+     - 0
+     - 0
+     - 371,836 (top)

@@ -18,13 +18,15 @@ bars and nothing in `signoff/pending`, and every one of the project's own
 checks passed, the memory BIST on both final netlists included. The record
 of that run, with what it did not run, is `runs/release_1.0.rst`.
 
-Release 1.1 adds response bit 5, stream throttled, by a metal-only ECO on
-release 1.0's routed top (`eco/`, level `sif_eco1` in sign-off). Release 1.0's
-RTL, constraints and scripts are unchanged and `make` still rebuilds its
-databases, and 1.0's commit stays buildable. Release 1.1 is built and signed
-off on release 1.0's build folder, stage by stage, but it is not released yet:
-the one `make signoff` invocation from a clean checkout that a release needs
-has not been made (see the last section).
+Release 1.1 is commit 0e06658. It adds response bit 5, stream throttled, by a
+metal-only ECO on release 1.0's routed top (`eco/`, level `sif_eco1` in
+sign-off). Release 1.0's RTL, constraints and scripts are unchanged, `make`
+still rebuilds its databases, and 1.0's commit stays buildable. On a fresh
+clone of 0e06658 with an empty build folder, one invocation of
+`make -j 2 signoff SIGNOFF_ARGS=--release` built the lane, release 1.0's top
+and the ECO, and gave SIGNOFF PASS for `sif_lane`, `sif` and `sif_eco1` with
+the release bars and nothing in `signoff/pending`; every own check of both
+releases passed. The record of that run is `runs/release_1.1.rst`.
 
 The RTL was frozen at commit 74f348c with the outline held below. One change
 came after the freeze, in commit 0df42d9: the top's scan ports widened to
@@ -83,10 +85,12 @@ registers' fan-in cones onto spare cells of the west strip, routes the changed
 nets on Metal1 to Metal4 with every other net held, and writes
 `build/sif_eco1/spares_used.txt`. Its record is `runs/sif_eco1.rst`.
 
-Figures from `signoff run signoff/sif_eco1.toml --record` (SIGNOFF PASS, 31
-checks) on the ECO made at commit 39a2e98 on release 1.0's build folder, and
-from `make checks-eco1` on that run's outputs. Slack figures are the worst
-over the func, shift and bist modes, and TNS is 0 everywhere.
+Figures are from the release run of commit 0e06658 (`runs/release_1.1.rst`):
+`signoff run signoff/sif_eco1.toml --release` (SIGNOFF PASS, 32 checks) and
+`make checks-eco1` on that run's outputs. They equal, figure for figure, those
+of the `--record` run on release 1.0's build folder that wrote the
+`sif_eco1` rows in `runs/signoff.csv`. Slack figures are the worst over the
+func, shift and bist modes, and TNS is 0 everywhere.
 
 | target | specification | release 1.1 top (`sif_eco1`) |
 |---|---|---|
@@ -116,18 +120,16 @@ from synthesis to filled GDS and views, `signoff run --release` on the lane
 and then on the top, and the project's own checks. Its first invocation
 asked for `--release` and `--record` together, which the command refuses;
 both runs stopped at once and were made again with `--release` alone on the
-same build, where no flow stage had to run again. No `--record` run was made
-on the release build: its figures equal the rows in `runs/signoff.csv`,
-against which the release runs' record check passes. CI does not run the
-release flow.
+same build, where no flow stage had to run again.
 
-Release 1.1 is not released. Its ECO, `signoff run` on `sif_eco1` and every
-own check of it passed on release 1.0's build folder (above), but the one
-`make signoff` invocation from a clean checkout that would build the lane,
-1.0's top and the ECO and sign off all three has not been made; on this
-machine it needs about four hours. That run would also close release 1.0's
-open item below, since no single invocation from an empty build has reached
-SIGNOFF PASS yet either.
+Release 1.1 (commit 0e06658) ran all of it in one invocation from an empty
+build folder in 2 h 53 min: the lane's flow, release 1.0's top, the ECO, the
+three `signoff run --release` and both releases' own checks. That run closes
+release 1.0's open item, since it builds release 1.0's top from nothing into
+the same databases as release 1.0's record and signs it off with the release
+bars. No `--record` run was made on either release build: their figures
+equal the rows in `runs/signoff.csv`, against which each release run's record
+check passes. CI does not run the release flow.
 
 Closed: every target in the tables above, at every level and flat. Still open
 or weak:
@@ -140,7 +142,11 @@ or weak:
   does not judge bit 5 on reads cut by `rst_n`, and the fault is not fixed.
 - The ECO's setup (+0.025 ns) and hold (+0.006 ns) margins are the thinnest in
   the design (see Release 1.1).
-
+- The ECO reroutes the held nets that stand in its way, as long as they keep
+  to Metal1 to Metal4; in the release run these were six signal nets, one of
+  them the clock leaf net `clknet_4_7__leaf_u_config/config_clk`, and one more
+  signal net in the second round. Sign-off times them with everything else;
+  no own check looks at that clock leaf alone.
 - The corridor repeaters stand 1,650 um apart, derived from a capacitance fit
   that reads low for the densest buses. The worst segment carries 494 fF
   against the 600 fF limit and the 480 fF that the derivation aims at
@@ -161,8 +167,8 @@ or weak:
   hold delay cell `u_image_out/memory_hold_49246`, cumulative ratio 200.6 to
   Metal3 against 200. Sign-off's antenna and DRC checks pass. Release 1.1
   cuts that net's Metal3 run 0.96 um from the gate and bridges it on Metal4;
-  the same stricter deck, run by hand on release 1.1's GDS (1,070 s), flags
-  nothing.
+  the same stricter deck, run by hand on release 1.1's GDS, flags nothing
+  (1,070 s on the ECO's first build, 1,141 s on the release run's build).
 
 ## Tools
 
@@ -197,9 +203,10 @@ BIST on both final netlists and the X check). Every part runs whatever
 another gave, and the target fails if any of them fails.
 `SIGNOFF_ARGS=--record` or `--release` is passed to both runs (the command
 takes the two only in separate runs), and
-`SIGNOFF_JOBS` (default 4) gives each run its cores. On this machine the release run's flow took
-2 h 9 min from an empty build folder, and the two sign-off runs with the own
-checks 1 h 12 min (`SIGNOFF_JOBS=3`).
+`SIGNOFF_JOBS` (default 4) gives each run its cores. On this machine the
+whole invocation, release 1.1's ECO and sign-off included, took 2 h 53 min
+from an empty build folder with the default four jobs a run
+(`runs/release_1.1.rst`).
 
 `make eco1-gds` and `make eco1-views` build release 1.1's top on release
 1.0's final top (`eco/eco.mk`): the patched sources in `build/sif_eco1/src`,
