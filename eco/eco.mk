@@ -1,10 +1,10 @@
 # Release 1.1: response bit 5 by a metal-only ECO on release 1.0's final top
-# (include from the Makefile). Release 1.0's sources stay as they are: the
-# patches in eco/ go onto a copy of them.
+# (include from the Makefile). Release 1.0's sources stay as they are: release
+# 1.1's patches, named here, go onto a copy of them.
 
 ECO1 := $(BUILD)/sif_eco1
 ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := eco/1_rtl.patch eco/2_bench.patch
 
 # Patched sources and their design description
 $(ECO1)/design.json: design.json eco/design.py $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*)

@@ -52,6 +52,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# An earlier ECO's registers sit on spares, found through its used list. Its
+# registers' data and scan inputs, and the clock nets named in
+# ECO_KEEP_CLOCKS, stay out of the reroute of nets in the way.
+set prefix [expr {[info exists ::env(ECO_NET_PREFIX)] ? $::env(ECO_NET_PREFIX) : "eco1"}]
+set earlier {}
+set keep {}
+if {[info exists ::env(USED_BEFORE)]} {
+  foreach line [split [read [open $::env(USED_BEFORE)]] \n] {
+    if {[regexp {^(spare_\S+) .* register=(\S+)$} $line -> name path]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "no spare $name of the earlier ECO"
+      }
+      set register($path) $inst
+      lappend earlier $name
+      foreach pin {D SCD} {
+        lappend keep [[[$inst findITerm $pin] getNet] getName]
+      }
+      puts "ECO: $path is $name, from the earlier ECO"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach pattern [split [expr {[info exists ::env(ECO_KEEP_CLOCKS)] ? $::env(ECO_KEEP_CLOCKS) : ""}]] {
+      if {$pattern ne "" && [string match *$pattern* [string map {\\ ""} [$net getName]]]} {
+        lappend keep [$net getName]
+      }
+    }
+  }
+}
+
 proc register_inst {path} {
   global register
   if {![info exists register($path)]} {
@@ -312,7 +342,7 @@ foreach {key port_net} $port_buffers {
     set target [center $iterm]
   }
   set buffer [take_spare $spare_buffer port_buffer $target]
-  set buffered [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} [lindex [split $key :] 1] _]_buffered"]
+  set buffered [new_net "${prefix}_[regsub -all {[^A-Za-z0-9]+} [lindex [split $key :] 1] _]_buffered"]
   connect $buffer A $port_net
   connect $buffer X $buffered
   set net_of($key) $buffered
@@ -324,7 +354,7 @@ foreach gate $gates {
   set inst [take_spare [dict get $gate master] cone_gate]
   dict for {pin key} [dict get $gate pins] {
     if {[lsearch -exact [dict get $gate outputs] $pin] >= 0} {
-      set net [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} [lindex [split $key :] 1] _]"]
+      set net [new_net "${prefix}_[regsub -all {[^A-Za-z0-9]+} [lindex [split $key :] 1] _]"]
       set net_of($key) $net
       set gate_of($key) $inst
       connect $inst $pin $net
@@ -348,7 +378,7 @@ foreach entry $registers {
   set flop [take_spare sg13g2_sdfrbpq_1 "register=$path" $near]
   set leaf_of($path) [nearest_net $clock_nets($path) [center $flop]]
   set flop_of($path) $flop
-  set q [new_net "eco1_[regsub -all {[^A-Za-z0-9]+} $path _]"]
+  set q [new_net "${prefix}_[regsub -all {[^A-Za-z0-9]+} $path _]"]
   connect $flop Q $q
   set net_of(q:$path) $q
 }
@@ -398,11 +428,11 @@ set first [lindex [dict get [lindex $registers 0] clock_peers] 0]
 set candidates {}
 foreach path [dict get [lindex $registers 0] clock_peers] {
   set inst [register_inst $path]
-  if {[lindex [$inst getLocation] 0] >= $west_edge} {
+  if {[lindex [$inst getLocation] 0] >= $west_edge || [lsearch -exact $earlier [$inst getName]] >= 0} {
     continue
   }
   set scan_in [[$inst findITerm SCD] getNet]
-  if {$scan_in eq "NULL" || [loads $scan_in] >= $max_fanout} {
+  if {$scan_in eq "NULL" || [loads $scan_in] >= $max_fanout || [lsearch -exact $keep [$scan_in getName]] >= 0} {
     continue
   }
   lappend candidates [list [distance [center $inst] $group_point] $inst]
@@ -421,7 +451,8 @@ foreach entry $registers {
 connect $next SCD $previous
 puts "ECO: chain 9 enters the new flops from [$chain_in getName] and leaves them into [$next getName]"
 
-# Pins of release 1.0's cells that move onto new registers
+# Pins of release 1.0's cells that move onto new registers, or onto a net of
+# the cone when the plan gives its key
 foreach move [dict get $plan moves] {
   set inst [$block findInst [dict get $move instance]]
   if {$inst eq "NULL"} {
@@ -430,8 +461,18 @@ foreach move [dict get $plan moves] {
   if {$inst eq "NULL"} {
     fail "no instance [dict get $move instance]"
   }
-  connect $inst [dict get $move pin] $net_of(q:[dict get $move register])
-  puts "ECO: [$inst getName]/[dict get $move pin] moves onto [dict get $move register]"
+  if {[dict exists $move key]} {
+    set net $net_of([dict get $move key])
+    set old [[$inst findITerm [dict get $move pin]] getNet]
+    connect $inst [dict get $move pin] $net
+    puts "ECO: [$inst getName]/[dict get $move pin] moves off [$old getName] onto [$net getName], now [loads $net] loads"
+    if {[loads $net] > $max_fanout} {
+      fail "[$net getName] drives more than $max_fanout loads"
+    }
+  } else {
+    connect $inst [dict get $move pin] $net_of(q:[dict get $move register])
+    puts "ECO: [$inst getName]/[dict get $move pin] moves onto [dict get $move register]"
+  }
 }
 
 # Held spares stay untouchable
@@ -463,10 +504,29 @@ dict for {name net} $changed {
 
 set handle [open $out/spares_used.txt w]
 puts $handle "# Spare cells used by the ECO: instance, master, x and y (um), function"
+if {[info exists ::env(USED_BEFORE)]} {
+  # The earlier ECO's spares stay in use.
+  foreach line [split [string trim [read [open $::env(USED_BEFORE)]]] \n] {
+    if {![string match #* $line]} {
+      puts $handle $line
+    }
+  }
+}
 puts $handle [join $used \n]
 close $handle
 set handle [open $out/eco_nets.txt w]
 puts $handle [join [lsort [dict keys $changed]] \n]
 close $handle
+if {[info exists ::env(USED_BEFORE)]} {
+  foreach name $keep {
+    if {[dict exists $changed $name]} {
+      fail "the change itself reaches $name, which must stay"
+    }
+  }
+  set handle [open $out/eco_keep.txt w]
+  puts $handle [join [lsort -unique $keep] \n]
+  close $handle
+  puts "ECO: [llength [lsort -unique $keep]] nets kept out of the reroute"
+}
 puts "ECO: [llength $used] spares used, [dict size $changed] nets to route"
 write_db $out/eco_edit.odb

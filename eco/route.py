@@ -21,6 +21,8 @@ changed = set(open(os.environ["NETS"]).read().split())
 extra_path = f"{out}/eco_nets_extra.txt"
 extra = set(open(extra_path).read().split()) if os.path.exists(extra_path) else set()
 changed |= extra
+# Nets that must keep their wiring even when they stand in the way
+keep = set(open(os.environ["KEEP"]).read().split()) if os.environ.get("KEEP") else set()
 
 
 def fail(message):
@@ -85,7 +87,7 @@ if violations:
     for name in blocking:
         net = base_db.getChip().getBlock().findNet(name)
         wire = None if net is None else net.getWire()
-        if wire is not None and {layer.getName() for layer, *_ in shapes(wire)} <= set(layers) | {"Via1", "Via2", "Via3"}:
+        if name not in keep and wire is not None and {layer.getName() for layer, *_ in shapes(wire)} <= set(layers) | {"Via1", "Via2", "Via3"}:
             movable.add(name)
     if blocking - movable:
         print(f"ECO ROUTE: held nets in the way that must stay: {sorted(blocking - movable)}")
@@ -150,6 +152,11 @@ if outside:
     fail(f"the change reaches {sorted(outside)}")
 with open(f"{out}/eco_layers.txt", "w") as handle:
     handle.write("\n".join(sorted(used_layers)) + "\n")
+if keep:
+    clocks = sorted(name for name in changed if target.findNet(name).getSigType() == "CLOCK")
+    with open(f"{out}/eco_clock_nets.txt", "w") as handle:
+        handle.write("".join(f"{name}\n" for name in clocks))
+    print(f"ECO ROUTE: clock nets routed again {clocks}")
 print(f"ECO ROUTE: layers changed {sorted(used_layers)}")
 
 # Fill rules of the changed metal layers alone, for the fill that follows
