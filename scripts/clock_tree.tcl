@@ -27,26 +27,6 @@ set clock_port [get_full_name [lindex [get_property [get_clocks $clock_name] sou
 unset_timing_derate
 sta::worst_slack_cmd max
 
-# Latest rise at a pin after the named clock's edge, or "" where the clock
-# does not arrive. An inverted branch counts from the clock's fall.
-proc rise_arrival {pin} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark] || $clock ne $::clock_name} {
-      continue
-    }
-    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-    set time [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time $edge])}]
-    if {$found eq "" || $time > $found} {
-      set found $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
 # A clock gate's clock pin is no sink: it drives the clock on.
 proc is_clock_gate {pin} {
   foreach output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"] {
@@ -68,7 +48,7 @@ foreach pin [sta::all_registers -clock_pins] {
     incr gates
     continue
   }
-  set time [rise_arrival $pin]
+  set time [rise_arrival $pin $clock_name]
   if {$time eq ""} {
     incr other_clocks
     continue
@@ -167,7 +147,7 @@ foreach block $blocks {
   set entry ""
   foreach load [get_pins -quiet -of_objects [get_nets -quiet $block/$clock_name] -filter "direction == input"] {
     if {![$load is_hierarchical]} {
-      set time [rise_arrival $load]
+      set time [rise_arrival $load $clock_name]
       if {$time ne "" && ($entry eq "" || $time < $entry)} {
         set entry $time
       }

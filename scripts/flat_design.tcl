@@ -153,3 +153,24 @@ proc flat_loads {check name} {
   }
   return $loads
 }
+
+# Latest rise at a pin after a clock's edge (the named clock's, or any
+# clock's), or "" where no clock arrives. An inverted branch counts from the
+# clock's fall.
+proc rise_arrival {pin {clock_name ""}} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark] || ($clock_name ne "" && $clock ne $clock_name)} {
+      continue
+    }
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {1e9 * ([$path arrival] - [[sta::find_clock $clock] time $edge])}]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
