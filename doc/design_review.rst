@@ -483,3 +483,86 @@ the ECO stage (``eco/``), its sign-off configuration or the specification.
        sinks.
      - ``electrical`` and ``clocks`` of ``sif_eco1``, the flat clock tree
        check with both new flops among the sinks
+
+Release 1.2
+-----------
+
+The written plan for the fix of the status read cut by ``rst_n``, as a
+metal-only change on release 1.1's top, was reviewed in the same way, against
+release 1.1's RTL, patches, ECO scripts and records. Its faults are rows F1
+to F4, and every fix is in release 1.2's RTL patch, its ECO stage, make or the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``rst_n`` cuts a configuration write that waits for idle, and the
+       fabric holds header beat 0 valid through the clear. With the whole
+       handshake held by the new flag, the core takes the request only after
+       ``cleared`` rises, while ``echo_tready`` rises in the next cycle. The
+       ping is admitted first, the open image keeps admission open, and the
+       write waits a whole image, which is formed on the zero grid that the
+       reset left.
+     - serious
+     - Only the serve is held by ``serve_ready``. The core takes the request
+       and raises ``hold_request`` during the clear as before, so admission
+       is held when ``cleared`` rises and the write is served before the
+       ping.
+     - ``reset_core``, a write shifted in during ``rst_n`` with header beat 0
+       held valid through the clear, served before that ping, and the first
+       image equal to the model on the new grid
+   * - F2
+     - Make applied every patch in ``eco/`` to release 1.1's copy of the
+       sources, and release 1.1's stages hash their scripts. A release 1.2
+       patch or script edit would then change release 1.1's netlist, and
+       ``sif_eco1`` would sign off another design.
+     - serious
+     - Each release's patches are named in make. Release 1.1's copy gets
+       release 1.1's patches alone, and release 1.2's copy gets release
+       1.1's and then its own. Release 1.1's ECO scripts stay as they are,
+       or new behaviour is off for release 1.1.
+     - the release run, whose release 1.0 and 1.1 databases and netlists
+       must equal the digests in release 1.1's release record
+   * - F3
+     - Sign-off refuses a testbench that reaches inside the design, and the
+       netlist runs have no such names, so a testbench assertion on the
+       status word cannot be written. After a reset the held word and a new
+       capture also carry the same zero counters and idle bit, so a cut read
+       passes whatever the ring loaded.
+     - serious
+     - An RTL assertion in the patched ring that the held status word is
+       unchanged over the ring cycle that ends in its load. An aborted ping
+       before each cut read leaves the error flag and an abort count of 1 in
+       the held word, which the reset clears, so the held word differs from
+       a new one.
+     - the assertion in every bench run of the patched RTL, and ``reset_core``,
+       the reads cut by ``rst_n`` judged on all 96 bits
+   * - F4
+     - Release 1.1's planner builds cones only for new registers and refuses
+       to move a driven pin, and release 1.1's registers sit on spares under
+       spare names. Run on release 1.1's synthesis it cannot find release
+       1.1's registers, and run on release 1.0's it makes release 1.1's
+       change again.
+     - serious
+     - The ECO takes release 1.1's patched synthesis as its base and finds
+       release 1.1's registers through release 1.1's used-spare list
+       (``spare_g18_0`` holds ``u_config.status_word[5]``). It names every
+       driven pin that moves, keeps each new net to a fanout of 8, and keeps
+       release 1.1's thin-margin nets out of the reroute.
+     - ``equiv`` of ``sif_eco2``, with the pins moved listed in the ECO's
+       log
+
+The same reading found the fix sound at every phase of ``rst_n`` against the
+handshake, since the ring catches or misses the dropped acknowledge within
+about five ring cycles and the clear takes about 525 ``clk`` cycles. It also
+found no fault with ``ring_rst_n`` alone or both resets together, status
+reads during BIST, ordinary reads and throughput, the timing of the qualified
+request beside release 1.1's flag, the spare types, chain 9 at 611 flops and
+the spare share of about 3.1%.

@@ -816,3 +816,69 @@ Both new flops are on scan chain 9, which holds 610 flops in release 1.1, so
 the longest load is still 1,812 cycles. ``build/sif_eco1/spares_used.txt``
 lists the used spares, and every other spare keeps its tied inputs for the
 next change.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes the status read cut by ``rst_n`` (specification, Release
+1.2). After ``rst_n`` the block serves no ring request, a status read
+included, until the clear after the reset has finished, about 525 ``clk``
+cycles, and ``ring_dout`` stays 1 until then (interface document, Resets at
+the ports). Nothing else at the pins changes, and a bring-up that polls
+``ring_dout`` for 0 works as before. The change is made in metal on release
+1.1's routed top. The lanes, the pins, the outline and every cell's place are
+those of releases 1.0 and 1.1, so the floorplan, the pin table and the lanes'
+views above hold for all three releases. The top's own views are rebuilt from
+the ECO's database, and ``make handoff-1.2`` collects release 1.2's set into
+``build/handoff_1.2/``, which is release 1.1's set with the top's views
+replaced.
+
+Only these GDS layers differ from release 1.1's, as
+``scripts/gds_layers_diff.py`` lists them shape by shape (header dates
+aside), and the same ten layers differ from release 1.0's. The fill of
+Metal1 was drawn again and came out the same.
+
+.. list-table:: Layers changed in release 1.2
+   :header-rows: 1
+
+   * - layer
+     - GDS layer and datatype
+   * - Metal1, Metal2, Metal3, Metal4
+     - 8/0, 10/0, 30/0, 50/0
+   * - Via1, Via2, Via3
+     - 19/0, 29/0, 49/0
+   * - Metal2, Metal3, Metal4 fill
+     - 10/22, 30/22, 50/22
+
+The change uses spare cells near ``u_config`` in the west strip, one scan
+flop for ``serve_ready`` and a few gates for its set term and the qualified
+serve. Four driven pins in the logic of the synchronized request move onto
+the qualified net (``u_config/_246_/B``, ``_250_/D``, ``_254_/D`` and
+``_257_/B``), and the scan input of ``u_distributor/cleared`` moves onto the
+new flop, as the ECO's log lists them.
+
+.. list-table:: Spare cells used by release 1.2
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - place (um)
+     - function
+   * - ``spare_g33_0``
+     - ``sg13g2_sdfrbpq_1``
+     - (192.96, 544.32)
+     - ``serve_ready``, on ``clk``
+   * - ``spare_g33_5``, ``spare_g33_7``
+     - ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - (185.76, 540.54), (182.40, 540.54)
+     - set term of ``serve_ready``
+   * - ``spare_g33_6``, ``spare_g33_3``
+     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``
+     - (182.88, 548.10), (186.24, 548.10)
+     - the qualified serve
+
+The new flop is on scan chain 9, which holds 611 flops in release 1.2, so the
+longest load is still 1,812 cycles. ``build/sif_eco2/spares_used.txt``
+lists the spares used by releases 1.1 and 1.2, and every other spare keeps its
+tied inputs for the next change. The top's abstract with antenna data is
+``build/sif_eco2/sif_antenna.lef``, handed off as ``sif.lef``.

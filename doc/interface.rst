@@ -352,6 +352,13 @@ synchronizers of the handshake. A write or BIST start takes as long as the
 block needs to become idle, which under traffic includes the rest of the
 current image and its stream-out.
 
+From release 1.2 the block serves no request between ``rst_n`` and the end of
+the clear that follows it, so a status read made in that time is answered
+about 525 ``clk`` cycles after the release (about 4.6 us, or 114
+``ring_clk`` cycles), and ``ring_dout`` stays 1 until then. The clear after
+BIST does not delay reads. Releases 1.0 and 1.1 answer such a read as soon as
+the core leaves reset.
+
 Resets at the ports
 -------------------
 
@@ -374,8 +381,11 @@ Resets at the ports
      - no effect
    * - ``ring_dout``
      - no effect, and a transfer in progress stays in progress
-     - 1 until a waiting request has been served, a status read at once and a
-       write or BIST start once the block is idle
+     - 1 until a waiting request has been answered. From release 1.2 no
+       request, a status read included, is served before the clear has
+       finished (about 525 cycles), and a write or BIST start is served once
+       the block is idle. Releases 1.0 and 1.1 serve a waiting status read at
+       once
      - 1 while low, and 1 after the release until the ring has seen the core's
        acknowledge low
    * - ``ring_en``, ``ring_upd``
@@ -387,8 +397,9 @@ Resets at the ports
 flags, the counters and the BIST result, so the host writes the grid again
 after every ``rst_n``. ``ring_rst_n`` leaves the core's configuration and
 status alone. A beat offered in the first cycle after ``rst_n`` ends is not
-taken, because ``echo_tready`` is low. After ``ring_rst_n`` the host polls
-``ring_dout`` for 0 before its first shift.
+taken, because ``echo_tready`` is low. A ring update in that cycle is taken by
+the ring and, from release 1.2, answered once the clear has finished. After
+``ring_rst_n`` the host polls ``ring_dout`` for 0 before its first shift.
 
 Ports of sif_lane
 -----------------
@@ -689,14 +700,24 @@ other may be reading.
    * - case
      - outcome
    * - ``rst_n`` before the core has served the request
-     - The request is still high when the core leaves reset and is served
-       then.
+     - The request is still high when the core leaves reset. From release 1.2
+       it is served once the clear after the reset has finished. A waiting
+       write or BIST start holds admission through the clear, so it is served
+       before the first ping after the reset. Releases 1.0 and 1.1 serve a
+       status read as soon as the core leaves reset.
    * - ``rst_n`` after the core has served it and before the ring has taken
        the response
-     - Free. Either the ring has seen the acknowledge and takes the held
-       response, or the request is served again after the reset. A write that
-       is served again leaves the new grid in place, and otherwise the grid is
-       zero. A BIST start that is served again runs after the clear.
+     - Free. Either the ring still sees the acknowledge and takes the held
+       response, or it misses the acknowledge and the request is served again,
+       from release 1.2 after the clear and with a new capture. From release
+       1.2 the host reads the held response or the new one, whole on all 96
+       bits. A write that is served again leaves the new grid in place, and
+       otherwise the grid is zero. A BIST start that is served again runs
+       after the clear. In releases 1.0 and 1.1 the core can serve a request
+       again that the ring has already answered. Its second acknowledge then
+       holds the ring busy for one cycle of the shift-out, so the response
+       comes out one bit late (0x24 in place of 0x10). With ``rst_n`` shorter
+       than specified, the held word can also change while the ring loads it.
    * - ``ring_rst_n`` before the core has served the request
      - The request is dropped and not served. The response is lost.
    * - ``ring_rst_n`` after the core has served it

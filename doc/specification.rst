@@ -87,8 +87,8 @@ ends with only wire between, which adds one cycle to each such path.
      - every ``clk`` register: pings buffered and in flight, the view and image
        state, both images, the configuration registers (to zero), status flags,
        counters and the BIST result
-     - none. A ring transfer in progress waits, and is served once the core
-       leaves reset
+     - none. A ring transfer in progress waits, and release 1.2 serves it
+       once the clear after the reset has finished (see Crossings)
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, with both clocks running
      - the ring shift register, the ring request and the ring's view of the
@@ -623,8 +623,25 @@ Both held words (the request in the ring, the status in the core) are
 registers without reset, loaded only at an update or a capture. A reset of one
 domain alone therefore never changes a word that the other domain may be
 reading. If ``ring_rst_n`` drops the request before the core has served it, the
-core does not serve it. If ``rst_n`` resets the core during a transfer, the
-request is still high when the core leaves reset and is served again.
+core does not serve it. The crossing of the status word rests on the held
+word staying unchanged over the ring cycle that ends in its load into the
+shift register.
+
+After ``rst_n`` the core serves no request until the distributor's clear after
+the reset has finished. The flag ``serve_ready`` in ``sif_config`` is cleared
+by the ``clk`` domain's synchronized reset, set when the distributor's
+``cleared`` register is high (about 525 cycles after the release), and
+cleared by nothing else, so the clear after BIST leaves it set. Only the
+serve is held by it. The core still takes the synchronized request and raises
+``hold_request`` for a waiting write or BIST start, so admission is held when
+``cleared`` rises and that request is served before the first ping after the
+reset. A request that the ring answered before the reset drops within about
+five ``ring_clk`` cycles (fewer than 25 ``clk`` cycles), long before the clear
+ends, and the core returns to waiting without serving it. A request that the
+ring did not answer is served after the clear, with a new capture. The host
+therefore reads either the held response or a new one. Releases 1.0 and 1.1
+have no such flag and serve the request as soon as the core leaves reset,
+which is the fault that release 1.2 fixes.
 
 Size
 ----
@@ -864,6 +881,62 @@ The same change reroutes the input of the image store's hold delay cell
 (``u_image_out/memory_hold_49246``) with a jumper on Metal4 near the gate. In
 release 1.0 that net reached a cumulative antenna ratio of 200.6 to Metal3
 under the kit's antenna rules made stricter, against a limit of 200.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes a fault of the status read cut by ``rst_n``, which release
+1.1's testbench found and which releases 1.0 and 1.1 share. When ``rst_n``
+cuts a status read after the core has raised its acknowledge, the ring can
+still catch that acknowledge and load the held status word. The core's reset
+drops the acknowledge before the ring has dropped the request, so the core,
+once out of reset, sees the request still high and serves it again, although
+the ring may already have answered it. The second acknowledge reaches the
+ring after the host has seen ``ring_dout`` at 0 and begun to shift. It holds
+the ring busy for one cycle, and the response comes out one bit late (0x24 in
+place of 0x10 in the testbench's ``reset_core`` run). With ``rst_n`` held
+for fewer than the specified four cycles, the same second serve can also
+capture the status word again while the ring loads it, which breaks the
+condition that the status crossing rests on. At the specified length the two
+synchronizers put that capture at least about 7 ns after the load.
+
+The fix is in the core, and the ring is not changed. The core serves no
+request after ``rst_n`` until the clear has finished (``serve_ready``, see
+Crossings), so a request that the ring has answered drops unserved, and one
+that the ring missed is served with a new capture. A status read waiting at
+``rst_n`` is therefore answered about 525 cycles after the release, in place
+of a few ring cycles. Reads at every other time, during BIST included, are
+answered as before, and nothing else at the ports changes.
+
+The testbench cuts status reads by ``rst_n`` at every ``clk`` offset from the
+update to the end of the handshake and at least five ``ring_clk`` cycles
+beyond, and judges every response on all 96 bits as the held one or a new
+one. An aborted ping before each cut read leaves the error flag and an abort
+count of 1 in the held word, which the reset clears, so a shifted or
+recaptured response cannot pass. The bench cannot reach inside the design, so
+the crossing's condition is an assertion in the ring's RTL, which checks at
+every ``ring_clk`` edge that loads the held status word that the word equals
+its value at the edge before.
+
+The fix needs one flop and a few gates in ``sif_config``, so we make it in
+metal on release 1.1's routed top, as we did for release 1.1. One spare scan
+flop near ``u_config`` in the west strip holds ``serve_ready``, and spare
+gates beside it form its set term and the qualified serve. Four driven pins
+in the logic of the synchronized request move onto the qualified serve, each new net
+keeps a fanout of 8 at most, and sign-off's equivalence check proves the
+result. No cell is added, removed, moved or resized, so every base layer stays
+as in releases 1.0 and 1.1. The new wires run on Metal1 to Metal4, which
+leaves Metal5, the top metals and their vias unchanged. The masks that change
+are Metal1 to Metal4, Via1 to Via3 and the fill of Metal2 to Metal4, ten
+layers against release 1.1 and the same ten against release 1.0.
+The lanes are not touched.
+
+The new flop takes the ``clk`` domain's synchronized reset and its clock from
+a ``clk`` leaf with fewer than eight sinks, and it joins scan chain 9, which
+grows from 610 to 611 flops. Releases 1.0 and 1.1 stay buildable as they are.
+Each release's patches are named in make, so release 1.1's copy of the
+sources gets release 1.1's patches alone and release 1.2's copy gets release
+1.1's and then its own.
 
 .. include:: lane_pipeline.rst
 
