@@ -166,3 +166,12 @@ Runs
      - 0
      - 0
      - 371,836 (top)
+   * - release 1.2 ECO on release 1.1's build (sif_eco2)
+     - 936a04b
+     - sign-off with --record on release 1.1's build, PASS
+     - +0.032
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 371,836

@@ -27,6 +27,20 @@ sif_eco1,setup_slack_ns,0.024635
 sif_eco1,synth_cells,15895
 sif_eco1,timed_endpoints,26656
 sif_eco1,wire_length_um,1.87318e+06
+sif_eco2,bench_ping_cycles,272
+sif_eco2,cell_area_um2,371836
+sif_eco2,core_area_um2,1.02846e+07
+sif_eco2,die_area_um2,1.11792e+07
+sif_eco2,excepted_endpoints,5738
+sif_eco2,exceptions,12
+sif_eco2,hold_slack_ns,0.010279
+sif_eco2,max_delays_ns,8
+sif_eco2,period_ns,8.695
+sif_eco2,power_mw,198.168
+sif_eco2,setup_slack_ns,0.032211
+sif_eco2,synth_cells,15894
+sif_eco2,timed_endpoints,26665
+sif_eco2,wire_length_um,1.87332e+06
 sif_lane,bench_ping_cycles,272
 sif_lane,cell_area_um2,500402
 sif_lane,core_area_um2,1.99649e+06

@@ -28,6 +28,14 @@ and the ECO, and gave SIGNOFF PASS for `sif_lane`, `sif` and `sif_eco1` with
 the release bars and nothing in `signoff/pending`; every own check of both
 releases passed. The record of that run is `runs/release_1.1.rst`.
 
+Release 1.2 fixes the status read cut by `rst_n`, which release 1.1's
+testbench found in both earlier releases, by a metal-only ECO on release
+1.1's routed top (level `sif_eco2`). After `rst_n` the core serves no ring
+request until the distributor's clear has finished, so a status read waiting
+at the reset is answered about 525 cycles after the release, whole, as the
+held response or a new one. Releases 1.0 and 1.1 are unchanged and still
+rebuild to the digests of release 1.1's record.
+
 The RTL was frozen at commit 74f348c with the outline held below. One change
 came after the freeze, in commit 0df42d9: the top's scan ports widened to
 `scan_in[9:0]` and `scan_out[9:0]` so that chains 0 to 7 enter lane 0
@@ -113,6 +121,44 @@ register's D input, a path that release 1.0 already met by only 0.13 ns.
 Hold (+0.006 ns at fast) is the scan hop from the flag to the status flop,
 which sit side by side on different clock trees.
 
+## Release 1.2
+
+The patch `eco/release_1.2/1_rtl.patch` adds the flag `serve_ready` to
+`sif_config` and qualifies the serve with it, and an assertion in `sif_ring`
+that the held status word does not change over the ring cycle that ends in
+its load. `eco/release_1.2/2_bench.patch` adds the testbench's checks: reads
+cut by `rst_n` at every `clk` offset, judged on all 96 bits, reads during the
+reset and during BIST, and a write during the reset served before the first
+ping. Make applies release 1.1's patches and then these to a copy of the
+sources. The ECO stage (`make eco2-gds`, `eco/eco2.mk`) works from release
+1.1's final top and patched synthesis; `eco/qualify.py` finds the four pins
+that move onto the qualified serve. Its record is `runs/sif_eco2.rst`.
+
+Figures are from the `--record` run of `signoff run signoff/sif_eco2.toml` on
+release 1.1's build folder (SIGNOFF PASS, 32 checks), which wrote the
+`sif_eco2` rows in `runs/signoff.csv`, and from `make checks-eco2` on its
+outputs. Slack figures are the worst over the func, shift and bist modes, and
+TNS is 0 everywhere.
+
+| target | specification | release 1.2 top (`sif_eco2`) |
+|---|---|---|
+| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.032 ns slow, +1.907 ns typical, +2.869 ns fast (func and bist, release 1.1's flag input); shift +2.459 / +4.485 / +5.647 ns |
+| hold | slow and fast corners | +0.139 ns slow, +0.057 ns typical, +0.010 ns fast (release 1.1's scan hop) |
+| flat timing, both levels | | setup +0.032 ns, hold +0.010 ns; shift setup +0.898 ns |
+| insertion and skew | 5.1 ns, 0.7 ns | 3.518 ns, spread 0.664 ns (the three ECO flops among the sinks); `ring_clk` 1.536 ns, 0.032 ns |
+| metal-only | no cell added, removed, moved or resized; base layers, Metal5 and above held against release 1.1 | `frozen` passes, 0 cells in each goal, 17 nets rerouted |
+| masks | as few as the change allows | Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4, against release 1.1 and against release 1.0 |
+| spares | at least 1.5% unused, every flop within 150 um | 5 more used (13 in `build/sif_eco2/spares_used.txt`), 3.11% left, farthest flop 120.8 um |
+| scan | every chain shifts | 10 chains, 15,282 flops, chain 9 of 611 |
+| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 |
+| IR drop, power | 0.8%, workload at typical | 0.30%, 198.17 mW |
+| decap, TopMetal2 | 3%, 5 um | 29.85%, 5.000 um |
+| memory BIST, X check | netlist BIST, no unknown control output | 19 runs pass on the ECO's netlist with 1.0's lanes; X check passes on the patched RTL |
+
+The worst setup and hold paths are still release 1.1's. The new flop shares
+the `clk` leaf of release 1.1's flag, which now arrives 7 ps later there
+(`scripts/clock_nets.tcl`), and that adds to both margins.
+
 ## Release, closed and open items
 
 Release 1.0 (commit 131d827) ran, from a clean checkout, both levels' flows
@@ -134,19 +180,29 @@ check passes. CI does not run the release flow.
 Closed: every target in the tables above, at every level and flat. Still open
 or weak:
 
-- The testbench of release 1.1 found a fault that release 1.0 has too. A status
-  read cut by `rst_n` ten cycles after its update can come out one bit late:
-  the ring takes the held response while the core serves the request again
-  after the reset, and the second acknowledge holds the ring busy for one
-  cycle of the shift-out (`reset_core` reads 0x24 in place of 0x10). The bench
-  does not judge bit 5 on reads cut by `rst_n`, and the fault is not fixed.
-- The ECO's setup (+0.025 ns) and hold (+0.006 ns) margins are the thinnest in
-  the design (see Release 1.1).
-- The ECO reroutes the held nets that stand in its way, as long as they keep
-  to Metal1 to Metal4; in the release run these were six signal nets, one of
-  them the clock leaf net `clknet_4_7__leaf_u_config/config_clk`, and one more
-  signal net in the second round. Sign-off times them with everything else;
-  no own check looks at that clock leaf alone.
+- Closed by release 1.2: the status read cut by `rst_n` that release 1.1's
+  testbench found in releases 1.0 and 1.1 (`reset_core` read 0x24 in place of
+  0x10, because the core served again a request that the ring had already
+  answered). Releases 1.0 and 1.1 keep the fault, since they stay as they
+  were built.
+- The thinnest margins in the design are release 1.1's paths: setup +0.025 ns
+  and hold +0.006 ns in release 1.1, +0.032 ns and +0.010 ns in release 1.2.
+- Release 1.1's ECO rerouted the held nets in its way that keep to Metal1 to
+  Metal4, the clock leaf `clknet_4_7__leaf_u_config/config_clk` among them,
+  and no own check looks at that leaf alone in release 1.1. Release 1.2
+  keeps release 1.1's thin-margin nets and the whole `config_clk` and
+  `status_clk` trees out of that reroute; it rerouted one signal net in its
+  way (`net4148`) and one clock leaf, its own flop's, which
+  `scripts/clock_nets.tcl` times against release 1.1.
+- The assertion in release 1.2's ring guards a case that the testbench
+  cannot reach at the specified clocks: release 1.1's second capture comes at
+  least about 7 ns after the ring's load with a 4-cycle `rst_n`, and the
+  assertion fires on release 1.1's RTL only with a 1-cycle `rst_n`.
+- The testbench of a patched copy reads the vectors of the project's root,
+  not the copy's, so a release patch can add no vectors; release 1.2's checks
+  cut and reuse existing streams. Ring edges meet `clk` at about five phases
+  only, and the write served before the first ping is seen at the ports only
+  through the image's grid and the answer time.
 - The corridor repeaters stand 1,650 um apart, derived from a capacitance fit
   that reads low for the densest buses. The worst segment carries 494 fF
   against the 600 fF limit and the 480 fF that the derivation aims at
@@ -161,6 +217,9 @@ or weak:
   minimum (as `write_timing_model` writes it); the integration notes tell the
   chip to balance on the flat figures.
 - CI does not place the top, since that needs the routed lane's views.
+- Three mutants of the lane survive in the top's draw at every release and
+  cannot be caught at the ports (`tb/README.rst`, Limits); the bars allow
+  them.
 - The kit's antenna deck made stricter (a driver counts as a diode only on
   the layers that join it), run by hand on the release top's GDS and no part
   of sign-off, flags one net in release 1.0: the input of the image store's
@@ -184,7 +243,7 @@ The test command is
     make ci
 
 (`.ci/run` calls it after checking the tools). It runs the function checks of
-both levels and of release 1.1's patched sources
+both levels and of the patched sources of releases 1.1 and 1.2
 (`signoff run --only lock,design,bench,coverage,mutants`), the
 lane through placement with its constraint, macro, supply, floorplan and scan
 checks, `signoff run --early` on the placed lane and on the synthesized top,
@@ -201,12 +260,22 @@ and then the project's own checks (`scripts/checks.mk`: flat timing, clock
 trees, utilization, decap, spares, TopMetal2 spacing, scan shift, the memory
 BIST on both final netlists and the X check). Every part runs whatever
 another gave, and the target fails if any of them fails.
-`SIGNOFF_ARGS=--record` or `--release` is passed to both runs (the command
+`SIGNOFF_ARGS=--record` or `--release` is passed to every run (the command
 takes the two only in separate runs), and
 `SIGNOFF_JOBS` (default 4) gives each run its cores. On this machine the
 whole invocation, release 1.1's ECO and sign-off included, took 2 h 53 min
 from an empty build folder with the default four jobs a run
 (`runs/release_1.1.rst`).
+
+`make eco2-gds` and `make eco2-views` build release 1.2's top on release
+1.1's final top in the same way (`eco/eco2.mk`), and `make -j 2 signoff`
+runs `signoff run` on `sif_eco2` after `sif_eco1`, then its own checks
+(`scripts/checks_eco2.mk`: the checks of release 1.1 with chain 9 at 611, the
+rerouted clock nets against release 1.1, both mask lists, and the release
+1.0 and 1.1 files against release 1.1's recorded digests). CI runs the
+function checks of `sif_eco2` too. `make handoff-1.2` builds release 1.2's
+set into `build/handoff_1.2/` after `make eco2-views
+build/sif_eco2/sif_antenna.lef`.
 
 `make eco1-gds` and `make eco1-views` build release 1.1's top on release
 1.0's final top (`eco/eco.mk`): the patched sources in `build/sif_eco1/src`,
@@ -237,7 +306,7 @@ as they are, so `make eco1-views build/sif_eco1/sif_antenna.lef` comes first.
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `eco/` | release 1.1: the RTL and testbench patches and the ECO stage's scripts |
+| `eco/` | releases 1.1 and 1.2 (`eco/release_1.2/`): the RTL and testbench patches and the ECO stage's scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
