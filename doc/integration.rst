@@ -822,8 +822,8 @@ Release 1.2
 
 Release 1.2 fixes the status read cut by ``rst_n`` (specification, Release
 1.2). After ``rst_n`` the block serves no ring request, a status read
-included, until the clear after the reset has finished, about 525 ``clk``
-cycles, and ``ring_dout`` stays 1 until then (interface document, Resets at
+included, until the clear after the reset has finished (about 525 ``clk``
+cycles), and ``ring_dout`` stays 1 until then (interface document, Resets at
 the ports). Nothing else at the pins changes, and a bring-up that polls
 ``ring_dout`` for 0 works as before. The change is made in metal on release
 1.1's routed top. The lanes, the pins, the outline and every cell's place are
@@ -833,9 +833,9 @@ the ECO's database, and ``make handoff-1.2`` collects release 1.2's set into
 ``build/handoff_1.2/``, which is release 1.1's set with the top's views
 replaced.
 
-Only these GDS layers differ from release 1.1's, as
-``scripts/gds_layers_diff.py`` lists them shape by shape (header dates
-aside), and the same ten layers differ from release 1.0's. The fill of
+``scripts/gds_layers_diff.py`` compares the GDS shape by shape, header
+dates aside. Only the ten layers below differ from release 1.1, and the same
+ten differ from release 1.0. The fill of
 Metal1 was drawn again and came out the same.
 
 .. list-table:: Layers changed in release 1.2
@@ -868,13 +868,13 @@ new flop, as the ECO's log lists them.
      - ``sg13g2_sdfrbpq_1``
      - (192.96, 544.32)
      - ``serve_ready``, on ``clk``
-   * - ``spare_g33_5``, ``spare_g33_7``
+   * - ``spare_g33_5``, ``spare_g33_6``
      - ``sg13g2_nor2_1``, ``sg13g2_inv_1``
-     - (185.76, 540.54), (182.40, 540.54)
+     - (185.76, 540.54), (182.88, 548.10)
      - set term of ``serve_ready``
-   * - ``spare_g33_6``, ``spare_g33_3``
+   * - ``spare_g33_7``, ``spare_g33_3``
      - ``sg13g2_inv_1``, ``sg13g2_nand2_1``
-     - (182.88, 548.10), (186.24, 548.10)
+     - (182.40, 540.54), (186.24, 548.10)
      - the qualified serve
 
 The new flop is on scan chain 9, which holds 611 flops in release 1.2, so the

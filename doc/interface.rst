@@ -354,8 +354,9 @@ current image and its stream-out.
 
 From release 1.2 the block serves no request between ``rst_n`` and the end of
 the clear that follows it, so a status read made in that time is answered
-about 525 ``clk`` cycles after the release (about 4.6 us, or 114
-``ring_clk`` cycles), and ``ring_dout`` stays 1 until then. The clear after
+about 550 ``clk`` cycles after the release (about 4.8 us, or 120
+``ring_clk`` cycles), since the clear takes about 525 cycles and the read a
+few ring cycles after it. ``ring_dout`` stays 1 until then. The clear after
 BIST does not delay reads. Releases 1.0 and 1.1 answer such a read as soon as
 the core leaves reset.
 

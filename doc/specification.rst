@@ -87,8 +87,9 @@ ends with only wire between, which adds one cycle to each such path.
      - every ``clk`` register: pings buffered and in flight, the view and image
        state, both images, the configuration registers (to zero), status flags,
        counters and the BIST result
-     - none. A ring transfer in progress waits, and release 1.2 serves it
-       once the clear after the reset has finished (see Crossings)
+     - none. A ring transfer in progress waits. Release 1.2 serves it once
+       the clear after the reset has finished, unless the ring has already
+       answered it (see Crossings)
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, with both clocks running
      - the ring shift register, the ring request and the ring's view of the
@@ -898,14 +899,15 @@ place of 0x10 in the testbench's ``reset_core`` run). With ``rst_n`` held
 for fewer than the specified four cycles, the same second serve can also
 capture the status word again while the ring loads it, which breaks the
 condition that the status crossing rests on. At the specified length the two
-synchronizers put that capture at least about 7 ns after the load.
+synchronizers put that capture no sooner than about 7 ns after the load in
+the testbench's runs.
 
 The fix is in the core, and the ring is not changed. The core serves no
 request after ``rst_n`` until the clear has finished (``serve_ready``, see
 Crossings), so a request that the ring has answered drops unserved, and one
 that the ring missed is served with a new capture. A status read waiting at
-``rst_n`` is therefore answered about 525 cycles after the release, in place
-of a few ring cycles. Reads at every other time, during BIST included, are
+``rst_n`` is therefore answered about 550 cycles after the release (the
+clear and then the read), in place of a few ring cycles. Reads at every other time, during BIST included, are
 answered as before, and nothing else at the ports changes.
 
 The testbench cuts status reads by ``rst_n`` at every ``clk`` offset from the
@@ -921,10 +923,10 @@ its value at the edge before.
 The fix needs one flop and a few gates in ``sif_config``, so we make it in
 metal on release 1.1's routed top, as we did for release 1.1. One spare scan
 flop near ``u_config`` in the west strip holds ``serve_ready``, and spare
-gates beside it form its set term and the qualified serve. Four driven pins
-in the logic of the synchronized request move onto the qualified serve, each new net
-keeps a fanout of 8 at most, and sign-off's equivalence check proves the
-result. No cell is added, removed, moved or resized, so every base layer stays
+gates beside it form its set term and the qualified serve. Four driven
+pins in the logic of the synchronized request move onto the qualified serve,
+each new net keeps a fanout of 8 at most, and sign-off's equivalence check
+proves the result. No cell is added, removed, moved or resized, so every base layer stays
 as in releases 1.0 and 1.1. The new wires run on Metal1 to Metal4, which
 leaves Metal5, the top metals and their vias unchanged. The masks that change
 are Metal1 to Metal4, Via1 to Via3 and the fill of Metal2 to Metal4, ten

@@ -12,8 +12,8 @@ maps its next state (``serve_ready | cleared``) onto a ``nor2_1`` and an
 its used list (``spare_g18_1`` is ``u_distributor.stream_throttled``,
 ``spare_g18_0`` is ``u_config.status_word[5]``).
 
-The serve is a driven net's logic, not a tied pin, so release 1.1's planner
-cannot place it. ``eco/qualify.py`` reads release 1.1's final netlist, takes
+Release 1.1's planner only connects pins that sit on ties, and the serve is
+driven logic. ``eco/qualify.py`` reads release 1.1's final netlist, takes
 the logic that ``u_config/request_sync`` feeds inside ``u_config`` (18
 cells, with their inputs traced back to registers and named nets, 13 inputs)
 and compares every end of it with the patched synthesis by truth table. Five
@@ -62,10 +62,14 @@ Edit and routing
      - ``nor2_1``
      - (185.76, 540.54)
      - set term, ``serve_ready`` or ``cleared``
-   * - ``spare_g33_7``, ``spare_g33_6``
+   * - ``spare_g33_6``
      - ``inv_1``
-     - (182.40, 540.54), (182.88, 548.10)
-     - set term, and the inverse of ``_062_``
+     - (182.88, 548.10)
+     - set term
+   * - ``spare_g33_7``
+     - ``inv_1``
+     - (182.40, 540.54)
+     - the inverse of ``_062_``
    * - ``spare_g33_3``
      - ``nand2_1``
      - (186.24, 548.10)
@@ -85,7 +89,7 @@ cell ``hold4159`` on ``bist_running``), which keeps to Metal1 to Metal4 and
 was routed again in the second round with no violation. Release 1.1's
 thin-margin nets (the flag's D input ``eco1_d0``, the scan hop
 ``eco1_u_distributor_stream_throttled``, the flag's own scan input) and the
-55 nets of the ``config_clk`` and ``status_clk`` trees were kept out of the
+54 nets of the ``config_clk`` and ``status_clk`` trees were kept out of the
 reroute of nets in the way (``build/sif_eco2/eco_keep.txt``); none stood in
 the way. The only clock net routed again is the new flop's leaf. Layers
 changed: Metal1 to Metal4 and Via1 to Via3.
@@ -93,24 +97,52 @@ changed: Metal1 to Metal4 and Via1 to Via3.
 Timing
 ------
 
-One edit was made and it met timing at once, so there is no table of
-attempts. The worst setup (+0.032 ns, slow, func and bist) and hold
-(+0.010 ns, fast) are release 1.1's paths. The new sink on the shared leaf
-makes it 7 ps later at release 1.1's flag (``scripts/clock_nets.tcl``), which
-adds that much to the flag's setup margin (+0.025 ns in release 1.1) and to
-the hold of the scan hop from the flag to the status flop (+0.006 ns).
+The edit met timing on the first attempt. The worst setup (slow, func and
+bist) and hold (fast) are still release 1.1's paths, from ``echo_tuser`` to
+the flag's D input and the scan hop from the flag to the status flop. The new
+sink on the shared leaf makes the clock 7 ps later at release 1.1's flag
+(``scripts/clock_nets.tcl``), which adds 7.6 ps to that setup margin and
+4.1 ps to that hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``sif_eco1``)
+     - release 1.2 (``sif_eco2``)
+   * - setup, func and bist, slow
+     - +0.025 ns
+     - +0.032 ns
+   * - hold, fast
+     - +0.006 ns
+     - +0.010 ns
+   * - setup and recovery, shift, slow
+     - +2.457 ns
+     - +2.459 ns
+   * - nets rerouted (``frozen``)
+     - 35
+     - 17
+   * - spares used, unused share
+     - 8, 3.13%
+     - 13, 3.11%
+   * - chain 9
+     - 610 flops
+     - 611 flops
+   * - power at typical
+     - 198.16 mW
+     - 198.17 mW
 
 Final run
 ---------
 
-The ECO as committed at 936a04b (the stage unchanged since 79475e1, the bench
-patch of 3969adc) gave the report below, from ``signoff run
-signoff/sif_eco2.toml --record`` on release 1.1's build folder, the run that
-wrote ``sif_eco2``'s rows into ``runs/signoff.csv`` (2,751 s)::
+The final run was ``signoff run signoff/sif_eco2.toml --record`` on release
+1.1's build folder, with the ECO stage of 79475e1 and the testbench patch
+that 3969adc committed. It took 2,751 s and wrote ``sif_eco2``'s rows into
+``runs/signoff.csv`` (excerpt, in the log's order)::
 
-    PASS  frozen       10 of 10 items passed, 192 s
     PASS  equiv        6 of 6 items passed, 188 s
     PASS  slack        60 of 60 items passed, 189 s
+    PASS  frozen       10 of 10 items passed, 192 s
     PASS  bench        16 of 16 items passed, 356 s
     PASS  lvs          11 of 11 items passed, 1070 s
     PASS  gatesim      24 of 24 items passed, 2057 s
@@ -120,9 +152,10 @@ wrote ``sif_eco2``'s rows into ``runs/signoff.csv`` (2,751 s)::
     figures: ... power_mw=198.17 period_ns=8.695 setup_slack_ns=0.032211 hold_slack_ns=0.010279 ...
     SIGNOFF PASS sif_eco2: 31 passed; not applicable: rebuilt, faults, record
 
-A run of the same configuration before it, with the testbench of release
-1.1 on the patched RTL, gave the same 104 figures but the RTL simulation
-time, and failed only ``record``, since no row existed yet. ``equiv`` proves
+A run of the same configuration before it, made while the testbench patch
+was still being written (its bench runs show release 1.1's checks on the
+patched RTL), gave the same 104 figures apart from the RTL simulation time,
+and failed only ``record`` because no row existed yet. ``equiv`` proves
 every register's next state and every output of the ECO's netlist equal to
 the patched synthesis (2,566 registers), which covers the four moved pins.
 ``frozen`` finds no change in base layers, pins, outline, placement, Metal5,
@@ -132,8 +165,11 @@ changed nets and ``net4148``. ``gatesim`` runs the twelve bench runs, the
 reads cut by ``rst_n`` among them, on the patched synthesis and on the ECO's
 final netlist.
 
-The own checks (``make checks-eco2``) on that configuration's outputs all
-passed:
+Release 1.2's own checks ran on the layout files of the run before it,
+which are byte for byte those of the final run, and all passed. The clock
+checks ran again after ``rise_arrival`` moved into
+``scripts/flat_design.tcl`` and gave the same figures; the release run makes
+every check again with the committed scripts.
 
 .. list-table::
    :header-rows: 1
@@ -187,12 +223,15 @@ they fail in ``reset_core`` and ``reset_both``::
     test=reset_core  BENCH FAIL: reset_core: the read cut by rst_n 0 cycles after ring_upd answers 000000000000000000000000 (...), neither the held response 061100020001000000000138 nor a new one 000000000000000000000010
     test=reset_both  BENCH FAIL: reset_both: the first status read was answered before the clear
 
-On release 1.2's RTL all twelve runs pass in 13.5 s (45 of the 54 cut reads
-give the held response, 9 a new one). With the bench made to go on past a
+On release 1.2's RTL all twelve runs pass, in 13.5 s through ``tb/run.sh``
+and 8.2 s of RTL simulation by sign-off's figure. Of the 54 cut reads, 44
+give the held response and 10 (the cuts 0 to 9 cycles after the update) a
+new one, and the read during ``rst_n`` is answered 552 cycles after the
+release. With the bench made to go on past a
 failure, the read cut 10 cycles after its update answered 0x274 on release
 1.1, the held word 0x138 moved up one bit behind an extra 1, which is the
 fault that gave 0x24 for 0x10. Scratch copies of the RTL with other wrong
-fixes also fail: the whole handshake held by the flag (``reset_core``, the
+fixes, run while the testbench was written and not kept, also fail: the whole handshake held by the flag (``reset_core``, the
 image formed on the zero grid), a flag that follows ``cleared`` (a read
 during BIST takes 1,034 ring cycles), serving held in the clear after BIST
 (84 ring cycles) and a flag without reset.

@@ -31,10 +31,11 @@ releases passed. The record of that run is `runs/release_1.1.rst`.
 Release 1.2 fixes the status read cut by `rst_n`, which release 1.1's
 testbench found in both earlier releases, by a metal-only ECO on release
 1.1's routed top (level `sif_eco2`). After `rst_n` the core serves no ring
-request until the distributor's clear has finished, so a status read waiting
-at the reset is answered about 525 cycles after the release, whole, as the
-held response or a new one. Releases 1.0 and 1.1 are unchanged and still
-rebuild to the digests of release 1.1's record.
+request until the distributor's clear has finished. A status read that the
+ring has already answered keeps its held response, and one still waiting at
+the reset is answered after the clear (about 550 cycles after the release)
+with a new capture, whole on all 96 bits. Releases 1.0 and 1.1 are
+unchanged.
 
 The RTL was frozen at commit 74f348c with the outline held below. One change
 came after the freeze, in commit 0df42d9: the top's scan ports widened to
@@ -135,9 +136,9 @@ sources. The ECO stage (`make eco2-gds`, `eco/eco2.mk`) works from release
 that move onto the qualified serve. Its record is `runs/sif_eco2.rst`.
 
 Figures are from the `--record` run of `signoff run signoff/sif_eco2.toml` on
-release 1.1's build folder (SIGNOFF PASS, 32 checks), which wrote the
-`sif_eco2` rows in `runs/signoff.csv`, and from `make checks-eco2` on its
-outputs. Slack figures are the worst over the func, shift and bist modes, and
+release 1.1's build folder (SIGNOFF PASS, 31 checks), which wrote the
+`sif_eco2` rows in `runs/signoff.csv`, and from release 1.2's own checks on
+the same layout. Slack figures are the worst over the func, shift and bist modes, and
 TNS is 0 everywhere.
 
 | target | specification | release 1.2 top (`sif_eco2`) |
@@ -156,8 +157,9 @@ TNS is 0 everywhere.
 | memory BIST, X check | netlist BIST, no unknown control output | 19 runs pass on the ECO's netlist with 1.0's lanes; X check passes on the patched RTL |
 
 The worst setup and hold paths are still release 1.1's. The new flop shares
-the `clk` leaf of release 1.1's flag, which now arrives 7 ps later there
-(`scripts/clock_nets.tcl`), and that adds to both margins.
+the `clk` leaf of release 1.1's flag, whose clock now arrives 7 ps later
+(`scripts/clock_nets.tcl`). That adds 7.6 ps to the flag's setup margin and
+4.1 ps to the hold of the scan hop that the flag launches.
 
 ## Release, closed and open items
 
@@ -177,27 +179,27 @@ bars. No `--record` run was made on either release build: their figures
 equal the rows in `runs/signoff.csv`, against which each release run's record
 check passes. CI does not run the release flow.
 
-Closed: every target in the tables above, at every level and flat. Still open
+Every target in the tables above is met at every level and flat. Release
+1.2 also closes the status read cut by `rst_n` that release 1.1's testbench
+found (`reset_core` read 0x24 in place of 0x10, because the core served a
+request again that the ring had already answered). Releases 1.0 and 1.1 keep
+that fault, because they stay as they were built. These items are still open
 or weak:
 
-- Closed by release 1.2: the status read cut by `rst_n` that release 1.1's
-  testbench found in releases 1.0 and 1.1 (`reset_core` read 0x24 in place of
-  0x10, because the core served again a request that the ring had already
-  answered). Releases 1.0 and 1.1 keep the fault, since they stay as they
-  were built.
 - The thinnest margins in the design are release 1.1's paths: setup +0.025 ns
   and hold +0.006 ns in release 1.1, +0.032 ns and +0.010 ns in release 1.2.
 - Release 1.1's ECO rerouted the held nets in its way that keep to Metal1 to
   Metal4, the clock leaf `clknet_4_7__leaf_u_config/config_clk` among them,
   and no own check looks at that leaf alone in release 1.1. Release 1.2
   keeps release 1.1's thin-margin nets and the whole `config_clk` and
-  `status_clk` trees out of that reroute; it rerouted one signal net in its
-  way (`net4148`) and one clock leaf, its own flop's, which
-  `scripts/clock_nets.tcl` times against release 1.1.
+  `status_clk` trees out of that reroute. It rerouted one signal net in its
+  way (`net4148`) and the `clk` leaf that its new flop shares with release
+  1.1's flag, which `scripts/clock_nets.tcl` times against release 1.1.
 - The assertion in release 1.2's ring guards a case that the testbench
-  cannot reach at the specified clocks: release 1.1's second capture comes at
-  least about 7 ns after the ring's load with a 4-cycle `rst_n`, and the
-  assertion fires on release 1.1's RTL only with a 1-cycle `rst_n`.
+  cannot reach at the specified clocks. With a 4-cycle `rst_n`, release
+  1.1's second capture comes no sooner than about 7 ns after the ring's load
+  in the testbench's runs, and the assertion fires on release 1.1's RTL only
+  with a 1-cycle `rst_n`.
 - The testbench of a patched copy reads the vectors of the project's root,
   not the copy's, so a release patch can add no vectors; release 1.2's checks
   cut and reuse existing streams. Ring edges meet `clk` at about five phases
@@ -227,7 +229,8 @@ or weak:
   Metal3 against 200. Sign-off's antenna and DRC checks pass. Release 1.1
   cuts that net's Metal3 run 0.96 um from the gate and bridges it on Metal4;
   the same stricter deck, run by hand on release 1.1's GDS, flags nothing
-  (1,070 s on the ECO's first build, 1,141 s on the release run's build).
+  (1,070 s on the ECO's first build, 1,141 s on the release run's build), and
+  on release 1.2's GDS it flags nothing either (1,393 s).
 
 ## Tools
 
