@@ -37,8 +37,10 @@ checks-eco2: checks-clock-nets-eco2
 
 .PHONY: checks-clock-nets-eco2
 
-# Release 1.0's and 1.1's files of this build against release 1.1's record
-checks-digests-1.1:
+# Release 1.0's and 1.1's files of this build against release 1.1's record.
+# The record lists release 1.1's top abstract with antenna data, which only
+# its hand-off set needs, so it is made first.
+checks-digests-1.1: $(ECO1)/sif_antenna.lef
 	$(call run_check,digests_1.1,scripts/check_digests scripts/release_1.1.digests $(BUILD))
 
 .PHONY: checks-digests-1.1
