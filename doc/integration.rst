@@ -748,15 +748,15 @@ The lane's views and release 1.0's top came out byte for byte as in release
 1.0's build, so this note's lane figures hold for both releases (the release
 1.1 record in ``runs/``).
 
-Release 1.2 is commit 48c251a. On a fresh clone of that commit with an empty
+Release 1.2 is commit e7d9c7a. On a fresh clone of that commit with an empty
 build folder, one invocation of ``make -j 2 signoff SIGNOFF_ARGS=--release``
 built the lane, release 1.0's top and both ECOs and gave SIGNOFF PASS at
 ``sif_lane``, ``sif``, ``sif_eco1`` and ``sif_eco2`` with the release bars
-and ``signoff/pending`` empty. Every own check passed but the check of
-release 1.0's and 1.1's files against release 1.1's digests, which found
-release 1.1's abstract with antenna data not yet made; made in the same
-build, all 24 files equal. ``make handoff-1.2`` then built release 1.2's set
-and read every view back (the release 1.2 record in ``runs/``).
+and ``signoff/pending`` empty, and every own check of the three releases
+passed, release 1.0's and 1.1's files equal to release 1.1's 24 digests
+among them. ``make handoff-1.2`` then built release 1.2's set and read every
+view back. Release 1.2's databases, netlists and views equal those of the
+run whose figures this note quotes (the release 1.2 record in ``runs/``).
 
 Release 1.1
 -----------

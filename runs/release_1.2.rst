@@ -1,20 +1,26 @@
 Release 1.2: make signoff from a clean checkout
 ===============================================
 
-Release 1.2 is commit 48c251a. This record says how it was built and judged
-in one invocation, what each run gave, and what was not run.
+Release 1.2 is commit e7d9c7a. This record says how it was built and judged
+in one invocation, what each run gave, and what was not run. The first
+release run, of commit 48c251a, is at the end: one own check failed there on
+a file that the run did not make, and the rule that makes it came after.
 
 How it was run
 --------------
 
-A fresh clone of 48c251a, with ``build/`` a link to an empty folder, on this
+A fresh clone of e7d9c7a, with ``build/`` a link to an empty folder, on this
 project's 15-core, 47 GB machine. Every flow stage runs at
 ``NUM_THREADS=8``; each sign-off run has four jobs (``SIGNOFF_JOBS`` left at
 its default).
 
 One invocation, ``make -j 2 signoff SIGNOFF_ARGS=--release``, from
-2026-12-26 06:10 UTC: exit 2 after 12,549 s (3 h 29 min), because one own check failed (below). Every sign-off run passed. Nothing was run in that build
-folder before it, and nothing stopped or restarted it.
+2026-12-26 09:58 UTC: exit 0 after 14,246 s (3 h 57 min). Nothing was run in
+that build folder before it, and nothing stopped or restarted it. The CI
+script ran on another clone, at a lower priority, from 1 h 1 min to 1 h
+17 min into it, during the lane's post-route ECO, which took 2,125 s against
+1,871 s in the run of 48c251a. The sign-off runs also took longer than in that
+run (below); their results did not change.
 
 Part times (s), from the stage logs and the files' times:
 
@@ -26,42 +32,42 @@ Part times (s), from the stage logs and the files' times:
      - time (s)
      - beside it
    * - lane flow, synthesis to filled GDS and views
-     - 4,226
+     - 4,614
      - the patched sources of both releases and their synthesis (seconds, at
        the start)
    * - lane sign-off, ``signoff run signoff/sif_lane.toml --release``
-     - 1,035
+     - 1,093
      - the top's flow
    * - top flow, floorplan to filled GDS and views
-     - about 2,200
-     - the lane's sign-off, then both ECO stages once the top's final
-       database existed
+     - about 2,420
+     - the lane's sign-off
    * - release 1.1's ECO stage, start database to views
-     - about 300
-     - the top's sign-off
+     - about 480
+     - the top's GDS, then its sign-off
    * - release 1.2's ECO stage, plan to views
-     - about 270
+     - about 230
      - the top's sign-off
    * - top sign-off, ``signoff run signoff/sif.toml --release``
-     - 1,873
+     - 2,240
      - both ECO stages
    * - ``sif_eco1`` sign-off, ``signoff run signoff/sif_eco1.toml --release``
-     - 1,791
+     - 2,109
      - release 1.0's own checks (``make -k checks``)
    * - ``sif_eco2`` sign-off, ``signoff run signoff/sif_eco2.toml --release``
-     - 1,925
+     - 2,202
      - release 1.1's own checks (``make -k checks-eco1``, the mask list and
        the layer-difference script's test)
-   * - release 1.2's own checks (``make -k checks-eco2``, the release 1.0
-       and 1.1 digests and both mask lists)
-     - 530
+   * - release 1.2's own checks (``make -k checks-eco2``: release 1.1's
+       abstract with antenna data, the release 1.0 and 1.1 digests and both
+       mask lists among them)
+     - 636
      -
 
-Flow stage times (s): lane synthesis 17, floorplan 2, grid 4, placement 34,
-tree 45, global route 68, detailed route 790, extraction 7, ECO 38, ECO route
-1,298, post-route ECO 1,871, finish 13, views 93 (seven sessions); top
-synthesis 11, floorplan 2, grid 23, placement 83, tree 290, global route 126,
-detailed route 882, post-route ECO 626, finish 18, views 78 (seven
+Flow stage times (s): lane synthesis 20, floorplan 1, grid 5, placement 35,
+tree 47, global route 83, detailed route 799, extraction 8, ECO 42, ECO route
+1,385, post-route ECO 2,125, finish 17, views 110 (seven sessions); top
+synthesis 13, floorplan 2, grid 28, placement 88, tree 299, global route 150,
+detailed route 947, post-route ECO 726, finish 23, views 87 (seven
 sessions).
 
 Release 1.1's ECO stage made one edit and routed it in three rounds, with
@@ -80,10 +86,13 @@ made one edit and routed it in two rounds. From its log::
     ECO: u_config/_250_/D moves off u_config/_064_ onto eco2_qualified, now 2 loads
     ECO: u_config/_254_/D moves off u_config/_064_ onto eco2_qualified, now 3 loads
     ECO: u_config/_257_/B moves off u_config/_062_ onto eco2_qualified, now 4 loads
+    ECO: swept 1 nets without loads: u_config/_064_
     ECO: 57 nets kept out of the reroute
     ECO: 5 spares used, 14 nets to route
+    ECO ROUTE: 20693 nets held as special wiring, 14 to route
     ECO ROUTE: router reports 2 violations
     ECO ROUTE: held nets in the way, routed again next round: ['net4148']
+    ECO ROUTE: 20692 nets held as special wiring, 15 to route
     ECO ROUTE: router reports 0 violations
     ECO ROUTE: clock nets routed again ['clknet_leaf_26_clk_strip_west_4_net_regs']
     ECO ROUTE: layers changed ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Via1', 'Via2', 'Via3']
@@ -97,26 +106,8 @@ The end of the invocation's log::
     signoff run of sif_eco2: exit 0
     own checks: exit 0
     own checks_eco1: exit 0
-    own checks_eco2: exit 2
-    make: *** [Makefile:264: signoff] Error 1
-
-The one failure is the new digest check, ``checks-digests-1.1``::
-
-    sif_eco1/sif_antenna.lef: missing
-    FAIL digests: 1 of 24 files of build differ from scripts/release_1.1.digests
-
-Its list takes its files from release 1.1's record, where release 1.1's top
-abstract with antenna data was made by ``make handoff-1.1`` after that
-release run. ``make signoff`` does not make that file, so the check found it
-missing, and the other 23 files equal their digests. After the run,
-``make build/sif_eco1/sif_antenna.lef build/sif_eco2/sif_antenna.lef`` in the
-same clone made both abstracts, and ``scripts/check_digests
-scripts/release_1.1.digests build`` then passed (``PASS digests: 24 files of
-build equal scripts/release_1.1.digests``). The check's rule now makes that
-file first (``scripts/checks_eco2.mk``, after this commit), which this
-invocation did not run. So this run does not meet the bar of one invocation
-with every own check passing, and a run of ``make signoff`` at the commit
-with that rule is still to be made.
+    own checks_eco2: exit 0
+    make exit 0 after 14246 s
 
 No ``--record`` run was made on this build, since the command refuses
 ``--record`` with ``--release``. The rows in ``runs/signoff.csv`` come from
@@ -124,11 +115,11 @@ the earlier whole runs with ``--record``: the lane, the top and ``sif_eco1``
 as in release 1.1's record, and ``sif_eco2`` on release 1.1's build folder
 as in ``runs/sif_eco2.rst``. Each release run's record check passes
 against them (15 items in the lane, 16 at the top, 16 at ``sif_eco1`` and 16
-at ``sif_eco2``), and every figure in the four release reports, the RTL
-simulation time aside, equals the figure of release 1.1's build folder: 87 of
-87 in the lane, 98 of 98 at the top, 103 of 103 at ``sif_eco1`` and 103 of
-103 at ``sif_eco2``, the last against the ``--record`` run that wrote its
-rows.
+at ``sif_eco2``). Every figure in the four release reports, the RTL
+simulation time aside, equals the figure of the release run of 48c251a: 87
+of 87 in the lane, 98 of 98 at the top, 103 of 103 at ``sif_eco1`` and 103
+of 103 at ``sif_eco2``; the 103 of ``sif_eco2`` also equal those of the
+``--record`` run that wrote its rows.
 
 The clean build against the earlier ones
 ----------------------------------------
@@ -137,9 +128,11 @@ Release 1.0's and 1.1's databases, netlists, abstracts, Liberty views and
 release 1.1's used-spare list equal the 24 digests of release 1.1's record
 (``scripts/release_1.1.digests``: lane final database 44d0d845c01d4db9, 1.0's
 top a635a718e05754a2, 1.1's top 85974e073bede8dd, with their netlists,
-views and the ECO's synthesis, start and routed databases), with the
-abstract made after the run as said above. Release 1.2's files equal those of
-the ``--record`` run's build folder (SHA-256, first 16 digits):
+views and the ECO's synthesis, start and routed databases): the digest
+check in release 1.2's own checks passed (``PASS digests: 24 files of build
+equal scripts/release_1.1.digests``). Release 1.2's files equal those of
+the ``--record`` run's build folder and of the release run of 48c251a
+(SHA-256, first 16 digits):
 
 .. list-table::
    :header-rows: 1
@@ -159,28 +152,36 @@ the ``--record`` run's build folder (SHA-256, first 16 digits):
    * - used spares list
      - 17bc4c436f29c36f
 
+Its abstract and its three Liberty views are the same files too.
 ``scripts/gds_layers_diff.py`` finds no layer in which this build's GDS of
-release 1.2 differs from the earlier build's (``LAYERS DIFFER: 0``); the
-files differ only in header dates.
+release 1.2 differs from that of the ``--record`` run's build folder or from
+that of the release run of 48c251a (``LAYERS DIFFER: 0`` each); the files
+differ only in header dates.
 
 Sign-off, ``sif_eco2`` (excerpt of the log)
 -------------------------------------------
 
 ::
 
-    PASS  equiv        6 of 6 items passed
-    PASS  slack        60 of 60 items passed
-    PASS  frozen       10 of 10 items passed
-    PASS  lvs          11 of 11 items passed
-    PASS  gatesim      24 of 24 items passed, 1214 s
-    PASS  drc          3 of 3 items passed, 1893 s
-    PASS  mutants      2 of 2 items passed, 1920 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  frozen       10 of 10 items passed, 170 s
+    PASS  crossings    10 of 10 items passed, 179 s
+    PASS  slack        60 of 60 items passed, 345 s
+    PASS  bench        16 of 16 items passed, 385 s
+    PASS  rtl          6 of 6 items passed, 1019 s
+    PASS  gatesim      24 of 24 items passed, 1098 s
+    PASS  lvs          11 of 11 items passed, 1232 s
+    PASS  mutants      2 of 2 items passed, 1832 s
+    PASS  drc          3 of 3 items passed, 2202 s
+    PASS  goals        6 of 6 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sif_eco2: 32 passed; not applicable: rebuilt, faults
 
-The lane's run ended ``SIGNOFF PASS sif_lane`` (1,035 s), the top's
-``SIGNOFF PASS sif`` (1,873 s) and ``sif_eco1``'s ``SIGNOFF PASS sif_eco1:
-32 passed; not applicable: rebuilt, faults`` (1,791 s).
+The lane's run ended ``SIGNOFF PASS sif_lane: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` (1,093 s), the top's ``SIGNOFF PASS sif: 31
+passed; not applicable: frozen, rebuilt, faults`` (2,240 s) and
+``sif_eco1``'s ``SIGNOFF PASS sif_eco1: 32 passed; not applicable: rebuilt,
+faults`` (2,109 s).
 
 Figures
 -------
@@ -228,31 +229,42 @@ Own checks of release 1.2 (excerpt of the log)
     PASS bist_netlist: 19 runs, no fail bit without a fault, each stuck cell reported in its macro alone, BIST_EN 5,124 cycles with 5,120 operations at every macro
     PASS xcheck: no control output unknown at 1718 core and 373 ring clock edges
     PASS scan_shift: 10 chains, 15282 flops, every pattern arrived intact
-    FAIL digests: 1 of 24 files of build differ from scripts/release_1.1.digests
+    PASS antenna_lef: build/sif_eco1/sif_antenna.lef equals build/sif_eco1/sif.lef without its antenna lines, 198 signal pins carry antenna data (151 with gate area), read back without new messages
+    PASS digests: 24 files of build equal scripts/release_1.1.digests
     PASS clock_nets: 6 sinks on 1 nets, old sinks moved by +0.007 ns at most (limit 0.020)
 
 Both mask lists list ten layers: Metal1 to Metal4 drawing, Via1 to Via3 and
 the fill of Metal2 to Metal4, against release 1.1's GDS and against release
 1.0's. Release 1.0's own checks (21) and release 1.1's all passed, with the
-figures of release 1.1's record.
+figures of release 1.1's record. The two spare checks with the used list
+emptied are meant to fail, and their ``FAIL spares`` lines (21 and 32 untied
+inputs) are what the tests ``spares_empty_eco1`` and ``spares_empty_eco2``
+pass on.
 
 Hand-off set
 ------------
 
-``make handoff-1.2`` in the same clone, after the two abstracts with antenna
-data were made, built release 1.2's set in ``build/handoff_1.2`` (21 files,
-the lane's views those of release 1.1's set) and every read-back passed::
+``make build/sif_eco2/sif_antenna.lef`` and then ``make handoff-1.2`` in the
+same clone, after the run, built release 1.2's set in ``build/handoff_1.2``
+(21 files, the lane's views those of release 1.1's set) and every read-back
+passed::
 
+    PASS handoff manifest: 6 constraint files as build/signoff/sif_eco2 read them
     PASS handoff sdc func: build/handoff_1.2/sif_func.sdc
+    PASS handoff sdc shift: build/handoff_1.2/sif_shift.sdc
+    PASS handoff sdc bist: build/handoff_1.2/sif_bist.sdc
     PASS handoff timing func slow
+    PASS handoff timing shift typ
+    PASS handoff timing bist fast
+    PASS handoff gds: build/handoff_1.2/sif_lane.gds
     PASS handoff gds: build/handoff_1.2/sif.gds
     PASS handoff abstracts: sif_lane, sif at slow, typ, fast
-    PASS antenna_lef: build/handoff_1.2/sif.lef equals /work/corncrake-1.2/build/sif_eco2/sif.lef without its antenna lines, 198 signal pins carry antenna data (151 with gate area), read back without new messages
+    PASS antenna_lef: build/handoff_1.2/sif.lef equals /work/corncrake-1.2b/build/sif_eco2/sif.lef without its antenna lines, 198 signal pins carry antenna data (151 with gate area), read back without new messages
     PASS handoff manifest: 21 files in build/handoff_1.2
 
-The manifest names commit 48c251a with a clean tree and the release runs of
+The manifest names commit e7d9c7a with a clean tree and the release runs of
 the lane and of ``sif_eco2`` (SIGNOFF PASS). The top's GDS in the set has
-SHA-256 4bf2cc745155777f, which carries this build's header dates.
+SHA-256 b3f142b0c9d5bc02, which carries this build's header dates.
 
 The stricter antenna deck
 -------------------------
@@ -261,9 +273,10 @@ The kit's antenna deck made stricter, as in the earlier records (a driver
 counts as a diode only on the layers that join it, and a diode only where it
 joins at that layer), was run by hand on release 1.1's build folder's GDS of
 release 1.2 (``build/sif_eco2/final.gds``, lanes merged; klayout, 1,393 s,
-exit 0), before this run. Its report has 31 categories and no item.
-This build's GDS of release 1.2 has no layer that differs from that one
-(``scripts/gds_layers_diff.py``, ``LAYERS DIFFER: 0``). It is no part of sign-off or of ``make signoff``.
+exit 0), before both release runs. Its report has 31 categories and no
+item. This build's GDS of release 1.2 has no layer that differs from that
+one (``scripts/gds_layers_diff.py``, ``LAYERS DIFFER: 0``), so the deck was
+not run again. It is no part of sign-off or of ``make signoff``.
 
 What was not run
 ----------------
@@ -274,13 +287,12 @@ What was not run
   1.0's top have no ``[frozen]`` layout.
 - ``make handoff`` and ``make handoff-1.1`` (the sets of releases 1.0 and
   1.1) were not run on this build; their records give their runs.
-- ``make signoff`` at the commit whose digest check makes release 1.1's
-  antenna abstract first was not run, so the one-invocation bar with every
-  own check passing is not met for release 1.2.
 - Flat timing, the own check, runs at slow and fast only; typical is timed
   at each level by sign-off.
 - CI runs the function checks (both patched copies among them), the lane to
-  placement and the early runs, not this release run.
+  placement and the early runs, not this release run. ``.ci/run`` on a clean
+  clone of e7d9c7a with an empty ``HOME``, beside this run at a lower
+  priority, passed in 951 s.
 - The ring's assertion cannot be made to fail at the ports at the specified
   clocks and reset length (see ``runs/sif_eco2.rst``).
 - The weaknesses that the README lists stay as they are: the thin margins of
@@ -288,3 +300,22 @@ What was not run
   corridor repeater pitch (worst segment 494 fF of 600), the two repair
   commands that stop on dont_touch nets, and the simulator workaround in the
   netlist BIST run.
+
+The first release run, of 48c251a
+---------------------------------
+
+The same invocation on a fresh clone of 48c251a with an empty build folder,
+from 2026-12-26 06:10 UTC, exited 2 after 12,549 s (3 h 29 min). Every
+sign-off run passed (sif_lane 1,035 s, sif 1,873 s, sif_eco1 1,791 s,
+sif_eco2 1,925 s) with the figures above, and every own check passed but
+the new digest check, ``checks-digests-1.1``::
+
+    sif_eco1/sif_antenna.lef: missing
+    FAIL digests: 1 of 24 files of build differ from scripts/release_1.1.digests
+
+Release 1.1's record lists that abstract, which only ``make handoff-1.1``
+made after release 1.1's run; ``make signoff`` did not make it, and the other
+23 files equalled their digests. With it made in the same build, the check
+passed on all 24. Commit ba0e3d0 makes the check's rule build that file
+first (``scripts/checks_eco2.mk``), and the run of e7d9c7a above is the
+first whole invocation with that rule.

@@ -184,3 +184,12 @@ Runs
      - 0
      - 0
      - 371,836 (top)
+   * - release 1.2, lane, top and both ECOs in one invocation (release_1.2)
+     - e7d9c7a
+     - clean build, sign-off with --release at sif_lane, sif, sif_eco1 and sif_eco2, PASS; every own check passed
+     - +0.032 (sif_eco2; sif_eco1 +0.025, sif_lane +0.142, sif +0.194)
+     - 0
+     - +0.010 (sif_eco2; sif_eco1 +0.006, sif_lane +0.049, sif +0.071)
+     - 0
+     - 0
+     - 371,836 (top)

@@ -34,18 +34,15 @@ testbench found in both earlier releases, by a metal-only ECO on release
 request until the distributor's clear has finished. A status read that the
 ring has already answered keeps its held response, and one still waiting at
 the reset is answered after the clear (about 550 cycles after the release)
-with a new capture, whole on all 96 bits. Release 1.2 is commit 48c251a. On
+with a new capture, whole on all 96 bits. Release 1.2 is commit e7d9c7a. On
 a fresh clone of that commit with an empty build folder, one invocation of
 `make -j 2 signoff SIGNOFF_ARGS=--release` built the lane, release 1.0's top
 and both ECOs, and gave SIGNOFF PASS for `sif_lane`, `sif`, `sif_eco1` and
-`sif_eco2` with the release bars and nothing in `signoff/pending`. Every own
-check of the three releases passed but one: the new check of release 1.0's
-and 1.1's files against release 1.1's recorded digests found release 1.1's
-top abstract with antenna data missing, since only `make handoff-1.1` makes
-it. The other 23 files equal their digests, and with that abstract made in
-the same build all 24 do. The check's rule now makes the file first; a
-`make signoff` at that commit has not been run. The record of that run is
-`runs/release_1.2.rst`.
+`sif_eco2` with the release bars and nothing in `signoff/pending`; every own
+check of the three releases passed, release 1.0's and 1.1's files against
+release 1.1's recorded digests among them. The record of that run, and of
+the first release run of 48c251a, whose digest check found a file that the
+run did not make, is `runs/release_1.2.rst`.
 
 The RTL was frozen at commit 74f348c with the outline held below. One change
 came after the freeze, in commit 0df42d9: the top's scan ports widened to
@@ -145,7 +142,7 @@ sources. The ECO stage (`make eco2-gds`, `eco/eco2.mk`) works from release
 1.1's final top and patched synthesis; `eco/qualify.py` finds the four pins
 that move onto the qualified serve. Its record is `runs/sif_eco2.rst`.
 
-Figures are from the release run of commit 48c251a (`runs/release_1.2.rst`):
+Figures are from the release run of commit e7d9c7a (`runs/release_1.2.rst`):
 `signoff run signoff/sif_eco2.toml --release` (SIGNOFF PASS, 32 checks) and
 release 1.2's own checks on that run's outputs. They equal, figure for
 figure, those of the `--record` run on release 1.1's build folder that wrote
@@ -190,13 +187,15 @@ bars. No `--record` run was made on either release build: their figures
 equal the rows in `runs/signoff.csv`, against which each release run's record
 check passes. CI does not run the release flow.
 
-Release 1.2 (commit 48c251a) ran the lane's flow, release 1.0's top, both
+Release 1.2 (commit e7d9c7a) ran the lane's flow, release 1.0's top, both
 ECOs, the four `signoff run --release` and the three releases' own checks in
-one invocation from an empty build folder in 3 h 29 min. Every sign-off run
-passed, and every own check but the digest check described above. Its
-release 1.0 and 1.1 databases and netlists are those of release 1.1's record,
-and its release 1.2 files those of the `--record` run that wrote the
-`sif_eco2` rows.
+one invocation from an empty build folder in 3 h 57 min, and every sign-off
+run and every own check passed. Its release 1.0 and 1.1 databases and
+netlists are those of release 1.1's record, and its release 1.2 files those
+of the `--record` run that wrote the `sif_eco2` rows. The first release run,
+of 48c251a, passed every sign-off run but failed the digest check on release
+1.1's abstract with antenna data, which only `make handoff-1.1` made; the
+check's rule now makes it first.
 
 Every target in the tables above is met at every level and flat. Release
 1.2 also closes the status read cut by `rst_n` that release 1.1's testbench
@@ -205,10 +204,6 @@ request again that the ring had already answered). Releases 1.0 and 1.1 keep
 that fault, because they stay as they were built. These items are still open
 or weak:
 
-- One invocation of `make signoff` with every own check passing has not been
-  made for release 1.2: the release run of 48c251a failed the digest check on
-  a file that the run does not make (see above), and the fixed rule came
-  after it.
 - The thinnest margins in the design are release 1.1's paths: setup +0.025 ns
   and hold +0.006 ns in release 1.1, +0.032 ns and +0.010 ns in release 1.2.
 - Release 1.1's ECO rerouted the held nets in its way that keep to Metal1 to
@@ -289,9 +284,9 @@ another gave, and the target fails if any of them fails.
 `SIGNOFF_ARGS=--record` or `--release` is passed to every run (the command
 takes the two only in separate runs), and
 `SIGNOFF_JOBS` (default 4) gives each run its cores. On this machine the
-whole invocation, both ECOs and their sign-off included, took 3 h 29 min
-from an empty build folder with the default four jobs a run
-(`runs/release_1.2.rst`).
+whole invocation, both ECOs and their sign-off included, took 3 h 57 min
+from an empty build folder with the default four jobs a run, and 3 h 29 min
+in the first release run of release 1.2 (`runs/release_1.2.rst`).
 
 `make eco2-gds` and `make eco2-views` build release 1.2's top on release
 1.1's final top in the same way (`eco/eco2.mk`), and `make -j 2 signoff`
