@@ -848,6 +848,15 @@ dates aside. Only the ten layers below differ from release 1.1, and the same
 ten differ from release 1.0. The fill of
 Metal1 was drawn again and came out the same.
 
+.. image:: ../runs/sif_eco2_change.png
+   :width: 50%
+
+The picture shows the top's drawn Metal1 to Metal4 and Via1 to Via3 in the
+west strip (x 57.7 to 214.4 um, y 469.5 to 691.4 um), the shapes that differ
+from release 1.1 in full colour and the rest pale, without fill, cells,
+SRAMs or lanes. The ECO's run record in ``runs/`` gives the command and the
+count of changed shapes on each layer.
+
 .. list-table:: Layers changed in release 1.2
    :header-rows: 1
 

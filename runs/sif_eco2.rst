@@ -94,6 +94,24 @@ reroute of nets in the way (``build/sif_eco2/eco_keep.txt``); none stood in
 the way. The only clock net routed again is the new flop's leaf. Layers
 changed: Metal1 to Metal4 and Via1 to Via3.
 
+.. image:: sif_eco2_change.png
+   :width: 60%
+
+The picture shows the top's own wiring on Metal1 to Metal4 and Via1 to Via3
+in release 1.2 around every drawn shape that differs from release 1.1, the
+changed shapes in full colour (Metal1 blue, Metal2 red, Metal3 green, Metal4
+violet, vias black) and the rest pale; fill, cells, SRAMs and lanes are left
+out. The window is x 57.7 to 214.4 um, y 469.5 to 691.4 um, in the west
+strip. Shapes that differ: Metal1 13, Via1 13, Metal2 90, Via2 96, Metal3 43,
+Via3 8, Metal4 4. It was made from the GDS of both releases in the release
+run of e7d9c7a (``runs/release_1.2.rst``), in about 80 s::
+
+    $PYTHON_EXE scripts/layout_png.py --change build/sif_eco1/final.gds \
+      build/sif_eco2/final.gds sif runs/sif_eco2_change.png 900
+
+Given the same GDS twice, the script stops with ``no drawn shape of Metal1
+to Metal4 differs`` and exit 1.
+
 Timing
 ------
 

@@ -3,6 +3,10 @@
 #   layout_png.py --units DEF PNG WIDTH [--detail X0:X1[:NAME]]... LEF...
 #                                                macros, cells by unit and the clock trunk, without the
 #                                                grid, and enlarged views of the given x ranges (um)
+#   layout_png.py --change OLD.gds NEW.gds TOP PNG WIDTH
+#                                                the top's drawn Metal1 to Metal4 and vias of NEW around
+#                                                the shapes that differ from OLD, those in strong colours
+#                                                (fill, cells, macros and hardened blocks left out)
 import os
 import re
 import sys
@@ -102,6 +106,34 @@ LANE_COLOURS = [0xc6dbef, 0xc7e9c0, 0xfdd0a2, 0xdadaeb]
 OTHER_COLOUR = 0xbab0ac
 MACRO_COLOUR = 0x6b6b6b
 TRUNK_COLOUR = 0x000000
+
+
+def draw(layout, layers, box, png, width):
+    """Draw the layout's layers (index, colour, dither, outline) in the box
+    (um) on white, without a grid, into a PNG of the given width; returns its
+    height"""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for index, colour, dither, outline in layers:
+        node = lay.LayerPropertiesNode()
+        info = layout.get_info(index)
+        node.source = f"{info.layer}/{info.datatype}@1"
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = dither
+        node.width = 2 if outline else 0
+        if outline:
+            node.transparent = True
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    height = max(1, round(width * box.height() / box.width()))
+    view.resize(width, height)
+    view.zoom_box(box)
+    view.save_image(png, width, height)
+    return height
 
 
 def units_picture(def_path, png, width, lef_paths, details):
@@ -256,33 +288,77 @@ def units_picture(def_path, png, width, lef_paths, details):
         top.shapes(text_layer).insert(text.moved(box.center().x - text.bbox().center().x, box.center().y - text.bbox().center().y))
 
     # Drawing, with every layer solid and no frames but the die's
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for index, label, colour, dither, outline in layers:
-        node = lay.LayerPropertiesNode()
-        info = layout.get_info(index)
-        node.source = f"{info.layer}/{info.datatype}@1"
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = dither
-        node.width = 2 if outline else 0
-        if outline:
-            node.transparent = True
-        view.insert_layer(view.end_layers(), node)
-    view.max_hier()
     frame = db.DBox(die.left * layout.dbu, legend_bottom * layout.dbu,
                     die.right * layout.dbu, die.top * layout.dbu).enlarged(2 * um_per_pixel, 2 * um_per_pixel)
-    height = max(1, round(width * frame.height() / frame.width()))
-    view.resize(width, height)
-    view.zoom_box(frame)
-    view.save_image(png, width, height)
+    height = draw(layout, [(index, colour, dither, outline) for index, label, colour, dither, outline in layers], frame, png, width)
     print(f"layout_png: {png} {width} x {height}, {len(units)} units, {len(trunk)} clock trunk segments")
 
 
-if len(sys.argv) >= 6 and sys.argv[1] == "--units":
+# Drawn routing layers of the kit (layer, datatype 0) and their colours:
+# the change in full colour, the unchanged wiring around it pale
+CHANGE_LAYERS = [("Metal1", 8, 0x1f77b4), ("Via1", 19, 0x000000), ("Metal2", 10, 0xd62728),
+                 ("Via2", 29, 0x000000), ("Metal3", 30, 0x2ca02c), ("Via3", 49, 0x000000),
+                 ("Metal4", 50, 0x9467bd)]
+
+
+def pale(colour):
+    red, green, blue = (colour >> 16) & 255, (colour >> 8) & 255, colour & 255
+    return sum(round(255 - (255 - part) * 0.22) << shift for part, shift in ((red, 16), (green, 8), (blue, 0)))
+
+
+def change_picture(old_gds, new_gds, top_name, png, width):
+    old, new = db.Layout(), db.Layout()
+    old.read(old_gds)
+    new.read(new_gds)
+    old_top, new_top = old.cell(top_name), new.cell(top_name)
+    if old_top is None or new_top is None:
+        sys.exit(f"layout_png: no cell {top_name} in both layouts")
+    layout = db.Layout()
+    layout.dbu = new.dbu
+    top = layout.create_cell("change")
+    changes = []
+    for name, number, colour in CHANGE_LAYERS:
+        regions = []
+        for source, cell in ((old, old_top), (new, new_top)):
+            index = source.find_layer(number, 0)
+            if index is None:
+                regions.append(db.Region())
+                continue
+            # The top's own wiring and its vias, not the cells and blocks
+            # placed in it
+            shapes = cell.begin_shapes_rec(index)
+            for pattern in ("sg13g2_*", "RM_*", "sif_lane*"):
+                shapes.unselect_cells(pattern)
+            regions.append(db.Region(shapes))
+        changes.append((name, number, colour, regions[1], regions[0] ^ regions[1]))
+    frame = db.Box()
+    for name, number, colour, shapes, changed in changes:
+        frame += changed.bbox()
+    if frame.empty():
+        sys.exit("layout_png: no drawn shape of Metal1 to Metal4 differs")
+    frame = frame.enlarged(round(5 / layout.dbu), round(5 / layout.dbu))
+    window = db.Region(frame)
+    layers = []
+    for name, number, colour, shapes, changed in changes:
+        index = layout.layer(db.LayerInfo(number, 0, name))
+        top.shapes(index).insert(shapes & window)
+        layers.append((index, pale(colour), 0, False))
+    for name, number, colour, shapes, changed in changes:
+        index = layout.layer(db.LayerInfo(number, 1, name + " changed"))
+        top.shapes(index).insert(changed)
+        layers.append((index, colour, 0, False))
+        print(f"layout_png: {name} {changed.count()} shapes differ")
+    box = db.DBox(frame.left * layout.dbu, frame.bottom * layout.dbu, frame.right * layout.dbu, frame.top * layout.dbu)
+    height = draw(layout, layers, box, png, width)
+    print(f"layout_png: {png} {width} x {height}, x {box.left:.1f} to {box.right:.1f} um, y {box.bottom:.1f} to {box.top:.1f} um")
+
+
+if len(sys.argv) == 7 and sys.argv[1] == "--change":
+    for path in sys.argv[2:4]:
+        if not os.path.exists(path):
+            sys.exit(f"layout_png: missing {path}")
+    change_picture(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], int(sys.argv[6]))
+elif len(sys.argv) >= 6 and sys.argv[1] == "--units":
     if not os.path.exists(sys.argv[2]):
         sys.exit(f"layout_png: missing {sys.argv[2]}")
     details = []
@@ -300,4 +376,5 @@ elif len(sys.argv) == 4:
         sys.exit(f"layout_png: missing {sys.argv[1]}")
     gds_picture(sys.argv[1], sys.argv[2], int(sys.argv[3]))
 else:
-    sys.exit("usage: layout_png.py GDS PNG WIDTH, or layout_png.py --units DEF PNG WIDTH [--detail X0:X1[:NAME]]... LEF...")
+    sys.exit("usage: layout_png.py GDS PNG WIDTH, layout_png.py --units DEF PNG WIDTH [--detail X0:X1[:NAME]]... LEF...,"
+             " or layout_png.py --change OLD.gds NEW.gds TOP PNG WIDTH")
