@@ -195,7 +195,7 @@ ci-top-early: sif-synth
 ci-xcheck:
 	scripts/xcheck
 
-ci: ci-lane-place ci-lane-early ci-function-lane ci-function-top ci-function-eco1 ci-function-eco2 ci-top-early ci-xcheck
+ci: ci-lane-place ci-lane-early ci-function-lane ci-function-top ci-top-early ci-xcheck
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-groute lane-route lane-eco lane-finish lane-gds lane-views ci-lane-place ci-lane-early ci-function-lane ci-function-top ci-top-early ci-xcheck ci
 
@@ -205,27 +205,16 @@ clean-lane:
 .PHONY: clean-lane
 
 # Sign-off: both levels from a clean checkout to filled GDS and views, the
-# ECOs of releases 1.1 and 1.2, each on the final top of the release before,
-# the command's whole run of each, then the project's own checks. The lane's
-# run starts once its views exist and goes on beside the top's flow
-# (make -j 2), and the ECOs' flows run beside the top runs. The top's run
-# waits for the lane's, since the top's levels check reads it. DRC and LVS of
-# a top need most of the machine's memory, so the three top runs go one after
-# another, and each release's own checks run beside the next release's run.
+# command's whole run of each, then the project's own checks. The lane's run
+# starts once its views exist and goes on beside the top's flow (make -j 2).
+# The top's run waits for the lane's, since the top's levels check reads it.
 # Every part runs whatever another gave, each run's exit status is kept beside
 # its folder, and the target fails if any part failed. SIGNOFF_ARGS passes
-# --record or --release to every run.
+# --record or --release to both runs.
 SIGNOFF_ARGS ?=
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/antenna_lef.mk
-include eco/eco.mk
-include eco/eco2.mk
-include scripts/checks_eco1.mk
-include scripts/gds_diff.mk
-include scripts/handoff_eco1.mk
-include scripts/checks_eco2.mk
-include scripts/handoff_eco2.mk
 
 signoff-lane: sif_lane-views
 	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/sif_lane.status
@@ -237,39 +226,19 @@ signoff-top: sif-views signoff-lane
 	signoff run signoff/sif.toml --out $(BUILD)/signoff/sif -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	  echo $$? > $(BUILD)/signoff/sif.status
 
-signoff-eco1: eco1-views $(ANTENNA_LANE_LEF) signoff-top
-	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/sif_eco1.status
-	signoff run signoff/sif_eco1.toml --out $(BUILD)/signoff/sif_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
-	  echo $$? > $(BUILD)/signoff/sif_eco1.status
-
-signoff-eco2: eco2-views $(ANTENNA_LANE_LEF) signoff-eco1
-	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/sif_eco2.status
-	signoff run signoff/sif_eco2.toml --out $(BUILD)/signoff/sif_eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
-	  echo $$? > $(BUILD)/signoff/sif_eco2.status
-
-# Own checks, each set after the runs that it reads, their status kept
-checks-release-1.0: signoff-top
+# Own checks, after the runs that they read, their status kept
+checks-release: signoff-top
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/checks.status
 	$(MAKE) -k checks; echo $$? > $(CHECKS)/checks.status
 
-checks-release-1.1: signoff-eco1
-	@mkdir -p $(CHECKS); rm -f $(CHECKS)/checks_eco1.status
-	$(MAKE) -k checks-eco1 checks-gds-diff-test $(BUILD)/sif_eco1/mask_layers.txt; echo $$? > $(CHECKS)/checks_eco1.status
-
-checks-release-1.2: signoff-eco2
-	@mkdir -p $(CHECKS); rm -f $(CHECKS)/checks_eco2.status
-	$(MAKE) -k checks-eco2 checks-digests-1.1 $(ECO2_MASK_LISTS); echo $$? > $(CHECKS)/checks_eco2.status
-
-signoff: checks-release-1.0 checks-release-1.1 checks-release-1.2
+signoff: checks-release
 	@status=0; \
-	  for level in sif_lane sif sif_eco1 sif_eco2; do \
+	  for level in sif_lane sif; do \
 	    rc=$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null || echo missing); \
 	    echo "signoff run of $$level: exit $$rc"; [ "$$rc" = 0 ] || status=1; \
 	  done; \
-	  for set in checks checks_eco1 checks_eco2; do \
-	    rc=$$(cat $(CHECKS)/$$set.status 2>/dev/null || echo missing); \
-	    echo "own $$set: exit $$rc"; [ "$$rc" = 0 ] || status=1; \
-	  done; \
+	  rc=$$(cat $(CHECKS)/checks.status 2>/dev/null || echo missing); \
+	  echo "own checks: exit $$rc"; [ "$$rc" = 0 ] || status=1; \
 	  exit $$status
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco1 signoff-eco2 checks-release-1.0 checks-release-1.1 checks-release-1.2
+.PHONY: signoff signoff-lane signoff-top checks-release

@@ -207,7 +207,9 @@ class Status:
 
 
 # The model has no notion of time. Hazards, stalls and drain timing never
-# change a result, so the order of the accepted beats decides everything.
+# change a result, so the order of the accepted beats decides everything. The
+# one exception is status bit 5 (stream throttled), which depends on how long
+# beats wait, so the testbench predicts it from the ports instead.
 @dataclass
 class Block:
     """The block between two core resets: framing, lanes, views, combiner."""

@@ -63,8 +63,10 @@ module sif (
   logic        bist_start;
   logic        error_clear;
   logic        distributor_idle;
+  logic        distributor_cleared;
   logic        error_flag;
   logic [7:0]  abort_count;
+  logic        stream_throttled;
 
   sif_ring u_ring (
     .ring_clk     (ring_clk),
@@ -130,9 +132,11 @@ module sif (
     .bist_start       (bist_start),
     .error_clear      (error_clear),
     .distributor_idle (distributor_idle),
+    .distributor_cleared (distributor_cleared),
     .combiner_idle    (combiner_idle),
     .error_flag       (error_flag),
     .abort_count      (abort_count),
+    .stream_throttled (stream_throttled),
     .bist_running     (bist_running),
     .bist_done        (bist_done),
     .bist_fail        ({image_bist_fail, lane_bist_fail}),
@@ -190,9 +194,11 @@ module sif (
     .bist_start      (bist_start),
     .bist_running    (bist_running),
     .idle            (distributor_idle),
+    .cleared         (distributor_cleared),
     .error_clear     (error_clear),
     .error_flag      (error_flag),
-    .abort_count     (abort_count)
+    .abort_count     (abort_count),
+    .stream_throttled (stream_throttled)
   );
 
   // Lanes, chained west to east. Lane 0's drain input is idle.

@@ -3,6 +3,8 @@
 // and a configuration write or BIST start only while the block is idle and the
 // distributor holds admission. The status is then captured into the held word
 // and the acknowledge rises one cycle later, and drops when the request drops.
+// After rst_n no request is served until the distributor's clear has finished,
+// so that a request that the ring answered before the reset drops unserved.
 module sif_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,9 +26,11 @@ module sif_config (
   output logic        error_clear,
 
   input  logic        distributor_idle,
+  input  logic        distributor_cleared,
   input  logic        combiner_idle,
   input  logic        error_flag,
   input  logic [7:0]  abort_count,
+  input  logic        stream_throttled,
   input  logic        bist_running,
   input  logic        bist_done,
   input  logic [17:0] bist_fail,
@@ -54,6 +58,7 @@ module sif_config (
   logic        needs_idle;
   logic        idle;
   logic        serve;
+  logic        serve_ready;
   logic        config_clk;
   logic        status_clk;
   logic [15:0] images_out;
@@ -78,7 +83,19 @@ module sif_config (
 
   assign idle = distributor_idle & combiner_idle_arrived & ~bist_running;
 
-  assign serve = state == SERVE && request_sync && (!needs_idle || (idle && admission_held));
+  // Serving is held from rst_n until the distributor's clear after it has
+  // finished; a BIST start drops the clear again but leaves serving allowed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      serve_ready <= 1'b0;
+    end else if (distributor_cleared) begin
+      serve_ready <= 1'b1;
+    end
+  end
+
+  // Only the serve is held: the handshake still enters SERVE and raises
+  // hold_request for a waiting write or BIST start during the clear.
+  assign serve = state == SERVE && request_sync && serve_ready && (!needs_idle || (idle && admission_held));
 
   // Handshake
   always_ff @(posedge clk or negedge rst_n) begin
@@ -196,6 +213,7 @@ module sif_config (
     status[2] = bist_running;
     status[3] = error_flag;
     status[4] = idle;
+    status[5] = stream_throttled;
     status[15:8] = abort_count;
     status[33:16] = bist_fail;
     status[63:48] = images_out;

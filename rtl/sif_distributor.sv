@@ -39,10 +39,12 @@ module sif_distributor
   input  logic         bist_start,
   input  logic         bist_running,
   output logic         idle,
+  output logic         cleared,
 
   input  logic         error_clear,
   output logic         error_flag,
-  output logic [7:0]   abort_count
+  output logic [7:0]   abort_count,
+  output logic         stream_throttled
 );
 
   typedef enum logic [1:0] {
@@ -62,7 +64,6 @@ module sif_distributor
   logic [3:0]   credit [LANES];
   logic         credits_full;
   logic         credits_available;
-  logic         cleared;
   logic         stopped;
   logic         admit_ok;
   logic [2:0]   quiet_count;
@@ -78,6 +79,8 @@ module sif_distributor
   logic [127:0] send_data;
   logic         data_clk;
   logic         admit;
+  logic         ready_next;
+  logic         throttle;
   logic         take_stash;
   logic         stash_load;
   logic         abort;
@@ -318,22 +321,26 @@ module sif_distributor
   // Ready for the next cycle. Entering header beat 0 leaves one cycle without
   // ready, so that admission is judged on credits and a view FIFO count that
   // include this ping's own updates.
+  always_comb begin
+    case (state_next)
+      EXPECT_HEADER1, EXPECT_SAMPLE: begin
+        ready_next = 1'b1;
+      end
+      DISCARD: begin
+        ready_next = cleared & ~bist_running & ~bist_start;
+      end
+      default: begin
+        ready_next = state == EXPECT_HEADER0 && !stash_load && !stash_valid && admit_ok;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       echo_tready <= 1'b0;
       admission_held <= 1'b0;
     end else begin
-      case (state_next)
-        EXPECT_HEADER1, EXPECT_SAMPLE: begin
-          echo_tready <= 1'b1;
-        end
-        DISCARD: begin
-          echo_tready <= cleared & ~bist_running & ~bist_start;
-        end
-        default: begin
-          echo_tready <= state == EXPECT_HEADER0 && !stash_load && !stash_valid && admit_ok;
-        end
-      endcase
+      echo_tready <= ready_next;
       admission_held <= hold_request & ~image_open & ~close_view & (state_next == EXPECT_HEADER0 || state_next == DISCARD) & ~send;
     end
   end
@@ -377,6 +384,21 @@ module sif_distributor
   end
 
   assign idle = (state == EXPECT_HEADER0 || state == DISCARD) & credits_full & ~image_open & quiet_count == 3'd7;
+
+  // Stream throttled flag. The cycle without ready ahead of every header beat
+  // 0 is part of normal streaming, so only a beat that also waits in the next
+  // cycle sets the flag.
+  assign throttle = echo_tvalid & ~echo_tready & ~ready_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_throttled <= 1'b0;
+    end else if (error_clear) begin
+      stream_throttled <= throttle;
+    end else if (throttle) begin
+      stream_throttled <= 1'b1;
+    end
+  end
 
   // Error flag and abort counter
   always_ff @(posedge clk or negedge rst_n) begin

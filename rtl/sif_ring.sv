@@ -75,6 +75,10 @@ module sif_ring (
 
   assign ring_dout = busy | shifter[0];
 
+  // Condition of the status word's crossing: the core holds the word over the
+  // ring cycle that ends in its load.
+  assert property (@(posedge ring_clk) disable iff (!ring_rst_n) respond |-> status_word == $past(status_word));
+
   // Held request word
   sif_clock_gate request_gate (
     .clk         (ring_clk),

@@ -13,16 +13,10 @@ define antenna_lef
 	$(ANTENNA_LEF_CHECK) $(2) $@
 endef
 
-# Lane, from release 1.0's final database and abstract
+# Lane, from its final database and abstract
 $(ANTENNA_LANE_LEF): $(BUILD)/sif_lane/final.odb $(BUILD)/sif_lane/sif_lane.lef scripts/antenna_lef.py scripts/antenna_lef_check.py
 	$(call antenna_lef,$(word 1,$^),$(word 2,$^))
 
-# A top level from its own folder (build/sif_eco1/sif_antenna.lef)
-%/sif_antenna.lef: %/final.odb %/sif.lef scripts/antenna_lef.py scripts/antenna_lef_check.py
-	$(call antenna_lef,$*/final.odb,$*/sif.lef)
-
 antenna-lef-lane: $(ANTENNA_LANE_LEF)
 
-antenna-lef-eco1: $(BUILD)/sif_eco1/sif_antenna.lef
-
-.PHONY: antenna-lef-lane antenna-lef-eco1
+.PHONY: antenna-lef-lane

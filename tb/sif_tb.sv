@@ -114,6 +114,7 @@ module sif_tb;
 
   sif_tb_ring_host ring (
     .ring_clk  (ring_clk),
+    .cycle     (cycle),
     .ring_dout (ring_dout),
     .ring_din  (ring_din),
     .ring_en   (ring_en),
@@ -140,6 +141,8 @@ module sif_tb;
       fail("the image stream differs from the model or breaks its rules");
     if (ring.errors != 0)
       fail("the ring broke its protocol");
+    if (source.errors != 0)
+      fail("the echo source could not read its vectors");
     if (armed && core_reset_seen && !rst_n && echo_tready !== 1'b0)
       fail("echo_tready is not low during rst_n");
     if (armed && rst_n && echo_tready === 1'bx)
@@ -152,6 +155,132 @@ module sif_tb;
       fail("ring_dout is not 1 during ring_rst_n");
     ring_reset_seen <= !ring_rst_n;
   end
+
+  // Stream throttled (response bit 5), predicted at the ports. A beat that
+  // waits at an edge sets the flag only if echo_tready stays low after that
+  // edge, so each edge is judged at the next one. Index k of throttled_before
+  // counts the edges before edge k that set the flag.
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  longint throttled_before [$];
+  longint short_waits;
+  bit beat_waiting;
+  bit reset_low;
+
+  // Edges from which the flag counts again after rst_n or command 3, at the
+  // earliest and at the latest. The restart in effect for a capture at edge c
+  // is the last one from c or before.
+  typedef struct packed {
+    longint from;
+    longint earliest;
+    longint latest;
+  } restart_t;
+
+  restart_t restarts [$];
+
+  // The last judged response and its prediction
+  logic        response_throttled;
+  bit          predicted_low;
+  bit          predicted_high;
+  longint      capture_first;
+  longint      capture_last;
+
+  always @(posedge clk) begin
+    bit throttled;
+    throttled = beat_waiting && echo_tready === 1'b0;
+    if (beat_waiting && echo_tready === 1'b1)
+      short_waits++;
+    throttled_before.push_back((throttled_before.size() == 0 ? 0 : throttled_before[$]) + longint'(throttled));
+    beat_waiting = echo_tvalid === 1'b1 && echo_tready === 1'b0;
+
+    // The core synchronizer releases the distributor two edges after rst_n
+    // rises, so the flag can first be set at the third. One edge either side
+    // is allowed.
+    if (!rst_n) begin
+      if (!reset_low)
+        restarts.push_back('{from: cycle, earliest: NEVER, latest: NEVER});
+      restarts[$].earliest = cycle + 2;
+      restarts[$].latest = cycle + 4;
+    end
+    reset_low = !rst_n;
+    check_answers();
+  end
+
+  function automatic bit throttled_between(input longint first, input longint last);
+    longint judged;
+    judged = longint'(throttled_before.size()) - 1;
+    if (first < 0)
+      first = 0;
+    if (last > judged)
+      last = judged;
+    return last > first && throttled_before[last] != throttled_before[first];
+  endfunction
+
+  // Possible values of the flag just before edge capture
+  function automatic void flag_range(input longint capture, output bit low, output bit high);
+    restart_t restart;
+    restart = restarts[0];
+    foreach (restarts[index])
+      if (restarts[index].from <= capture)
+        restart = restarts[index];
+    low = throttled_between(restart.latest, capture);
+    high = throttled_between(restart.earliest, capture);
+  endfunction
+
+  // A response is captured before its answer and at most AT_ONCE ring cycles
+  // before it, since that bounds the whole of a status read
+  task automatic check_answers();
+    logic [95:0] request;
+    logic [95:0] response;
+    longint updated;
+    longint answered;
+    while (ring.next_answer(request, response, updated, answered)) begin
+      int position;
+      capture_last = answered;
+      capture_first = answered - longint'(AT_ONCE * RING_PERIOD / clk_period) - 2;
+      if (capture_first < updated)
+        capture_first = updated;
+      predicted_low = 1'b1;
+      predicted_high = 1'b0;
+      for (longint capture = capture_first; capture <= capture_last; capture++) begin
+        bit low;
+        bit high;
+        flag_range(capture, low, high);
+        predicted_low &= low;
+        predicted_high |= high;
+      end
+
+      response_throttled = response[5];
+      if ($isunknown(response_throttled) || predicted_low == predicted_high && response_throttled != predicted_low)
+        fail($sformatf("stream throttled reads %b in the response to command %0d, expected %0d from the stream since the last clear",
+                       response_throttled, request[1:0], predicted_low));
+
+      // Command 3 restarts the flag at its capture
+      if (request[1:0] == 2'd3) begin
+        position = restarts.size();
+        while (position > 0 && restarts[position - 1].from > capture_first)
+          position--;
+        restarts.insert(position, '{from: capture_first, earliest: capture_first, latest: capture_last});
+      end
+    end
+  endtask
+
+  // A response that a run relies on must read as expected, and the stream
+  // before it must leave no other value possible
+  task automatic expect_throttled(input bit expected, input string situation);
+    check_answers();
+    if (response_throttled !== expected)
+      fail($sformatf("%s: stream throttled reads %b, expected %0d", situation, response_throttled, expected));
+    if (predicted_low != expected || predicted_high != expected)
+      fail($sformatf("%s: the stream did not fix stream throttled at %0d", situation, expected));
+  endtask
+
+  // Every edge at which the last response may have been captured set the flag
+  task automatic expect_throttled_capture(input string situation);
+    check_answers();
+    if (throttled_before[capture_last + 1] - throttled_before[capture_first] != capture_last + 1 - capture_first)
+      fail($sformatf("%s: a beat did not wait at every edge from %0d to %0d", situation, capture_first, capture_last));
+  endtask
 
   // Resets
   task automatic power_on();
@@ -202,8 +331,8 @@ module sif_tb;
   endfunction
 
   function automatic string describe(input logic [95:0] status);
-    return $sformatf("done %0d running %0d error %0d idle %0d aborts %0d fails %05h images %0d views %0d last view %04h",
-                     status[1], status[2], status[3], status[4], status[15:8], status[33:16],
+    return $sformatf("done %0d running %0d error %0d idle %0d throttled %0d aborts %0d fails %05h images %0d views %0d last view %04h",
+                     status[1], status[2], status[3], status[4], status[5], status[15:8], status[33:16],
                      status[63:48], status[79:64], status[95:80]);
   endfunction
 
@@ -237,10 +366,13 @@ module sif_tb;
                      images_before + status_words[3], status_words[4]));
   endtask
 
+  logic [95:0] final_status;
+
   task automatic check_final(input string folder, input int views_before, input int images_before);
     logic [95:0] status;
     int busy;
     read_status(1'b0, status, busy);
+    final_status = status;
     $display("status %s", describe(status));
     check_counts(status, folder, views_before, images_before);
     if (!status[4])
@@ -310,6 +442,7 @@ module sif_tb;
     wait_images(1);
     $display("workload: image out %0d cycles after the last beat", sink.last_pixel[0] - source.accepted[source.count - 1]);
     check_final(folder, 0, 0);
+    expect_throttled(1'b1, "workload: header beats waited for credits");
 
     ping_intervals(0, source.count / PING_BEATS, measured, shortest, longest);
     if (measured < 24)
@@ -343,6 +476,8 @@ module sif_tb;
   task automatic run_saturate();
     string long_view;
     string close;
+    int pings;
+    longint waits;
     long_view = {CASES, "/saturate/long_view"};
     close = {CASES, "/saturate/close"};
     power_on();
@@ -350,14 +485,24 @@ module sif_tb;
     $readmemh({long_view, "/repeat.hex"}, repeat_words);
     source.load(long_view);
     sink.load(close);
+    pings = int'(repeat_words[0]) * source.count / PING_BEATS;
+    waits = short_waits;
     @(negedge clk);
     for (int round = 0; round < int'(repeat_words[0]); round++)
       source.play_all();
     source.load(close);
     source.play_all();
+    pings += source.count / PING_BEATS;
     wait_images(1);
-    $display("saturate: %0d pings in one view, image equal to the model", repeat_words[0] + source.count / PING_BEATS);
+    $display("saturate: %0d pings in one view, image equal to the model", pings);
     check_final(close, 0, 0);
+
+    // Back to back with free credits, every header beat 0 after the first
+    // meets the one cycle without ready, which must leave the flag clear
+    $display("saturate: %0d header beats waited one cycle", short_waits - waits);
+    if (short_waits - waits < longint'(pings - 1))
+      fail($sformatf("only %0d of %0d header beats met the cycle without ready", short_waits - waits, pings - 1));
+    expect_throttled(1'b0, "saturate: back-to-back pings with free credits");
   endtask
 
   task automatic run_framing();
@@ -476,6 +621,7 @@ module sif_tb;
       @(negedge clk);
     $display("backpressure: %0d images equal to the model after the release", sink.received);
     check_final(folder, 0, 0);
+    expect_throttled(1'b1, "backpressure: header beats waited for credits behind the held image port");
   endtask
 
   task automatic run_ring();
@@ -533,6 +679,7 @@ module sif_tb;
     $display("ring: status during traffic after %0d ring cycles: %s", busy, describe(status));
     if (busy > AT_ONCE || status[4])
       fail("a status read during traffic was not answered at once, or showed idle");
+    expect_throttled(1'b0, "ring: back-to-back pings before the write");
     read_config(second);
     ring.start(write_request());
     #(10 * clk_period);
@@ -542,6 +689,7 @@ module sif_tb;
              busy, describe(status));
     if (sink.received < 1 || status[63:48] != 1)
       fail("the write was served before the image of its view had left");
+    expect_throttled(1'b1, "ring: the next header waited for a write");
 
     // BIST during the second image
     while (source.sent < first_end + PING_BEATS)
@@ -559,9 +707,22 @@ module sif_tb;
     if (!status[2] || status[63:48] != 2 || sink.received < 2)
       fail("BIST start was served before the image had left, or BIST is not running");
     read_status(1'b0, status, busy);
-    $display("ring: during BIST: %s", describe(status));
+    $display("ring: during BIST after %0d ring cycles: %s", busy, describe(status));
     if (!status[2] || status[1])
       fail("BIST is not running after its start");
+    if (busy > AT_ONCE)
+      fail($sformatf("ring: a status read during BIST took %0d ring cycles", busy));
+
+    // Command 3 while a header waits for BIST answers with the flag set, and
+    // the wait at the capture edge sets it again
+    read_status(1'b1, status, busy);
+    $display("ring: command 3 during BIST: %s", describe(status));
+    expect_throttled(1'b1, "ring: command 3 during BIST");
+    expect_throttled_capture("ring: command 3 during BIST");
+    read_status(1'b0, status, busy);
+    expect_throttled(1'b1, "ring: status after command 3 during BIST");
+    if (!status[2])
+      fail("BIST ended before the status read after command 3");
 
     // A write during BIST waits for the run and the clear
     ring.command(write_request(), status, busy);
@@ -585,6 +746,13 @@ module sif_tb;
              source.accepted[second_end] - sink.last_pixel[1]);
     while (source.sent < source.count)
       @(negedge clk);
+
+    // Command 3 with no beat waiting clears the flag
+    read_status(1'b1, status, busy);
+    expect_throttled(1'b1, "ring: command 3 after BIST");
+    read_status(1'b0, status, busy);
+    expect_throttled(1'b0, "ring: status after command 3 with no beat waiting");
+
     read_config(at_idle);
     ring.start(write_request());
     #(4 * RING_PERIOD);
@@ -602,11 +770,17 @@ module sif_tb;
     sink.hold_low = 1'b0;
     ring.finish(status, busy);
     $display("ring: write behind a held image served after %0d ring cycles: %s", busy, describe(status));
+    expect_throttled(1'b1, "ring: a header waited for a write behind a held image");
     wait_images(4);
     if (source.accepted[0] <= sink.last_pixel[2])
       fail("the ping after the write was admitted before the held image had left");
     $display("ring: %0d images equal to the model, the last one on the grid written before it", sink.received);
     check_final(at_idle, 0, 0);
+
+    // Clear again ahead of the last BIST
+    read_status(1'b1, status, busy);
+    read_status(1'b0, status, busy);
+    expect_throttled(1'b0, "ring: status after command 3 before BIST");
 
     // BIST requested before a ping that is aborted with image_last runs
     // while the rest of that ping is being discarded. No beat may be taken
@@ -641,6 +815,7 @@ module sif_tb;
       fail("no discarded beat was offered during the BIST run");
     $display("ring: %0d discarded beats waited for BIST, %0d images equal to the model", waited, sink.received);
     check_final(bist_discard, 0, 0);
+    expect_throttled(1'b1, "ring: discarded beats waited for BIST");
   endtask
 
   task automatic run_reset_core();
@@ -648,8 +823,19 @@ module sif_tb;
     string cleared;
     string written;
     logic [95:0] status;
+    logic [95:0] previous;
+    logic [95:0] reference;
+    logic [95:0] held;
+    logic [95:0] held_base;
+    logic [95:0] fresh;
+    bit reference_fixed;
     int busy;
+    int held_count;
+    int fresh_count;
     longint released_at;
+    longint cut_at;
+    longint answered;
+    longint beyond;
     streaming = {CASES, "/reset_core/before_reset"};
     cleared = {CASES, "/reset_core/after_reset"};
     written = {CASES, "/reset_core/after_write"};
@@ -688,27 +874,106 @@ module sif_tb;
     $display("reset_core: first beat taken %0d cycles after rst_n", source.accepted[0] - released_at);
     wait_images(1);
     check_final(cleared, 0, 0);
+    expect_throttled(1'b1, "reset_core: a beat waited through the clear after rst_n");
 
-    // rst_n in each clk cycle of a status read
-    for (int offset = 0; offset <= 16; offset++) begin
+    // rst_n in each clk cycle of a status read, from the update to five ring
+    // cycles past its answer. An aborted ping ahead of each read puts the
+    // error flag and an abort count of 1 into the held word, and the reset
+    // clears both, so a new response after the clear (idle alone) never
+    // equals the held one, and neither survives a shift by one bit. The ping
+    // is the first of after_reset with tlast on its first sample beat.
+    source.load(cleared);
+    source.cut(3);
+    held_base = final_status;
+    fresh = 96'h10;
+    beyond = longint'($ceil(5 * RING_PERIOD / clk_period));
+    held_count = 0;
+    fresh_count = 0;
+    cut_at = 0;
+    answered = 0;
+    for (int offset = 0; cut_at - answered < beyond; offset++) begin
+      if (offset == 200)
+        fail("reset_core: the cut reads never reached five ring cycles past their answer");
+      source.play_all();
+
+      // The read that the cut one is judged against, with nothing between them
+      ring.issue(read_request(1'b0), previous, busy);
       fork
-        ring.start(read_request(1'b0));
+        begin
+          ring.start_behind(read_request(1'b0), reference);
+          check_answers();
+          reference_fixed = predicted_low == predicted_high;
+          held = held_base;
+          held[3] = 1'b1;
+          held[5] = predicted_low;
+          held[15:8] = 8'd1;
+          ring.finish(status, busy);
+        end
         begin
           wait (ring_upd);
           @(posedge ring_clk);
           @(negedge clk);
           repeat (offset) @(negedge clk);
+          cut_at = cycle;
           core_reset(4);
+          released_at = cycle;
         end
       join
-      ring.finish(status, busy);
-      if (status[79:64] != 0 && status[79:64] != 2 || status[63:48] != 0 && status[63:48] != 1)
-        fail($sformatf("status read cut by rst_n %0d cycles after ring_upd: %s", offset, describe(status)));
+      answered = ring.transfer.answered;
+      if (!reference_fixed)
+        fail($sformatf("reset_core: the stream left stream throttled open ahead of the read cut %0d cycles after ring_upd",
+                       offset));
+      if (reference !== held)
+        fail($sformatf("reset_core: status ahead of the read cut %0d cycles after ring_upd is %s, expected %s",
+                       offset, describe(reference), describe(held)));
+
+      // The held response, or a new one that waited for the clear
+      if (status === held) begin
+        held_count++;
+      end else if (status === fresh) begin
+        fresh_count++;
+        if (answered - released_at < CLEAR_CYCLES)
+          fail($sformatf("reset_core: the read cut by rst_n %0d cycles after ring_upd was served again %0d cycles after the release, before the clear",
+                         offset, answered - released_at));
+      end else begin
+        fail($sformatf("reset_core: the read cut by rst_n %0d cycles after ring_upd answers %024h (%s), neither the held response %024h nor a new one %024h",
+                       offset, status, describe(status), held, fresh));
+      end
+      $display("reset_core: rst_n %0d cycles after ring_upd, answered %0d cycles after it: %s",
+               offset, answered - ring.transfer.updated, status === held ? "held response" : "new response");
+      held_base = fresh;
     end
+    if (held_count == 0 || fresh_count == 0)
+      fail($sformatf("reset_core: the cut reads gave %0d held and %0d new responses, so the cuts missed one side of the acknowledge",
+                     held_count, fresh_count));
     read_status(1'b0, status, busy);
-    if (status[79:64] != 0 || status[63:48] != 0 || status[3] || status[1])
+    if (status !== fresh)
       fail($sformatf("status after rst_n is %s", describe(status)));
-    $display("reset_core: status reads cut by rst_n in 17 cycles, all answered");
+    expect_throttled(1'b0, "reset_core: status after rst_n during status reads");
+    $display("reset_core: status reads cut by rst_n in %0d cycles, %0d held and %0d new responses",
+             held_count + fresh_count, held_count, fresh_count);
+
+    // A status read that arrives during rst_n is answered after the clear
+    source.play_all();
+    read_status(1'b0, status, busy);
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring.start(read_request(1'b0));
+    @(negedge clk);
+    rst_n = 1'b1;
+    released_at = cycle;
+    ring.finish(status, busy);
+    answered = ring.transfer.answered;
+    $display("reset_core: status read during rst_n answered %0d cycles after the release: %s",
+             answered - released_at, describe(status));
+    if (answered - released_at < CLEAR_CYCLES)
+      fail($sformatf("reset_core: a status read during rst_n was answered %0d cycles after the release, before the clear",
+                     answered - released_at));
+    if (answered - released_at > CLEAR_CYCLES + ADMIT_MARGIN)
+      fail($sformatf("reset_core: a status read during rst_n was answered %0d cycles after the release, long after the clear",
+                     answered - released_at));
+    if (status !== fresh)
+      fail($sformatf("reset_core: a status read during rst_n answers %s, expected %s", describe(status), describe(fresh)));
 
     // A write cut by rst_n is served once the core leaves reset
     read_config(written);
@@ -724,6 +989,37 @@ module sif_tb;
     ring.finish(status, busy);
     $display("reset_core: write cut by rst_n served after %0d ring cycles", busy);
     run_phase(written, 0, 0);
+
+    // The same write shifted in during rst_n, and header beat 0 offered from
+    // the first cycle after it and held through the clear. The write must be
+    // served first, so the image uses its grid and not the zero one, on
+    // which every pixel of after_write differs.
+    read_config(written);
+    source.load(written);
+    sink.load(written);
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring.start(write_request());
+    @(negedge clk);
+    rst_n = 1'b1;
+    released_at = cycle;
+    fork
+      source.play_all();
+      ring.finish(status, busy);
+    join
+    answered = ring.transfer.answered;
+    $display("reset_core: write during rst_n answered %0d cycles after the release, header beat 0 taken after %0d",
+             answered - released_at, source.accepted[0] - released_at);
+    if (answered - released_at < CLEAR_CYCLES)
+      fail("reset_core: a write during rst_n was served before the clear");
+    if (answered > source.accepted[0] + longint'(AT_ONCE * RING_PERIOD / clk_period))
+      fail("reset_core: the ping that waited through the clear was admitted ahead of the write during rst_n");
+    if (status[79:64] != 0 || status[63:48] != 0)
+      fail($sformatf("reset_core: the write during rst_n answers %s, after a view", describe(status)));
+    expect_throttled(1'b1, "reset_core: header beat 0 waited through the clear behind a write");
+    wait_images(sink.expected_images);
+    $display("reset_core: %s: %0d images equal to the model on the written grid", written, sink.received);
+    check_final(written, 0, 0);
   endtask
 
   task automatic run_reset_ring();
@@ -738,6 +1034,7 @@ module sif_tb;
     int current;
     int images;
     bit error_flag;
+    longint set_before;
     config_a = {CASES, "/reset_ring/config_a"};
     config_b = {CASES, "/reset_ring/config_b"};
     traffic = {CASES, "/reset_ring/traffic"};
@@ -816,9 +1113,14 @@ module sif_tb;
       error_flag = 1'b1;
     end
 
-    // Known configuration, and traffic across several ring resets
+    // Known configuration, then BIST with the first header waiting, so that
+    // stream throttled is set before the traffic runs across several ring
+    // resets
     read_status(1'b1, status, busy);
     configure(traffic);
+    ring.command(96'd2, status, busy);
+    if (!status[2])
+      fail($sformatf("BIST is not running after its start: %s", describe(status)));
     source.load(traffic);
     sink.load(traffic);
     fork
@@ -827,6 +1129,9 @@ module sif_tb;
         source.play_all();
       end
       begin
+        while (source.sent == 0)
+          @(negedge clk);
+        set_before = throttled_before[$];
         for (int offset = 0; offset < 4; offset++) begin
           fork
             ring.start(read_request(1'b0));
@@ -844,11 +1149,17 @@ module sif_tb;
     wait_images(sink.expected_images);
     $display("reset_ring: traffic across four ring resets gives the model's image");
     check_final(traffic, images, images);
+    expect_throttled(1'b1, "reset_ring: status after ring_rst_n during status reads");
+    if (throttled_before[capture_last] != set_before)
+      fail("a beat waited after the first ring reset, so the run cannot show that ring_rst_n keeps the flag");
   endtask
 
   task automatic run_reset_both();
     string folder;
     real start;
+    logic [95:0] status;
+    int busy;
+    longint released_at;
     folder = {CASES, "/reset_both/survey"};
 
     // Random inputs with neither reset ever asserted
@@ -873,6 +1184,7 @@ module sif_tb;
       begin
         #(4 * clk_period - 0.5);
         rst_n = 1'b1;
+        released_at = cycle;
       end
       begin
         #(4 * RING_PERIOD - 0.5);
@@ -880,6 +1192,16 @@ module sif_tb;
       end
     join
     $display("reset_both: both resets at %0.2f ns after random inputs", 300 * clk_period + start);
+
+    // The first status read, shifted in at once, waits for the clear and
+    // shows the block as rst_n leaves it
+    read_status(1'b0, status, busy);
+    $display("reset_both: first status read answered %0d cycles after rst_n: %s",
+             ring.transfer.answered - released_at, describe(status));
+    if (ring.transfer.answered - released_at < CLEAR_CYCLES)
+      fail("reset_both: the first status read was answered before the clear");
+    if (status !== 96'h10)
+      fail($sformatf("reset_both: status after both resets is %s", describe(status)));
     sink.ready_percent = 75;
     configure(folder);
     run_phase(folder, 0, 0);
@@ -962,6 +1284,8 @@ module sif_tb;
       polls++;
       if (polls > 40)
         fail($sformatf("%s: BIST never set done: %s", label, describe(status)));
+      if (busy > AT_ONCE)
+        fail($sformatf("%s: a status read polling for done took %0d ring cycles", label, busy));
     end
     $display("bist_fault: %s: %s", label, describe(status));
     if (status[2] || status[33:16] != expected)
@@ -970,6 +1294,9 @@ module sif_tb;
 
   // Fail bit 4L + m for lane L and macro m, 16 and 17 for the images
   task automatic run_bist_fault();
+    logic [95:0] status;
+    int busy;
+    longint served;
     power_on();
 
     // A stuck bit, found by every read of its word
@@ -996,6 +1323,20 @@ module sif_tb;
     // With the faults gone every fail bit must clear
     sif_tb_faults::clear();
     run_bist("no fault", 18'h00000);
+
+    // A status read whose update falls about 130 cycles into the clear after
+    // BIST, which drops the distributor's cleared flag again, must still be
+    // answered at once, with done set and the block not yet idle
+    ring.command(96'd2, status, busy);
+    served = ring.transfer.answered;
+    while (cycle < served + BIST_CYCLES + CLEAR_CYCLES / 4 - longint'(96 * RING_PERIOD / clk_period))
+      @(negedge clk);
+    read_status(1'b0, status, busy);
+    $display("bist_fault: status read in the clear after BIST answered after %0d ring cycles: %s", busy, describe(status));
+    if (busy > AT_ONCE)
+      fail($sformatf("bist_fault: a status read in the clear after BIST took %0d ring cycles", busy));
+    if (!status[1] || status[2] || status[4])
+      fail($sformatf("bist_fault: the status read did not fall into the clear after BIST: %s", describe(status)));
   endtask
 
   // Test selection
@@ -1007,6 +1348,11 @@ module sif_tb;
     armed = 1'b0;
     core_reset_seen = 1'b0;
     ring_reset_seen = 1'b0;
+    short_waits = 0;
+    beat_waiting = 1'b0;
+    reset_low = 1'b0;
+    response_throttled = 1'bx;
+    restarts.push_back('{from: 0, earliest: 0, latest: NEVER});
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     if (!$value$plusargs("test=%s", test))
@@ -1016,6 +1362,7 @@ module sif_tb;
     case (test)
       "workload": watchdog_us = 600;
       "reset_ring": watchdog_us = 1500;
+      "reset_core": watchdog_us = 2000;
       "saturate": watchdog_us = 1000;
       default: watchdog_us = 800;
     endcase
@@ -1041,6 +1388,7 @@ module sif_tb;
       "reset_busy": run_reset_busy();
       default: fail($sformatf("no test is named %s", test));
     endcase
+    check_answers();
     $display("BENCH PASS");
     $finish;
   end

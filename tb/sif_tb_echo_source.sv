@@ -19,6 +19,7 @@ module sif_tb_echo_source (
   longint accepted [0:MAX_BEATS-1];
   int count;
   int sent;
+  int errors;
   int hold_beat;
   bit released;
   bit halt;
@@ -35,6 +36,7 @@ module sif_tb_echo_source (
     echo_tuser = 1'b0;
     count = 0;
     sent = 0;
+    errors = 0;
     hold_beat = -1;
     released = 1'b0;
   end
@@ -52,8 +54,10 @@ module sif_tb_echo_source (
     file[0] = '0;
     $readmemh({folder, "/stream.hex"}, file);
     beats_in_file = int'(file[0]);
-    if (beats_in_file <= 0 || count + beats_in_file > MAX_BEATS)
+    if (beats_in_file <= 0 || count + beats_in_file > MAX_BEATS) begin
+      errors++;
       $display("echo source: %s/stream.hex holds %0d beats, which do not fit", folder, beats_in_file);
+    end
     for (int index = 0; index < beats_in_file && count < MAX_BEATS; index++) begin
       beats[count] = file[index + 1];
       count++;
@@ -63,6 +67,13 @@ module sif_tb_echo_source (
   task automatic load(input string folder);
     clear();
     append(folder);
+  endtask
+
+  // Keeps the first beats and sets tlast on the last of them, so that a ping
+  // cut inside its samples is aborted
+  task automatic cut(input int kept);
+    count = kept;
+    beats[kept - 1][128] = 1'b1;
   endtask
 
   // Playback, called at a falling edge of clk

@@ -3,6 +3,7 @@
 
 module sif_tb_ring_host (
   input  logic ring_clk,
+  input  longint cycle,
   input  logic ring_dout,
   output logic ring_din,
   output logic ring_en,
@@ -16,6 +17,18 @@ module sif_tb_ring_host (
   int errors;
   bit pending;
   longint update_time;
+
+  // Every answered request, with the clk cycles of its update and of its
+  // answer, for the bench to judge the response
+  typedef struct packed {
+    logic [WORD-1:0] request;
+    logic [WORD-1:0] response;
+    longint updated;
+    longint answered;
+  } transfer_t;
+
+  transfer_t transfer;
+  transfer_t answers [$];
 
   initial begin
     ring_din = 1'b0;
@@ -81,6 +94,7 @@ module sif_tb_ring_host (
     ring_din = 1'b1;
     @(posedge ring_clk);
     update_time = $time;
+    transfer.updated = cycle;
     @(negedge ring_clk);
     ring_upd = 1'b0;
     ring_en = 1'b0;
@@ -94,14 +108,40 @@ module sif_tb_ring_host (
     int waited;
     wait_ready(waited);
     shift(request, previous);
-    if (!pending)
+    if (pending)
+      keep(previous);
+    else
       previous = 'x;
+    transfer.request = request;
     update();
     if (ring_dout !== 1'b1)
       error("ring_dout is not busy in the cycle after ring_upd");
     wait_ready(busy);
+    served();
+  endtask
+
+  task automatic served();
+    transfer.answered = cycle;
     pending = 1'b1;
   endtask
+
+  task automatic keep(input logic [WORD-1:0] response);
+    transfer.response = response;
+    answers.push_back(transfer);
+  endtask
+
+  function automatic bit next_answer(output logic [WORD-1:0] request, output logic [WORD-1:0] response,
+                                     output longint updated, output longint answered);
+    transfer_t oldest;
+    if (answers.size() == 0)
+      return 1'b0;
+    oldest = answers.pop_front();
+    request = oldest.request;
+    response = oldest.response;
+    updated = oldest.updated;
+    answered = oldest.answered;
+    return 1'b1;
+  endfunction
 
   task automatic collect(output logic [WORD-1:0] response);
     logic [WORD-1:0] unused;
@@ -109,6 +149,7 @@ module sif_tb_ring_host (
     if (!pending)
       error("no response waits in the ring");
     shift(unused, response);
+    keep(response);
     pending = 1'b0;
     if (response[0] !== 1'b0)
       error("bit 0 of a response is not 0");
@@ -121,20 +162,30 @@ module sif_tb_ring_host (
     collect(response);
   endtask
 
-  // A request that is shifted in and started, with no wait for its end
-  task automatic start(input logic [WORD-1:0] request);
-    logic [WORD-1:0] previous;
+  // A request that is shifted in and started, with no wait for its end.
+  // A response that waits in the ring is read out on the way and kept.
+  task automatic start_behind(input logic [WORD-1:0] request, output logic [WORD-1:0] previous);
     int waited;
     wait_ready(waited);
     shift(request, previous);
+    if (pending)
+      keep(previous);
+    else
+      previous = 'x;
+    transfer.request = request;
     update();
     pending = 1'b0;
+  endtask
+
+  task automatic start(input logic [WORD-1:0] request);
+    logic [WORD-1:0] previous;
+    start_behind(request, previous);
   endtask
 
   // The end of a transfer that start began
   task automatic finish(output logic [WORD-1:0] response, output int busy);
     wait_ready(busy);
-    pending = 1'b1;
+    served();
     collect(response);
   endtask
 
@@ -156,7 +207,7 @@ module sif_tb_ring_host (
     ring_en = 1'b0;
     ring_din = 1'b0;
     ring_upd = 1'b0;
-    pending = 1'b1;
+    served();
     collect(response);
   endtask
 

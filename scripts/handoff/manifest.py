@@ -54,8 +54,7 @@ def mode_constraints(root, config):
 
 # A file that a run read must be the file that it read. Sign-off names the
 # files of a level by their place in build/, so a level's folder stands for
-# build/LEVEL whatever it is called here. For the top, LEVEL is its sign-off
-# level (sif_eco1 in release 1.1).
+# build/LEVEL whatever it is called here.
 def check_against_runs(key, sha, runs, origin):
     readers = []
     for run in runs:

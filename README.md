@@ -92,82 +92,25 @@ is set inside each lane, on the accumulator's carry from `sum_i[0]` to
 flat spread (0.664 ns against 0.7) runs from the image store's BIST flops at
 2.854 ns to lane 0's ingress flops at 3.518 ns.
 
-## Release 1.1
+## Releases 1.0 to 1.2
 
-The patch `eco/1_rtl.patch` adds the flag and the status bit to a copy of the
-RTL, and `eco/2_bench.patch` the testbench's checks of bit 5. The ECO stage
-(`make eco1-gds`, `eco/eco.mk`) synthesizes the patched RTL, copies the new
-registers' fan-in cones onto spare cells of the west strip, routes the changed
-nets on Metal1 to Metal4 with every other net held, and writes
-`build/sif_eco1/spares_used.txt`. Its record is `runs/sif_eco1.rst`.
+The branch now builds release 2.0, a 125 MHz speed grade, from release 1.2's
+function: the RTL holds releases 1.1's and 1.2's changes (response bit 5 and
+the qualified serve after `rst_n`, with the ring's assertion), the reference
+model holds release 1.1's change, and `tb/` and `tests/cases/` hold release
+1.2's testbench and vectors. The ECO levels `sif_eco1` and `sif_eco2`, their
+patches, checks and hand-off rules have left the branch. Each earlier
+release is rebuilt from its own commit, on a fresh clone with `build/`
+linked to an empty folder:
 
-Figures are from the release run of commit 0e06658 (`runs/release_1.1.rst`):
-`signoff run signoff/sif_eco1.toml --release` (SIGNOFF PASS, 32 checks) and
-`make checks-eco1` on that run's outputs. They equal, figure for figure, those
-of the `--record` run on release 1.0's build folder that wrote the
-`sif_eco1` rows in `runs/signoff.csv`. Slack figures are the worst over the
-func, shift and bist modes, and TNS is 0 everywhere.
+| release | commit | what it is | rebuild | record |
+|---|---|---|---|---|
+| 1.0 | 131d827 | both levels at 115 MHz | `make -j 2 signoff SIGNOFF_ARGS=--release`, then `make handoff` | `runs/release_1.0.rst` |
+| 1.1 | 0e06658 | response bit 5, metal-only ECO on 1.0's top (`sif_eco1`) | `make -j 2 signoff SIGNOFF_ARGS=--release`, then `make eco1-views build/sif_eco1/sif_antenna.lef handoff-1.1` | `runs/release_1.1.rst`, `runs/sif_eco1.rst` |
+| 1.2 | e7d9c7a | serve qualified after `rst_n`, metal-only ECO on 1.1's top (`sif_eco2`) | `make -j 2 signoff SIGNOFF_ARGS=--release`, then `make eco2-views build/sif_eco2/sif_antenna.lef handoff-1.2` | `runs/release_1.2.rst`, `runs/sif_eco2.rst` |
 
-| target | specification | release 1.1 top (`sif_eco1`) |
-|---|---|---|
-| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.025 ns slow, +1.907 ns typical, +2.869 ns fast (func and bist, on the flag's D input); shift +2.457 / +4.485 / +5.647 ns (recovery from `rst_n`) |
-| hold | slow and fast corners | +0.129 ns slow, +0.050 ns typical, +0.006 ns fast (the scan hop between the two new flops) |
-| flat timing, both levels | | setup +0.025 ns, hold +0.006 ns |
-| insertion and skew | 5.1 ns, 0.7 ns | 3.518 ns, spread 0.664 ns (both new flops among the sinks); `ring_clk` 1.536 ns, 0.032 ns |
-| metal-only | no cell added, removed, moved or resized; base layers, Metal5 and above held | `frozen` passes, 0 cells in each goal, 35 nets rerouted |
-| masks | as few as the change allows | Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4 (`scripts/gds_layers_diff.py`) |
-| spares | at least 1.5% unused, every flop within 150 um | 8 used (`build/sif_eco1/spares_used.txt`), 3.13% left, farthest flop 120.8 um |
-| scan | every chain shifts | 10 chains, 15,281 flops, chain 9 of 610 |
-| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0, with the lane's inputs judged from its annotated LEF |
-| IR drop, power | 0.8%, workload at typical | 0.30%, 198.16 mW |
-| decap, TopMetal2 | 3%, 5 um | 29.85%, 5.000 um |
-| memory BIST, X check | netlist BIST, no unknown control output | 19 runs pass on the ECO's netlist with 1.0's lanes, BIST_EN 5,124 cycles at every macro; X check passes on the patched RTL |
-
-The margins left are thin in two places, both on the new logic. Setup
-(+0.025 ns) ends at the flag's D input, whose last gate reads the ready
-register's D input, a path that release 1.0 already met by only 0.13 ns.
-Hold (+0.006 ns at fast) is the scan hop from the flag to the status flop,
-which sit side by side on different clock trees.
-
-## Release 1.2
-
-The patch `eco/release_1.2/1_rtl.patch` adds the flag `serve_ready` to
-`sif_config` and qualifies the serve with it, and an assertion in `sif_ring`
-that the held status word does not change over the ring cycle that ends in
-its load. `eco/release_1.2/2_bench.patch` adds the testbench's checks: reads
-cut by `rst_n` at every `clk` offset, judged on all 96 bits, reads during the
-reset and during BIST, and a write during the reset served before the first
-ping. Make applies release 1.1's patches and then these to a copy of the
-sources. The ECO stage (`make eco2-gds`, `eco/eco2.mk`) works from release
-1.1's final top and patched synthesis; `eco/qualify.py` finds the four pins
-that move onto the qualified serve. Its record is `runs/sif_eco2.rst`.
-
-Figures are from the release run of commit e7d9c7a (`runs/release_1.2.rst`):
-`signoff run signoff/sif_eco2.toml --release` (SIGNOFF PASS, 32 checks) and
-release 1.2's own checks on that run's outputs. They equal, figure for
-figure, those of the `--record` run on release 1.1's build folder that wrote
-the `sif_eco2` rows in `runs/signoff.csv`. Slack figures are the worst over the func, shift and bist modes, and
-TNS is 0 everywhere.
-
-| target | specification | release 1.2 top (`sif_eco2`) |
-|---|---|---|
-| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.032 ns slow, +1.907 ns typical, +2.869 ns fast (func and bist, release 1.1's flag input); shift +2.459 / +4.485 / +5.647 ns |
-| hold | slow and fast corners | +0.139 ns slow, +0.057 ns typical, +0.010 ns fast (release 1.1's scan hop) |
-| flat timing, both levels | | setup +0.032 ns, hold +0.010 ns; shift setup +0.898 ns |
-| insertion and skew | 5.1 ns, 0.7 ns | 3.518 ns, spread 0.664 ns (the three ECO flops among the sinks); `ring_clk` 1.536 ns, 0.032 ns |
-| metal-only | no cell added, removed, moved or resized; base layers, Metal5 and above held against release 1.1 | `frozen` passes, 0 cells in each goal, 17 nets rerouted |
-| masks | as few as the change allows | Metal1 to Metal4, Via1 to Via3, fill of Metal2 to Metal4, against release 1.1 and against release 1.0 |
-| spares | at least 1.5% unused, every flop within 150 um | 5 more used (13 in `build/sif_eco2/spares_used.txt`), 3.11% left, farthest flop 120.8 um |
-| scan | every chain shifts | 10 chains, 15,282 flops, chain 9 of 611 |
-| DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 |
-| IR drop, power | 0.8%, workload at typical | 0.30%, 198.17 mW |
-| decap, TopMetal2 | 3%, 5 um | 29.85%, 5.000 um |
-| memory BIST, X check | netlist BIST, no unknown control output | 19 runs pass on the ECO's netlist with 1.0's lanes; X check passes on the patched RTL |
-
-The worst setup and hold paths are still release 1.1's. The new flop shares
-the `clk` leaf of release 1.1's flag, whose clock now arrives 7 ps later
-(`scripts/clock_nets.tcl`). That adds 7.6 ps to the flag's setup margin and
-4.1 ps to the hold of the scan hop that the flag launches.
+The release runs took 2 h 53 min (1.1) and 3 h 57 min (1.2) on this
+machine.
 
 ## Release, closed and open items
 
@@ -264,8 +207,7 @@ The test command is
     make ci
 
 (`.ci/run` calls it after checking the tools). It runs the function checks of
-both levels and of the patched sources of releases 1.1 and 1.2
-(`signoff run --only lock,design,bench,coverage,mutants`), the
+both levels (`signoff run --only lock,design,bench,coverage,mutants`), the
 lane through placement with its constraint, macro, supply, floorplan and scan
 checks, `signoff run --early` on the placed lane and on the synthesized top,
 and the four-state X check.
@@ -283,39 +225,14 @@ BIST on both final netlists and the X check). Every part runs whatever
 another gave, and the target fails if any of them fails.
 `SIGNOFF_ARGS=--record` or `--release` is passed to every run (the command
 takes the two only in separate runs), and
-`SIGNOFF_JOBS` (default 4) gives each run its cores. On this machine the
-whole invocation, both ECOs and their sign-off included, took 3 h 57 min
-from an empty build folder with the default four jobs a run, and 3 h 29 min
-in the first release run of release 1.2 (`runs/release_1.2.rst`).
-
-`make eco2-gds` and `make eco2-views` build release 1.2's top on release
-1.1's final top in the same way (`eco/eco2.mk`), and `make -j 2 signoff`
-runs `signoff run` on `sif_eco2` after `sif_eco1`, then its own checks
-(`scripts/checks_eco2.mk`: the checks of release 1.1 with chain 9 at 611, the
-rerouted clock nets against release 1.1, both mask lists, and the release
-1.0 and 1.1 files against release 1.1's recorded digests). CI runs the
-function checks of `sif_eco2` too. `make handoff-1.2` builds release 1.2's
-set into `build/handoff_1.2/` after `make eco2-views
-build/sif_eco2/sif_antenna.lef`.
-
-`make eco1-gds` and `make eco1-views` build release 1.1's top on release
-1.0's final top (`eco/eco.mk`): the patched sources in `build/sif_eco1/src`,
-their synthesis, the ECO's plan, edit and routing, the antenna jumper, fill
-and stream. `make -j 2 signoff` includes them: the ECO's flow runs beside the
-top's sign-off, then `signoff run` on `sif_eco1`, then its own checks
-(`scripts/checks_eco1.mk`, with the mask list and the layer-difference
-script's own test). CI runs the function checks of `sif_eco1` on the patched
-sources beside those of both levels.
+`SIGNOFF_JOBS` (default 4) gives each run its cores.
 
 `make handoff` collects the set that the chip receives into `build/handoff/`
 (filled GDS, LEF, Liberty and SPEF of each corner, netlists of both levels,
 the top's SDC by mode) with a manifest of digests, the commit and the
 sign-off runs, and reads each view back with the tool that uses it. It stops
 if a view differs from what sign-off read. `doc/integration.rst` describes
-the block for the chip. `make handoff-1.1` builds release 1.1's set into
-`build/handoff_1.1/` from `build/sif_eco1` and the `sif_eco1` run, with the
-lane's set unchanged and both LEFs carrying antenna data; it takes the views
-as they are, so `make eco1-views build/sif_eco1/sif_antenna.lef` comes first.
+the block for the chip.
 
 ## Layout of the repository
 
@@ -327,7 +244,6 @@ as they are, so `make eco1-views build/sif_eco1/sif_antenna.lef` comes first.
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `eco/` | releases 1.1 and 1.2 (`eco/release_1.2/`): the RTL and testbench patches and the ECO stage's scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, design review and integration notes |
