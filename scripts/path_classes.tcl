@@ -1,0 +1,90 @@
+# Worst setup slack of each path class at the slow corner, on a placed or routed database
+source flow/open.tcl
+open_design $::env(INPUT) 0
+foreach file $::env(SDC) {
+  read_sdc $file
+}
+if {[info exists ::env(SPEF)]} {
+  read_spef -corner slow $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set period [get_property [get_clocks clk] period]
+set failures {}
+
+# Worst path of a class, as slack, start and end; empty if none
+proc worst_setup {args} {
+  set worst {}
+  foreach path_end [find_timing_paths {*}$args -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+    set slack [$path_end slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set path [$path_end path]
+      set worst [list $slack [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+    }
+  }
+  return $worst
+}
+
+proc report_class {name args} {
+  global failures period
+  set worst [worst_setup {*}$args]
+  if {![llength $worst]} {
+    lappend failures "no timed path in class $name"
+    return
+  }
+  lassign $worst slack start end
+  set slack [expr {1e9 * $slack}]
+  puts [format "class %-12s %7.3f ns %6.1f%% of the period  %s -> %s" $name $slack [expr {100.0 * $slack / $period}] $start $end]
+}
+
+proc cell_pins {patterns direction} {
+  set pins {}
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet $pattern] {
+      if {[get_property $pin direction] eq $direction} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+puts [format "period %.3f ns" $period]
+set core_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+switch $level {
+  sif_lane {
+    # Accumulate step: into port A of both accumulators and the sum registers
+    set accumulate_ends [concat [get_pins -quiet {accumulate/i_bank.macro/A_DIN* accumulate/q_bank.macro/A_DIN*}] [get_pins -quiet accumulate/sum_*/D]]
+    report_class accumulate -to $accumulate_ends
+
+    # Macro read: read data into the registers at the read pins
+    report_class macro_read -from [get_cells -quiet *_bank.macro] -to [get_pins -quiet *_bank.b_data*/D]
+
+    # Lane ports: chain hops and the south corridor
+    report_class ports_in -from $core_inputs
+    report_class ports_out -to [all_outputs]
+  }
+  sif {
+    # Echo handshake: from the late echo inputs
+    report_class echo -from [get_ports {echo_tvalid echo_tuser echo_tlast}]
+
+    # Image loop: from the image store's read to its write, the weight and
+    # square sums of the combiner beside it
+    report_class image_loop -from [get_cells {u_combiner/read_pick* u_image_out/*}] -to [cell_pins {u_image_out/*/*} input]
+    report_class combiner -to [cell_pins {u_combiner/*/*} input]
+
+    # Corridor: into and out of the lanes
+    report_class to_lanes -to [get_pins u_lane*/*]
+    report_class from_lanes -from [get_pins u_lane*/*]
+  }
+}
+report_class all
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL path_classes: $failure"
+  }
+  exit 1
+}
+puts "PASS path_classes: [get_property [get_clocks clk] period] ns"
