@@ -103,3 +103,9 @@ sources.VDD = [["TopMetal2", 685.80, 1573.68], ["TopMetal2", 3544.68, 1573.68], 
                ["TopMetal2", 2115.24, 13.92], ["TopMetal2", 4923.72, 13.92]]
 sources.VSS = [["TopMetal2", 2090.04, 1573.68], ["TopMetal2", 4948.92, 1573.68],
                ["TopMetal2", 711.00, 13.92], ["TopMetal2", 3519.48, 13.92], ["TopMetal2", 6327.96, 13.92]]
+
+# Release 2.0's speed grade: clk at 8.000 ns (125 MHz) in func and bist,
+# inside the specification's 8.695 ns bound
+[[goal]]
+figure = "period_ns"
+max = 8.0

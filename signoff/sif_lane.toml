@@ -77,3 +77,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by a scan flop and stitches the chains after synthesis, so the RTL only declares the scan ports and ties the outputs low"
+
+# Release 2.0's speed grade: clk at 8.000 ns (125 MHz) in func and bist,
+# inside the specification's 8.695 ns bound
+[[goal]]
+figure = "period_ns"
+max = 8.0

@@ -2,7 +2,9 @@
 
 # A ring update reaches the core as a held request word under a level request
 # that is synchronized into clk. Only the word's skew against the request needs
-# a bound, and it must stay under one core period.
+# a bound. The synchronizer's second stage sees the request at least one whole
+# core period after its first stage can, so a skew of up to one period (8.0 ns
+# at 125 MHz) still leaves the word settled when the core reads it.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 

@@ -1,5 +1,5 @@
 # sif implementation constraints
-set clk_period 8.695
+set clk_period 8.000
 set scan_shift 0
 
 # scan_en and scan_mode are left free, unlike in every sign-off mode, so that

@@ -1,5 +1,5 @@
 # sif_lane, memory BIST at 115 MHz
-set clk_period 8.695
+set clk_period 8.000
 set scan_shift 0
 
 # BIST runs in normal operation with scan idle, as in func.

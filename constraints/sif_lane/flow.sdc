@@ -1,5 +1,5 @@
 # sif_lane implementation constraints
-set clk_period 8.695
+set clk_period 8.000
 set scan_shift 0
 
 # scan_en, scan_mode and bist_en are left free, unlike in func and bist, so
@@ -12,7 +12,7 @@ source $constraints/io.sdc
 # Scan controls
 # scan_en and scan_mode are static in every sign-off mode: held by case
 # analysis in func and bist, and held at 1 for the whole shift at 40 ns. Their
-# setup is therefore relaxed to four periods (34.8 ns, inside one shift
+# setup is therefore relaxed to four periods (32.0 ns, inside one shift
 # period), so that repair does not size the scan enable and reset bypass
 # trees for a transition that never happens at speed. The hold check stays
 # at the launch edge, so the shift paths still get hold repair.

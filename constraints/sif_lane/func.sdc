@@ -1,5 +1,5 @@
 # sif_lane, functional mode
-set clk_period 8.695
+set clk_period 8.000
 set scan_shift 0
 
 # Scan is idle in normal operation. Holding the scan enable and the clock-gate

@@ -19,7 +19,7 @@ foreach corner {slow fast typ} {
 set synth(blackboxes) {sif_lane}
 set synth(blackbox_parameters) {sif_lane PHASE_ENTRIES}
 set synth(keep_hierarchy) {sif_distributor* sif_ring* sif_config* sif_bist* sif_combiner* sif_image_out*}
-set synth(period_ps) 8695
+set synth(period_ps) 8000
 set synth(abc_driver) sg13g2_buf_4
 set synth(abc_load_ff) 6.0
 

@@ -5,7 +5,7 @@ set settings(macros) {RM_IHPSG13_2P_512x32_c2_bm_bist}
 # synthesis
 set synth(blackboxes) {}
 set synth(keep_hierarchy) {sif_lane_*}
-set synth(period_ps) 8695
+set synth(period_ps) 8000
 set synth(abc_driver) sg13g2_buf_4
 set synth(abc_load_ff) 6.0
 
