@@ -15,10 +15,117 @@ open_design $::env(INPUT)
 set_dont_use $place(dont_use)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
+# Registers at the memory pins
+# A read takes most of the cycle, so the register that takes a memory's read
+# data sits in the nearest free row outside the keep-out at its DOUT pin. A
+# register that shares a net with a DIN pin (the accumulators' sums) goes
+# beside that pin the same way, since the adder then drives one spot. They
+# stay fixed through global placement, so that the logic gathers around them.
+proc memory_pin_registers {} {
+  global settings
+  set block [ord::get_db_block]
+  set placed {}
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $settings(macros) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || ![string match *_DOUT* $pin] && ![string match *_DIN* $pin]} {
+        continue
+      }
+      set flops {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [$other isInputSignal] && [[$other getMTerm] getName] eq "D"} {
+          lappend flops [$other getInst]
+        }
+      }
+      if {[llength $flops] != 1} {
+        continue
+      }
+      set flop [lindex $flops 0]
+      lassign [$iterm getAvgXY] found x y
+      set upward [expr {$y > ([$box yMin] + [$box yMax]) / 2}]
+      set spot [free_spot $taken $box $upward $x [[$flop getMaster] getWidth]]
+      if {![llength $spot]} {
+        error "no row beside [$inst getName]/$pin"
+      }
+      lassign $spot row_y spot_x orient
+      dict lappend taken $row_y [list $spot_x [expr {$spot_x + [[$flop getMaster] getWidth]}]]
+      $flop setOrient $orient
+      $flop setLocation $spot_x $row_y
+      $flop setPlacementStatus FIRM
+      lappend placed $flop
+    }
+  }
+  puts "registers at memory pins: [llength $placed]"
+  return $placed
+}
+
+# Nearest free site run for a cell of WIDTH in the rows beside a memory edge,
+# as row y, x and orientation
+proc free_spot {taken box upward x width} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$upward && [$row_box yMin] >= [$box yMax]} {
+      lappend rows [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+    } elseif {!$upward && [$row_box yMax] <= [$box yMin]} {
+      lappend rows [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+    }
+  }
+  set rows [lrange [lsort -integer -index 0 $rows] 0 3]
+  set best {}
+  foreach entry $rows {
+    lassign $entry distance row
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set row_y [$row_box yMin]
+    set origin [$row_box xMin]
+    set start [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+    for {set step 0} {$step < 12} {incr step} {
+      foreach sign {1 -1} {
+        set spot_x [expr {$start + $sign * $step * $site * 8}]
+        if {$spot_x < $origin || $spot_x + $width > [$row_box xMax]} {
+          continue
+        }
+        set free 1
+        if {[dict exists $taken $row_y]} {
+          foreach span [dict get $taken $row_y] {
+            if {$spot_x < [lindex $span 1] && $spot_x + $width > [lindex $span 0]} {
+              set free 0
+            }
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        set cost [expr {abs($spot_x + $width / 2 - $x) + $distance}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $row_y $spot_x [$row getOrient]]
+        }
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+set pin_registers [memory_pin_registers]
+
 # Global placement
 set placement_args [list -density $place(density) -skip_io]
 lappend placement_args [expr {$place(timing_driven) ? "-timing_driven" : "-disable_timing_driven"}]
 global_placement {*}$placement_args
+
+foreach flop $pin_registers {
+  $flop setPlacementStatus PLACED
+}
 
 # Fences serve global placement only. Repair buffers join no group, and the
 # legalizer keeps every other cell out of a fence (DPL-0036), so they go here.

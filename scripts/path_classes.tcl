@@ -1,8 +1,21 @@
 # Worst setup slack of each path class at the slow corner, on a placed or routed database
 source flow/open.tcl
 open_design $::env(INPUT) 0
+
+# Once the tree is built, clocks propagate and port budgets count from it
+set tree_built 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clknet_* [$net getName]]} {
+    set tree_built 1
+    break
+  }
+}
+set ::clock_tree_built $tree_built
 foreach file $::env(SDC) {
   read_sdc $file
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
 }
 if {[info exists ::env(SPEF)]} {
   read_spef -corner slow $::env(SPEF)
