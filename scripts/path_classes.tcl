@@ -33,7 +33,7 @@ proc worst_setup {args} {
     set slack [$path_end slack]
     if {![llength $worst] || $slack < [lindex $worst 0]} {
       set path [$path_end path]
-      set worst [list $slack [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+      set worst [list $slack [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]] [$path_end data_arrival_time]]
     }
   }
   return $worst
@@ -46,9 +46,9 @@ proc report_class {name args} {
     lappend failures "no timed path in class $name"
     return
   }
-  lassign $worst slack start end
+  lassign $worst slack start end arrival
   set slack [expr {1e9 * $slack}]
-  puts [format "class %-12s %7.3f ns %6.1f%% of the period  %s -> %s" $name $slack [expr {100.0 * $slack / $period}] $start $end]
+  puts [format "class %-12s %7.3f ns %6.1f%% of the period, arrival %6.3f ns  %s -> %s" $name $slack [expr {100.0 * $slack / $period}] [expr {1e9 * $arrival}] $start $end]
 }
 
 proc cell_pins {patterns direction} {
@@ -79,6 +79,9 @@ switch $level {
     report_class ports_out -to [all_outputs]
   }
   sif {
+    # Macro read: image read data into the registers at the read pins
+    report_class macro_read -from [get_cells -quiet u_image_out/*store.macro] -to [get_pins -quiet u_image_out/*store.q*/D]
+
     # Echo handshake: from the late echo inputs
     report_class echo -from [get_ports {echo_tvalid echo_tuser echo_tlast}]
 
@@ -87,9 +90,12 @@ switch $level {
     report_class image_loop -from [get_cells {u_combiner/read_pick* u_image_out/*}] -to [cell_pins {u_image_out/*/*} input]
     report_class combiner -to [cell_pins {u_combiner/*/*} input]
 
-    # Corridor: into and out of the lanes
-    report_class to_lanes -to [get_pins u_lane*/*]
-    report_class from_lanes -from [get_pins u_lane*/*]
+    # Corridor: the lanes' south pins, and the chain hops
+    set corridor_in {rst_n lane_id* drn_hold bist_en bist_wr bist_rd bist_addr* bist_wdata bist_expect bist_clear}
+    report_class corridor_in -to [get_pins [lmap pin $corridor_in {string cat u_lane*/ $pin}]]
+    report_class corridor_out -from [get_pins {u_lane*/ping_done u_lane*/bist_fail*}]
+    report_class hops_in -to [get_pins {u_lane*/ech_i_* u_lane*/drn_i_* u_lane*/scan_in*}]
+    report_class hops_out -from [get_pins {u_lane*/ech_o_* u_lane*/drn_o_* u_lane*/scan_out*}]
   }
 }
 report_class all
