@@ -58,6 +58,70 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "clock fanout: $fanout_splits buffers added"
 
+# Read registers no earlier than their memory
+# A read register clocked before its memory loses that time from the read,
+# which has under half a nanosecond to spare. Those that the tree clocks
+# earlier than their memory's read clock move behind one more buffer on
+# their leaf. The accumulate step then gives up that buffer's delay on the
+# bits concerned, which it can afford better than the read.
+proc read_clock_leads {} {
+  global settings
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set early [dict create]
+  set worst 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $settings(macros) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match *_DOUT* $pin]} {
+        continue
+      }
+      set macro_arrival [get_property [get_pins "[$inst getName]/[string index $pin 0]_CLK"] arrival_max_rise]
+      foreach other [$net getITerms] {
+        if {[[$other getMTerm] getName] ne "D"} {
+          continue
+        }
+        set register_clock [[$other getInst] findITerm CLK]
+        set lag [expr {[get_property [get_pins "[[$other getInst] getName]/CLK"] arrival_max_rise] - $macro_arrival}]
+        set worst [expr {min($worst, $lag)}]
+        if {$lag < 0} {
+          dict lappend early [[$register_clock getNet] getName] $register_clock
+        }
+      }
+    }
+  }
+  return [list $worst $early]
+}
+
+proc memory_read_clocks {} {
+  global cts
+  lassign [read_clock_leads] worst early
+  set added 0
+  dict for {leaf iterms} $early {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]]
+    insert_buffer -buffer_cell $cts(read_delay_buffer) -net [get_nets $leaf] -load_pins $pins \
+      -location $location -buffer_name memory_clock_$added -net_name memory_clock_net_$added
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    incr added
+  }
+  lassign [read_clock_leads] after
+  puts [format "read register clocks against their memory: %+.3f ns, %d leaves delayed, then %+.3f ns" $worst $added $after]
+}
+memory_read_clocks
+
 # Port budgets
 # The constraints are read again once the tree exists, so that every port
 # delay counts from the mean clock arrival at the registers.

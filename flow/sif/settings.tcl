@@ -156,6 +156,9 @@ set cts(trunk_step_um) 400.0
 set cts(balance_cells) {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8 sg13g2_buf_2}
 set cts(balance_tolerance_ns) 0.03
 set cts(cluster_size) 8
+# A read register that the tree clocks before its memory goes behind one
+# sg13g2_buf_2, about 0.1 ns at the slow corner.
+set cts(read_delay_buffer) sg13g2_buf_2
 set cts(cluster_diameter_um) 100
 set cts(buffer_distance_um) 200
 set cts(hold_margin_ns) 0.05
