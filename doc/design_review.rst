@@ -566,3 +566,90 @@ found no fault with ``ring_rst_n`` alone or both resets together, status
 reads during BIST, ordinary reads and throughput, the timing of the qualified
 request beside release 1.1's flag, the spare types, chain 9 at 611 flops and
 the spare share of about 3.1%.
+
+Release 2.0
+-----------
+
+The plan for the 125 MHz grade, an all-layer respin of both levels with
+release 1.2's function, was reviewed against release 1.x's RTL, constraints,
+run records and the kit's Liberty and LEF. Its faults are rows G1 to G5, and
+every fix is in the specification's section on release 2.0, the RTL or the
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The path from ``echo_tuser`` and ``echo_tvalid`` (3.5 ns input delay)
+       through the framing logic to the D input of the ``echo_tready``
+       register met by 0.13 ns at 8.695 ns, and release 1.2's worst path ends
+       at the throttle flag that reads that D input (+0.032 ns). At 8.000 ns
+       both miss by about 0.6 ns, and the ready register must see the current
+       beat, so no stage can be added.
+     - serious
+     - The next ready and flag values are formed from registered state for
+       each value of the late inputs, which pick one in the last gate beside
+       the west pins, within 3.88 ns.
+     - the top's trial placement at 8.000 ns with the echo class reported on
+       its own (``scripts/path_classes.tcl``), and the top's sign-off timing
+   * - G2
+     - The combiner reads the image at ``age[3]`` and writes at ``age[6]``,
+       on even and odd cycles. One added stage makes the distance 4, so with
+       every lane draining a write lands on another word's read and that
+       read is lost.
+     - serious
+     - Stages inside the loop from read to write go in pairs or before the
+       read, and registers are moved before any is added.
+     - the testbench's drain runs (``workload``, ``backpressure``,
+       ``footprint``) on the changed combiner, and sign-off's netlist runs
+   * - G3
+     - The lane's core holds 495,470 um² of cells at 55% beside its macros,
+       and release 1.0 used 490,534 um². Decap and spares are not counted,
+       the phase table cannot shrink without changing the images that the
+       held vectors check, and the macro hold cells stay. The plan had no
+       source for more cells.
+     - serious
+     - The grade may add about 4,900 um² to the lane, and registers are moved
+       before any is added. The trial projects the final cell area and
+       decides the grade (125 MHz, else one trial at 120 MHz, else the job
+       stops).
+     - the trial's synthesis and placement figures, and the utilization
+       check on the final lane
+   * - G4
+     - The carry-select adder and the late select that the plan named are in
+       release 1.0, whose signed-off worst path is the ahead path
+       ``sum_i[0]`` to ``sum_i[26]`` (flat +0.144 ns), not the path that the
+       plan cited. The macro's pins are spread over its 685 um edge, and
+       ``hazard`` and ``rotated_update`` each drive 128 mux inputs along it.
+     - serious
+     - Copies of those nets and of the addend's sign for each byte, sum
+       registers beside their ``A_DIN`` pins and a prefix carry in the low
+       and middle blocks, tried first on the accumulate slice alone at
+       8.000 ns.
+     - the slice's trial placement within 5% of the period, before the grade
+       is fixed
+   * - G5
+     - The testbench's 40 ns ``ring_clk`` is five periods of an 8.000 ns
+       ``clk``, so sign-off's runs see one ring phase, and the 115 MHz claim
+       would rest on timing alone, while release 1.2's crossing fault was
+       found by simulation at 115 MHz.
+     - serious
+     - The project's own checks run the testbench unchanged, with its period
+       on the command line, on release 2.0's RTL at 8.695 ns and at 8.04 ns
+       and on its final netlists at 8.695 ns.
+     - those runs, in ``make signoff``
+
+The same reading found sound the locked period as an upper bound with the
+grade as the project's own goal, the macro read path with its register at the
+pins (about 0.4 ns left while that register is clocked no earlier than the
+macro), hold and the macros' hold cells, insertion and spread, power of about
+215 mW and IR drop of about 0.33% at the top and 0.09% in a lane, the ring
+crossing's bound at 8.000 ns, the chain hop (2.95 ns against a 4.0 ns input
+budget), throughput and the hazard distance, the cell ceilings, and the
+testbench's reset-cut window, which scales with the period.

@@ -940,6 +940,119 @@ Each release's patches are named in make, so release 1.1's copy of the
 sources gets release 1.1's patches alone and release 1.2's copy gets release
 1.1's and then its own.
 
+Release 2.0
+-----------
+
+Release 2.0 is a 125 MHz speed grade. Both levels are built again at a
+``clk`` period of 8.000 ns in ``func`` and ``bist``, in the same outline and
+with release 1.2's function, so every mask changes. Everything else stands as
+in release 1.0: the levels, both clocks, the modes, the ports, the 18 macros,
+the 512-entry phase table, uncertainty, derates and corners, the insertion and
+skew caps and the I/O delays. The specification's limits bound the period at
+8.695 ns. The grade is our own target, set in the SDC of each level, in each
+design description and as a goal on ``period_ns`` in each sign-off
+configuration. A part signed off at 8.000 ns also runs at 115 MHz, because
+every setup check then gains 0.695 ns and hold does not move.
+
+The RTL of releases 1.1 and 1.2 is now the RTL, and release 1.2's testbench
+is the testbench, unchanged. Releases 1.0 to 1.2 are rebuilt from their own
+commits.
+
+Ceiling
+~~~~~~~
+
+The macros' read access sets how fast the block can go. On release 1.0's
+routed lane at the slow corner, with extracted wires, the two-port macro gives
+``B_DOUT`` 6.912 ns after ``B_CLK`` (late derate included, 0.033 ns clock
+slew, about 7 fF of load), and on the routed top the single-port macro gives
+``A_DOUT`` 6.766 ns after ``A_CLK``. With the capture register's setup
+(0.32 to 0.36 ns) and 0.26 ns of uncertainty, a read path needs 7.53 ns even
+with its register at the pins and clocked no earlier than the macro, so no
+design with registered read data goes much past 130 MHz. At 8.000 ns that
+leaves about 0.47 ns for the wire, the clock derate and any clock skew
+between the macro and its register. The flow therefore puts every register
+that takes read data in the nearest free row at its pin (Physical design), and
+no useful skew moves it, since that time would come out of the accumulate
+step. In release 1.0 those registers sat up to 230 um from their pins behind
+two wire buffers and were clocked up to 0.16 ns before the macro.
+
+Path classes
+~~~~~~~~~~~~
+
+Four classes of path decide the grade. ``scripts/path_classes.tcl`` reports
+the worst setup slack of each at the slow corner, on a placed or routed
+database of either level. The budgets are for one 8.000 ns cycle less the
+0.26 ns uncertainty.
+
+.. list-table:: Path classes at 8.000 ns
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - class
+     - paths
+     - budget and rule
+   * - accumulate step
+     - registered read data ``b_data`` or the sum ``sum_i``, ``sum_q``, the
+       32-bit add of the rotated addend and the hazard select, into port A
+       (``A_DIN``) of both accumulators and into the sum registers
+     - one cycle, fixed by the requirements. 8.000 − 0.26 − 0.27 (clock to Q)
+       − 0.46 (setup at a slow input) = 7.0 ns for the adder, the select and
+       the wire along the 685 um pin edge
+   * - echo handshake
+     - ``echo_tvalid``, ``echo_tuser`` and ``echo_tlast`` (3.5 ns input
+       delay) through the framing logic into the ``echo_tready`` register
+       and the throttle flag
+     - 8.000 − 0.26 − 3.5 − 0.36 = 3.88 ns for the input buffer, the last
+       gate and the wire. No stage can be added, because the ready register
+       must see the current beat
+   * - image loop
+     - the image macro's read (``age[3]``) to its write (``age[6]``) in the
+       combiner and image store, ``read_pick`` to ``port_data`` among them
+     - one cycle a stage. Reads fall on even and writes on odd cycles, so a
+       stage added between read and write must come in a pair or go before
+       the read
+   * - corridor and lane ports
+     - the lanes' chain hops and south corridor pins
+     - the lane's port budgets below
+
+On release 1.0's routed databases, timed again at 8.000 ns, the accumulate
+step misses by 0.553 ns, the macro read by 0.444 ns, the echo handshake by
+0.410 ns and the image loop by 0.285 ns. The combiner's weight and square
+path misses by 0.445 ns and the image stream's ``img_tready`` into the image
+output registers by 0.568 ns, so those two join the image loop's class. The
+corridor keeps 2.390 ns into the lanes and 2.718 ns out of them, and the hops
+1.699 ns and 2.600 ns.
+
+Fixes by class:
+
+- Accumulate step: copies of ``hazard``, ``rotated_update`` and the addend's
+  sign for each byte, since each drove 128 mux inputs along the pin edge, a
+  prefix carry in the low and middle blocks of the carry-select adder, and
+  the sum registers beside their ``A_DIN`` pins. Never a second cycle.
+- Echo handshake: the next ready and flag values are formed from registered
+  state for each value of the late inputs, which only pick one in the last
+  gate beside the west pins.
+- Image loop: registers moved, not added, so the read and write stay on
+  their cycles.
+- Corridor: the lane's port budgets are derived again at 8.000 ns (Timing,
+  Lane port budgets) and stay as in release 1.0, with the hop 1.05 ns inside
+  its input budget. The repeater pitch of 1,650 um follows from the segments'
+  load, not from the period, and stays.
+
+Cell budget
+~~~~~~~~~~~
+
+The outline does not grow, and that bounds the cells. The lane's core of
+1,996,490 um² holds its macros' 602,601 um² and, at the top of the
+utilization window of 54% ± 1 point, 495,470 um² of cells. Release 1.0's lane
+used 490,534 um² as routed, so the grade can add about 4,900 um², some 75
+scan flops. One 36-bit register stage takes about 2,300 um². Timing is
+therefore met by moving existing registers and by structure (registers at the
+macro pins, fanout copies, the adder) before any stage is added, and never by
+upsizing everywhere. The trial projects the lane's final cell area from its
+placed area with release 1.0's growth from placement to route, 11.85%
+(438,560 um² placed, 490,534 um² routed).
+
 .. include:: lane_pipeline.rst
 
 .. include:: timing.rst

@@ -29,16 +29,16 @@ read ahead of the shared clock, port and crossing files.
      - ``clk`` period
      - case analysis
    * - ``func``
-     - 8.695 ns
+     - 8.000 ns
      - ``scan_en`` = 0, ``scan_mode`` = 0
    * - ``shift``
      - 40 ns
      - ``scan_en`` = 1, ``scan_mode`` = 1
    * - ``bist``
-     - 8.695 ns
+     - 8.000 ns
      - as ``func``, and ``bist_en`` = 1 at the lane
    * - flow
-     - 8.695 ns
+     - 8.000 ns
      - none
 
 ``ring_clk`` is 40 ns in every mode. In ``bist`` the lane holds ``bist_en``
@@ -97,14 +97,14 @@ allowance.
 
 For a hop from lane k to lane k+1, lane k's output is ready by
 T − 0.26 − O\ :sub:`max` after its mean edge, and lane k+1 assumes it by
-I\ :sub:`max`. With T = 8.695, O\ :sub:`max` = 5.0 and I\ :sub:`max` = 4.0
-the data arrives by 3.435 + 0.01 + 0.2 = 3.645 ns, 0.355 ns inside the input
-budget. On the hold side lane k keeps its output until 0.05 − O\ :sub:`min`
+I\ :sub:`max`. With T = 8.000, O\ :sub:`max` = 5.0 and I\ :sub:`max` = 4.0
+the data arrives by 2.74 + 0.01 + 0.2 = 2.95 ns, 1.05 ns inside the input
+budget (at release 1.0's 8.695 ns it was 0.355 ns inside). On the hold side lane k keeps its output until 0.05 − O\ :sub:`min`
 = −0.15 ns and the data may reach lane k+1 at −0.15 + 0.005 − 0.2 = −0.345
 ns, 0.055 ns later than the input budget's −0.4 ns.
 
-Inside the lane this leaves 3.4 ns for an output register and its port
-buffer (0.42 ns used) and 4.4 ns for an input path with its delay cell and
+Inside the lane this leaves 2.74 ns for an output register and its port
+buffer (0.42 ns used) and 3.74 ns for an input path with its delay cell and
 setup (1.05 ns used). For hold at the fast corner an input must hold off data
 that moves 0.4 ns before the mean edge. The input buffer and one delay cell
 give 0.29 ns against the 0.35 to 0.4 ns needed, so the flow's hold repair adds
@@ -112,10 +112,14 @@ about one more small delay cell on each chain input.
 
 The corridor carries 2.8 ns of wire and buffers at the slow corner, about
 2.9 ns with the derate, so its inputs get 4.5 ns. That leaves the top 1.6 ns
-for placement and the lane 3.9 ns for its reset tree and the BIST fan-out to
-four macros, whose hold delay cells alone take about 1.2 ns. Outputs on the
-corridor get the same 4.5 ns, of which the top needs 3.3 ns with the setup of
-its capturing register.
+for placement, whatever the period, and the lane 8.000 − 0.26 − 4.5 =
+3.24 ns for its reset tree and the BIST fan-out to four macros, whose hold
+delay cells alone take about 1.2 ns. Outputs on the corridor get the same
+4.5 ns, of which the top needs 3.3 ns with the setup of its capturing
+register, so the lane must have them ready 3.24 ns after its mean edge. On
+release 1.0's routed top timed at 8.000 ns, the corridor kept 2.390 ns of
+setup slack into the lanes and 2.718 ns out of them
+(``scripts/path_classes.tcl``).
 
 In ``shift`` every lane port gets 20 ns each way, as every top port does. The
 hold side is the same as in ``func``, since hold does not depend on the
@@ -245,9 +249,11 @@ Crossings and resets
 
 The two transfers between ``clk`` and ``ring_clk`` carry a held word under a
 synchronized level (see Crossings). Every path between the two clocks gets
-``set_max_delay 8.0 -ignore_clock_latency`` and no hold check. The bound
-keeps the word's skew against its request under one core period, so the word
-is settled before the second synchronizer stage passes the request on. The
+``set_max_delay 8.0 -ignore_clock_latency`` and no hold check. The bound keeps
+the word's skew against its request within one core period. The core reads
+the word on the edge after the second synchronizer stage has passed the
+request on, a whole period after the first stage could have taken it, so at
+8.000 ns the word is still settled when it is read. The
 resets ``rst_n`` and ``ring_rst_n`` have no input delay. Each gets the same
 8 ns bound from its port and no hold check, because it asserts
 asynchronously and is released through a two-flop synchronizer. In ``shift``
