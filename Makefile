@@ -17,8 +17,10 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 # Levels
 sif_lane_DESIGN := designs/sif_lane.json
+sif_lane_accumulate_DESIGN := designs/sif_lane_accumulate.json
 sif_DESIGN := design.json
 sif_lane_SDC := constraints/sif_lane/flow.sdc
+sif_lane_accumulate_SDC := constraints/sif_lane_accumulate/flow.sdc
 sif_lane_ECO := flow/eco.tcl
 sif_lane_POST_ECO := flow/post_eco.tcl
 sif_SDC := constraints/sif/flow.sdc
@@ -153,6 +155,9 @@ $(1)-check-place: $$($(1)_OUT)/4_place.odb
 endef
 
 $(eval $(call level_stages,sif_lane,RM_IHPSG13_2P_512x32_c2_bm_bist))
+
+# The lane's accumulate slice alone, for trial placements of the accumulate step
+$(eval $(call level_stages,sif_lane_accumulate,RM_IHPSG13_2P_512x32_c2_bm_bist))
 
 # Top, on the routed lane's views, which lane-views makes first: every stage
 # of the top after synthesis, which keeps the lane a black box, hashes the

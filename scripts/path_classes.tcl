@@ -78,6 +78,14 @@ switch $level {
     report_class ports_in -from $core_inputs
     report_class ports_out -to [all_outputs]
   }
+  sif_lane_accumulate {
+    # The lane's accumulate step and macro read, and the slice's ports
+    set accumulate_ends [concat [get_pins -quiet {i_bank.macro/A_DIN* q_bank.macro/A_DIN*}] [get_pins -quiet sum_*/D]]
+    report_class accumulate -to $accumulate_ends
+    report_class macro_read -from [get_cells -quiet *_bank.macro] -to [get_pins -quiet *_bank.b_data*/D]
+    report_class ports_in -from $core_inputs
+    report_class ports_out -to [all_outputs]
+  }
   sif {
     # Macro read: image read data into the registers at the read pins
     report_class macro_read -from [get_cells -quiet u_image_out/*store.macro] -to [get_pins -quiet u_image_out/*store.q*/D]
