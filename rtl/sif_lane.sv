@@ -392,24 +392,32 @@ module sif_lane #(
   logic [8:0]  rotated_word;
   logic signed [17:0] rotated_i;
   logic signed [17:0] rotated_q;
+  logic [3:0]  rotated_update_i;
+  logic [3:0]  rotated_update_q;
+  logic        rotated_sign_i;
+  logic        rotated_sign_q;
 
   sif_lane_rotate rotate (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_mode      (scan_mode),
-    .echo_update    (echo_update),
-    .echo_drain     (echo_drain),
-    .echo_word      (echo_word),
-    .echo_i         (echo_i),
-    .echo_q         (echo_q),
-    .echo_cosine    (echo_cosine),
-    .echo_sine      (echo_sine),
-    .cross_word     (cross_word),
-    .rotated_update (rotated_update),
-    .rotated_drain  (rotated_drain),
-    .rotated_word   (rotated_word),
-    .rotated_i      (rotated_i),
-    .rotated_q      (rotated_q)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_mode        (scan_mode),
+    .echo_update      (echo_update),
+    .echo_drain       (echo_drain),
+    .echo_word        (echo_word),
+    .echo_i           (echo_i),
+    .echo_q           (echo_q),
+    .echo_cosine      (echo_cosine),
+    .echo_sine        (echo_sine),
+    .cross_word       (cross_word),
+    .rotated_update   (rotated_update),
+    .rotated_drain    (rotated_drain),
+    .rotated_word     (rotated_word),
+    .rotated_i        (rotated_i),
+    .rotated_q        (rotated_q),
+    .rotated_update_i (rotated_update_i),
+    .rotated_update_q (rotated_update_q),
+    .rotated_sign_i   (rotated_sign_i),
+    .rotated_sign_q   (rotated_sign_q)
   );
 
   // Accumulate
@@ -419,29 +427,33 @@ module sif_lane #(
   logic        credit;
 
   sif_lane_accumulate accumulate (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_mode      (scan_mode),
-    .echo_update    (echo_update),
-    .echo_drain     (echo_drain),
-    .echo_word      (echo_word),
-    .cross_word     (cross_word),
-    .rotated_update (rotated_update),
-    .rotated_drain  (rotated_drain),
-    .rotated_word   (rotated_word),
-    .rotated_i      (rotated_i),
-    .rotated_q      (rotated_q),
-    .drain_push     (drain_push),
-    .drain_i        (drain_i),
-    .drain_q        (drain_q),
-    .credit         (credit),
-    .bist_en        (macro_bist_en),
-    .bist_write     (macro_bist_write),
-    .bist_read      (macro_bist_read),
-    .bist_addr      (macro_bist_addr),
-    .bist_data      (macro_bist_data),
-    .accumulator_i  (accumulator_i),
-    .accumulator_q  (accumulator_q)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .scan_mode        (scan_mode),
+    .echo_update      (echo_update),
+    .echo_drain       (echo_drain),
+    .echo_word        (echo_word),
+    .cross_word       (cross_word),
+    .rotated_update   (rotated_update),
+    .rotated_drain    (rotated_drain),
+    .rotated_word     (rotated_word),
+    .rotated_i        (rotated_i),
+    .rotated_q        (rotated_q),
+    .rotated_update_i (rotated_update_i),
+    .rotated_update_q (rotated_update_q),
+    .rotated_sign_i   (rotated_sign_i),
+    .rotated_sign_q   (rotated_sign_q),
+    .drain_push       (drain_push),
+    .drain_i          (drain_i),
+    .drain_q          (drain_q),
+    .credit           (credit),
+    .bist_en          (macro_bist_en),
+    .bist_write       (macro_bist_write),
+    .bist_read        (macro_bist_read),
+    .bist_addr        (macro_bist_addr),
+    .bist_data        (macro_bist_data),
+    .accumulator_i    (accumulator_i),
+    .accumulator_q    (accumulator_q)
   );
 
   // Slot credits: the last fetch of a ping and the eight after a clear never

@@ -20,6 +20,10 @@ module sif_lane_accumulate (
   input  logic [8:0]  rotated_word,
   input  logic signed [17:0] rotated_i,
   input  logic signed [17:0] rotated_q,
+  input  logic [3:0]  rotated_update_i,
+  input  logic [3:0]  rotated_update_q,
+  input  logic        rotated_sign_i,
+  input  logic        rotated_sign_q,
 
   output logic        drain_push,
   output logic [31:0] drain_i,
@@ -71,7 +75,9 @@ module sif_lane_accumulate (
   assign credit = credit_count != '0;
 
   // Hazard select
-  logic        hazard;
+  logic        hit;
+  logic [3:0]  hazard_i;
+  logic [3:0]  hazard_q;
   logic        rotated_valid;
   logic        sum_clk;
   logic [31:0] sum_i;
@@ -82,35 +88,94 @@ module sif_lane_accumulate (
   logic [31:0] write_q;
 
   assign rotated_valid = rotated_update || rotated_drain;
+  assign hit = rotated_valid && cross_word == rotated_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hazard <= 1'b0;
-    end else begin
-      hazard <= rotated_valid && cross_word == rotated_word;
+  // The hazard flag is registered once for each byte of both words, because
+  // one flop would drive 128 mux inputs spread along both 685 um macro edges.
+  // The copies are kept, so that synthesis cannot merge them again.
+  for (genvar b = 0; b < 4; b++) begin : hazard_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hazard_i[b] <= 1'b0;
+      end else begin
+        hazard_i[b] <= hit;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hazard_q[b] <= 1'b0;
+      end else begin
+        hazard_q[b] <= hit;
+      end
     end
   end
 
   // Accumulate step. Both sums are formed and the hazard picks one at the
   // end, so the select is off the adder path. Each sum is a carry-select adder
   // of 9, 9 and 14 bits, because the addend is 18 bits wide and the upper 14
-  // bits only gain the middle carry less the addend's sign.
-  function automatic logic [31:0] accumulate(input logic [31:0] old, input logic signed [17:0] addend);
-    logic [9:0]  low;
-    logic [9:0]  middle;
-    logic [13:0] high;
-    low = {1'b0, old[8:0]} + {1'b0, addend[8:0]};
-    if (low[9]) begin
-      middle = {1'b0, old[17:9]} + {1'b0, addend[17:9]} + 10'd1;
-    end else begin
-      middle = {1'b0, old[17:9]} + {1'b0, addend[17:9]};
+  // bits only gain the middle carry less the addend's sign. The low and middle
+  // blocks take their carries from a Sklansky prefix of generate and propagate
+  // terms, and the middle carry is the middle group terms with the low carry.
+  // Both candidates of the upper bits are formed from the old value and the
+  // sign before that carry arrives, so it only picks one. The top byte reads
+  // its own copy of the sign.
+  function automatic logic [17:0] prefix(input logic [8:0] bit_generate, input logic [8:0] bit_propagate);
+    logic [8:0] group_generate;
+    logic [8:0] group_propagate;
+    group_generate = bit_generate;
+    group_propagate = bit_propagate;
+    for (int level = 0; level < 4; level++) begin
+      for (int k = 0; k < 9; k++) begin
+        if (k[level]) begin
+          group_generate[k] = group_generate[k] | group_propagate[k] & group_generate[((k >> level) << level) - 1];
+          group_propagate[k] = group_propagate[k] & group_propagate[((k >> level) << level) - 1];
+        end
+      end
     end
-    case ({middle[9], addend[17]})
-      2'b10: high = old[31:18] + 14'd1;
-      2'b01: high = old[31:18] - 14'd1;
-      default: high = old[31:18];
-    endcase
-    return {high, middle[8:0], low[8:0]};
+    return {group_propagate, group_generate};
+  endfunction
+
+  function automatic logic [31:0] accumulate(input logic [31:0] old, input logic signed [17:0] addend, input logic top_sign);
+    logic [17:0] bit_generate;
+    logic [17:0] bit_propagate;
+    logic [8:0]  low_generate;
+    logic [8:0]  low_propagate;
+    logic [8:0]  middle_generate;
+    logic [8:0]  middle_propagate;
+    logic        low_carry;
+    logic        middle_carry;
+    logic [8:0]  low;
+    logic [8:0]  middle;
+    logic [13:0] sign;
+    logic [13:0] upper;
+    logic [13:0] increment;
+    logic [13:0] decrement;
+    logic [13:0] high;
+
+    // Low and middle blocks
+    bit_generate = old[17:0] & addend;
+    bit_propagate = old[17:0] ^ addend;
+    {low_propagate, low_generate} = prefix(bit_generate[8:0], bit_propagate[8:0]);
+    {middle_propagate, middle_generate} = prefix(bit_generate[17:9], bit_propagate[17:9]);
+    low_carry = low_generate[8];
+    middle_carry = middle_generate[8] | middle_propagate[8] & low_carry;
+    low = bit_propagate[8:0] ^ {low_generate[7:0], 1'b0};
+    middle = bit_propagate[17:9] ^ ({middle_generate[7:0], 1'b0} | {middle_propagate[7:0], 1'b1} & {9{low_carry}});
+
+    // High block
+    sign = {{8{top_sign}}, {6{addend[17]}}};
+    upper = old[31:18];
+    increment = upper + 14'd1;
+    decrement = upper - 14'd1;
+    if (middle_carry) begin
+      high = upper & sign | increment & ~sign;
+    end else begin
+      high = decrement & sign | upper & ~sign;
+    end
+    return {high, middle, low};
   endfunction
 
   logic [31:0] read_sum_i;
@@ -118,14 +183,18 @@ module sif_lane_accumulate (
   logic [31:0] ahead_sum_i;
   logic [31:0] ahead_sum_q;
 
-  assign read_sum_i = accumulate(accumulator_i, rotated_i);
-  assign read_sum_q = accumulate(accumulator_q, rotated_q);
-  assign ahead_sum_i = accumulate(sum_i, rotated_i);
-  assign ahead_sum_q = accumulate(sum_q, rotated_q);
-  assign write_i = rotated_update ? (hazard ? ahead_sum_i : read_sum_i) : '0;
-  assign write_q = rotated_update ? (hazard ? ahead_sum_q : read_sum_q) : '0;
-  assign old_i = hazard ? sum_i : accumulator_i;
-  assign old_q = hazard ? sum_q : accumulator_q;
+  assign read_sum_i = accumulate(accumulator_i, rotated_i, rotated_sign_i);
+  assign read_sum_q = accumulate(accumulator_q, rotated_q, rotated_sign_q);
+  assign ahead_sum_i = accumulate(sum_i, rotated_i, rotated_sign_i);
+  assign ahead_sum_q = accumulate(sum_q, rotated_q, rotated_sign_q);
+
+  // Select per byte, from the copies beside it
+  for (genvar b = 0; b < 4; b++) begin : byte_select
+    assign write_i[8 * b +: 8] = rotated_update_i[b] ? (hazard_i[b] ? ahead_sum_i[8 * b +: 8] : read_sum_i[8 * b +: 8]) : '0;
+    assign write_q[8 * b +: 8] = rotated_update_q[b] ? (hazard_q[b] ? ahead_sum_q[8 * b +: 8] : read_sum_q[8 * b +: 8]) : '0;
+    assign old_i[8 * b +: 8] = hazard_i[b] ? sum_i[8 * b +: 8] : accumulator_i[8 * b +: 8];
+    assign old_q[8 * b +: 8] = hazard_q[b] ? sum_q[8 * b +: 8] : accumulator_q[8 * b +: 8];
+  end
 
   sif_clock_gate sum_gate (
     .clk         (clk),

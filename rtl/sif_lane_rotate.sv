@@ -21,7 +21,11 @@ module sif_lane_rotate (
   output logic        rotated_drain,
   output logic [8:0]  rotated_word,
   output logic signed [17:0] rotated_i,
-  output logic signed [17:0] rotated_q
+  output logic signed [17:0] rotated_q,
+  output logic [3:0]  rotated_update_i,
+  output logic [3:0]  rotated_update_q,
+  output logic        rotated_sign_i,
+  output logic        rotated_sign_q
 );
 
   // Stage 18: half products
@@ -105,6 +109,7 @@ module sif_lane_rotate (
     .gated_clk   (rotated_clk)
   );
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotated_update <= 1'b0;
@@ -115,6 +120,7 @@ module sif_lane_rotate (
     end
   end
 
+  (* keep *)
   always_ff @(posedge rotated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rotated_word <= '0;
@@ -124,6 +130,49 @@ module sif_lane_rotate (
       rotated_word <= cross_word;
       rotated_i <= real_sum[32:15];
       rotated_q <= imaginary_sum[32:15];
+    end
+  end
+
+  // Copies for the accumulators
+  // The update flag is registered again for every byte of both words, and the
+  // sign for the top byte of each, so that no flop drives loads spread along
+  // a whole 685 um macro edge. The copies and their originals are kept, so
+  // that synthesis cannot merge them.
+  for (genvar b = 0; b < 4; b++) begin : update_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rotated_update_i[b] <= 1'b0;
+      end else begin
+        rotated_update_i[b] <= cross_update;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rotated_update_q[b] <= 1'b0;
+      end else begin
+        rotated_update_q[b] <= cross_update;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge rotated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotated_sign_i <= 1'b0;
+    end else begin
+      rotated_sign_i <= real_sum[32];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge rotated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotated_sign_q <= 1'b0;
+    end else begin
+      rotated_sign_q <= imaginary_sum[32];
     end
   end
 

@@ -17,8 +17,10 @@ set lane_edge [at_mean_arrival clk]
 # Rotate
 # rotated_i[7] leaves rotate's register at 0.612 ns and takes 0.300 ns to its port buffer's output here.
 set_input_delay {*}$lane_edge 0.312 [get_ports rotated_i*]
-# rotated_q[1] leaves at 0.519 ns and takes 0.179 ns.
-set_input_delay {*}$lane_edge 0.340 [get_ports rotated_q*]
+# rotated_q[1] leaves at 0.519 ns and takes 0.179 ns. The copies of the
+# addend's sign come from registers beside those of rotated_i and rotated_q,
+# and take the later of the two delays.
+set_input_delay {*}$lane_edge 0.340 [get_ports {rotated_q* rotated_sign_*}]
 # rotated_drain leaves at 0.516 ns and takes 0.319 ns.
 set_input_delay {*}$lane_edge 0.197 [get_ports {rotated_update* rotated_drain* rotated_word* cross_word*}]
 

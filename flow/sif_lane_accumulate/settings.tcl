@@ -16,6 +16,8 @@ set floorplan(north_pin_pitch) 0.96
 set floorplan(north_pins) {
   {rotated_i* 465 555}
   {rotated_q* 768 1003}
+  {rotated_sign_i 555 555}
+  {rotated_sign_q 1003 1003}
   {cross_word* 1057 1074}
   {rotated_word* 1074 1093}
   {rotated_drain* 1084 1084}
