@@ -75,6 +75,18 @@ checks-scan-top:
 checks-bist-netlist:
 	$(call run_check,bist_netlist,scripts/bist_netlist $(TOP_OUT)/layout/final.v $(LANE_OUT)/layout/final.v $(CHECKS)/bist_netlist)
 
+# The testbench on the RTL at 115 MHz, and at 8.04 ns so that ring edges walk
+# across clk, which they do not at 8.000 ns (five clk periods to one ring_clk)
+checks-bench-8695:
+	$(call run_check,bench_8695,PERIOD_NS=8.695 TB_WORK=$(CHECKS)/bench_8695 tb/run.sh)
+
+checks-bench-8040:
+	$(call run_check,bench_8040,PERIOD_NS=8.04 TB_WORK=$(CHECKS)/bench_8040 tb/run.sh)
+
+# The testbench on the final netlists of both levels at 115 MHz
+checks-bench-netlist:
+	$(call run_check,bench_netlist,scripts/bench_netlist $(TOP_OUT)/layout/final.v $(LANE_OUT)/layout/final.v $(CHECKS)/bench_netlist 8.695)
+
 # Four-state check of the top's RTL after reset
 checks-xcheck:
 	$(call run_check,xcheck,scripts/xcheck)
@@ -84,7 +96,9 @@ checks-utilization:
 	$(call run_check,utilization,INPUT=$(LANE_DB) $(OPENROAD) scripts/utilization.tcl)
 
 checks: checks-utilization checks-flat-timing checks-clock-tree-lane checks-clock-tree-top checks-clock-tree-ring checks-decap-lane checks-decap-top \
-  checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck checks-bist-netlist
+  checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck checks-bist-netlist \
+  checks-bench-8695 checks-bench-8040 checks-bench-netlist
 
 .PHONY: checks checks-utilization checks-flat-timing $(CHECKS_FLAT_TIMING) checks-clock-tree-lane checks-clock-tree-top checks-clock-tree-ring \
-  checks-decap-lane checks-decap-top checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck checks-bist-netlist
+  checks-decap-lane checks-decap-top checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck checks-bist-netlist \
+  checks-bench-8695 checks-bench-8040 checks-bench-netlist
