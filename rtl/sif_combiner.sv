@@ -3,8 +3,10 @@
 // every second cycle, so the squares and the weight product each share one
 // set of multipliers over two cycles (I then Q, low then high half). The sum
 // is read, added with saturation and written back as a masked half of the
-// 64-bit image word, reads on even and writes on odd cycles. After the last
-// view of an image the filling and streaming images swap.
+// 64-bit image word, reads on even and writes on odd cycles. No carry runs
+// over more than 16 bits in a cycle, and the write cycle itself picks the
+// high half of the image sum and saturates. After the last view of an image
+// the filling and streaming images swap.
 module sif_combiner
   import sif_pkg::*;
 (
@@ -47,8 +49,8 @@ module sif_combiner
   typedef struct packed {
     logic [1:0]  lane;
     logic [7:0]  pixel;
-    logic [31:0] i_magnitude;
-    logic [31:0] q_magnitude;
+    logic [31:0] i_folded;
+    logic [31:0] q_folded;
   } word_t;
 
   typedef struct packed {
@@ -149,7 +151,9 @@ module sif_combiner
     end
   end
 
-  // Input FIFO, holding magnitudes since only the squares are used
+  // Input FIFO. Only the squares are used, so each value is held folded: its
+  // sign, then its low bits inverted when negative, which gives the magnitude
+  // less one.
   word_t       fifo [FIFO_DEPTH];
   logic [2:0]  fifo_write_pointer;
   logic [2:0]  fifo_read_pointer;
@@ -161,8 +165,8 @@ module sif_combiner
 
   assign fifo_in.lane = in_lane;
   assign fifo_in.pixel = in_pixel;
-  assign fifo_in.i_magnitude = in_i[31] ? 32'd0 - in_i : in_i;
-  assign fifo_in.q_magnitude = in_q[31] ? 32'd0 - in_q : in_q;
+  assign fifo_in.i_folded = {in_i[31], in_i[30:0] ^ {31{in_i[31]}}};
+  assign fifo_in.q_folded = {in_q[31], in_q[30:0] ^ {31{in_q[31]}}};
 
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
     logic  entry_clk;
@@ -349,15 +353,24 @@ module sif_combiner
   // Stage clocks. Every pipeline register loads only in the cycle of its
   // stage, so each group has its own clock gate.
   logic       word_clk;
+  logic       x_clk;
   logic       square_clk;
+  logic       power_clk;
   logic       weight_clk;
-  logic [5:1] stage_clk;
+  logic [6:1] stage_clk;
 
   sif_clock_gate word_gate (
     .clk         (clk),
     .enable      (accept),
     .test_enable (scan_mode),
     .gated_clk   (word_clk)
+  );
+
+  sif_clock_gate x_gate (
+    .clk         (clk),
+    .enable      (accept | age[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (x_clk)
   );
 
   sif_clock_gate square_gate (
@@ -367,6 +380,13 @@ module sif_combiner
     .gated_clk   (square_clk)
   );
 
+  sif_clock_gate power_gate (
+    .clk         (clk),
+    .enable      (age[2] | age[3]),
+    .test_enable (scan_mode),
+    .gated_clk   (power_clk)
+  );
+
   sif_clock_gate weight_gate (
     .clk         (clk),
     .enable      (age[3] | age[4]),
@@ -374,7 +394,7 @@ module sif_combiner
     .gated_clk   (weight_clk)
   );
 
-  for (genvar stage = 1; stage <= 5; stage++) begin : g_stage
+  for (genvar stage = 1; stage <= 6; stage++) begin : g_stage
     sif_clock_gate stage_gate (
       .clk         (clk),
       .enable      (age[stage]),
@@ -383,8 +403,7 @@ module sif_combiner
     );
   end
 
-  // Magnitudes and tag, held for two cycles, then the tag follows the word
-  logic [31:0] w_i;
+  // Word and tag, then the tag follows the word
   logic [31:0] w_q;
   tag_t        w_tag;
   tag_t        t1_tag;
@@ -396,13 +415,11 @@ module sif_combiner
 
   always_ff @(posedge word_clk or negedge reset_n) begin
     if (!reset_n) begin
-      w_i <= '0;
       w_q <= '0;
       w_tag <= '0;
       w_weight <= '0;
     end else begin
-      w_i <= head.i_magnitude;
-      w_q <= head.q_magnitude;
+      w_q <= head.q_folded;
       w_tag.address <= {head.lane[1], head.pixel[7:4], head.lane[0], head.pixel[3:1]};
       w_tag.half <= head.pixel[0];
       w_tag.first <= ~image_started;
@@ -421,23 +438,51 @@ module sif_combiner
     end
   end
 
-  // Squares, I in the first cycle and Q in the second. Q's partial products
-  // are reduced together with I's square, so the pair holds I² + Q² in
-  // carry-save form after the second cycle.
+  // Square input, I from the FIFO head and then Q. Every bit feeds about 32
+  // products, so the register has a copy. The copy is held inverted, because
+  // synthesis merges two equal registers.
+  logic [31:0] x_value;
   logic [31:0] x;
+  logic [31:0] x_inverted;
+  logic [31:0] x_copy;
+
+  assign x_value = age[0] ? w_q : head.i_folded;
+
+  always_ff @(posedge x_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      x <= '0;
+      x_inverted <= '1;
+    end else begin
+      x <= x_value;
+      x_inverted <= ~x_value;
+    end
+  end
+
+  assign x_copy = ~x_inverted;
+
+  // Squares, I in the first cycle and Q in the second. Row i holds bit i
+  // squared and twice its products with the bits above. Each product takes
+  // one bit from x and the other from the copy, alternating with the pair,
+  // so that the load splits evenly. With m in the low bits and the sign s,
+  // the square is m² + s(2m + 1), so the sign adds one row. Q's rows are
+  // reduced together with I's square, so the pair holds I² + Q² in
+  // carry-save form after the second cycle. The sum is below 2^64 and no
+  // carry leaves the tree, so the pair adds up to it exactly.
   logic [TREE_ROWS*64-1:0] square_rows;
   logic [127:0] square_pair;
   logic [63:0] square_sum;
   logic [63:0] square_carry;
 
-  assign x = age[1] ? w_q : w_i;
-
   always_comb begin
     square_rows = '0;
-    for (int i = 0; i < 32; i++) begin
-      if (x[i]) begin
-        square_rows[64 * i +: 64] = (64'd1 << (2 * i)) | ((64'(x) >> (i + 1)) << (2 * i + 2));
+    for (int i = 0; i < 31; i++) begin
+      square_rows[64 * i + 2 * i] = x[i];
+      for (int j = i + 1; j < 31; j++) begin
+        square_rows[64 * i + i + j + 1] = (i + j) % 2 == 1 ? x[i] & x_copy[j] : x_copy[i] & x[j];
       end
+    end
+    if (x_copy[31]) begin
+      square_rows[64 * 31 +: 64] = {32'b0, x_copy[30:0], 1'b1};
     end
     if (age[1]) begin
       square_rows[64 * 32 +: 64] = square_sum;
@@ -457,67 +502,82 @@ module sif_combiner
     end
   end
 
-  // Power, the low half first and the high half with its carry a cycle later
-  logic [32:0] power_low_sum;
-  logic [31:0] power_low;
-  logic        power_low_carry;
-  logic [31:0] high_sum;
-  logic [31:0] high_carry;
-  logic [31:0] power_high;
+  // Power in 16-bit pieces. Each piece of the sum and carry rows is added on
+  // its own. The operand of the weight product is the low half, as 33 bits
+  // and the lower piece's carry into bit 16, and then the high half in the
+  // same form. The carry becomes one more row of the product.
+  logic [16:0] power_piece [4];
+  logic [16:0] high_low;
+  logic [15:0] high_high;
+  logic [32:0] power;
+  logic        power_carry;
 
-  assign power_low_sum = {1'b0, square_sum[31:0]} + {1'b0, square_carry[31:0]};
+  always_comb begin
+    for (int piece = 0; piece < 4; piece++) begin
+      power_piece[piece] = {1'b0, square_sum[16 * piece +: 16]} + {1'b0, square_carry[16 * piece +: 16]};
+    end
+  end
 
   always_ff @(posedge stage_clk[2] or negedge reset_n) begin
     if (!reset_n) begin
-      power_low <= '0;
-      power_low_carry <= 1'b0;
-      high_sum <= '0;
-      high_carry <= '0;
+      high_low <= '0;
+      high_high <= '0;
+      t2_weight <= '0;
     end else begin
-      power_low <= power_low_sum[31:0];
-      power_low_carry <= power_low_sum[32];
-      high_sum <= square_sum[63:32];
-      high_carry <= square_carry[63:32];
+      high_low <= power_piece[2];
+      high_high <= power_piece[3][15:0];
+      t2_weight <= t1_weight;
+    end
+  end
+
+  always_ff @(posedge power_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      power <= '0;
+      power_carry <= 1'b0;
+    end else if (age[2]) begin
+      power <= {power_piece[1], power_piece[0][15:0]};
+      power_carry <= power_piece[0][16];
+    end else begin
+      power <= {1'b0, high_high, high_low[15:0]};
+      power_carry <= high_low[16];
     end
   end
 
   always_ff @(posedge stage_clk[3] or negedge reset_n) begin
     if (!reset_n) begin
-      power_high <= '0;
       t2_tag <= '0;
-      t2_weight <= '0;
     end else begin
-      power_high <= high_sum + high_carry + {31'b0, power_low_carry};
       t2_tag <= t1_tag;
-      t2_weight <= t1_weight;
     end
   end
 
   // Weight product, the low half of the power first, then the high half while
-  // the low half's product is shifted down by 32
-  logic [31:0] y;
-  logic [15:0] weight;
+  // the low half's product is shifted down by 32. The low half keeps its
+  // carry into bit 32 and the high half takes none, which gives the same
+  // total, because the product is linear.
+  localparam int WEIGHT_ROWS = 17;
+
   logic [TREE_ROWS*64-1:0] weight_rows;
   logic [127:0] weight_pair;
-  logic [47:0] weight_sum;
-  logic [47:0] weight_carry;
+  logic [48:0] weight_sum;
+  logic [48:0] weight_carry;
   logic [32:0] low_bits;
-  logic [15:0] low_upper;
+  logic [16:0] low_upper;
   logic        low_carry;
-
-  assign y = age[3] ? power_low : power_high;
-  assign weight = age[3] ? t1_weight : t2_weight;
 
   always_comb begin
     weight_rows = '0;
     for (int j = 0; j < 16; j++) begin
-      if (weight[j]) begin
-        weight_rows[64 * j +: 64] = 64'(y) << j;
+      if (t2_weight[j]) begin
+        weight_rows[64 * j +: 64] = 64'(power) << j;
       end
+    end
+    if (power_carry) begin
+      weight_rows[64 * 16 +: 64] = 64'(t2_weight) << 16;
     end
   end
 
-  assign weight_pair = reduce(weight_rows, 16);
+  assign weight_pair = reduce(weight_rows, WEIGHT_ROWS);
   assign low_bits = {1'b0, weight_sum[31:0]} + {1'b0, weight_carry[31:0]};
 
   always_ff @(posedge weight_clk or negedge reset_n) begin
@@ -525,8 +585,8 @@ module sif_combiner
       weight_sum <= '0;
       weight_carry <= '0;
     end else begin
-      weight_sum <= weight_pair[47:0];
-      weight_carry <= weight_pair[111:64];
+      weight_sum <= weight_pair[48:0];
+      weight_carry <= weight_pair[112:64];
     end
   end
 
@@ -535,53 +595,60 @@ module sif_combiner
       low_upper <= '0;
       low_carry <= 1'b0;
     end else begin
-      low_upper <= weight_sum[47:32] + weight_carry[47:32];
+      low_upper <= weight_sum[48:32] + weight_carry[48:32];
       low_carry <= low_bits[32];
     end
   end
 
   // Contribution: the high half's product plus the low half's shifted down,
-  // saturated to 32 bits. Both sums are exact below 2^48, so the upper bits
-  // are nonzero exactly when the contribution saturates.
+  // kept as two 16-bit pieces with their carries and a flag for nonzero bits
+  // above 32. Both rows are exact below 2^48, so they add up to more than 32
+  // bits exactly when one of their upper bits is set.
   logic [TREE_ROWS*64-1:0] scaled_rows;
   logic [127:0] scaled_pair;
-  logic [32:0] scaled_low;
+  logic [16:0] contribution_low;
+  logic [16:0] contribution_high;
+  logic        contribution_over;
   logic [3:0]  read_pick;
-  logic [15:0] scaled_upper;
-  logic [31:0] contribution;
 
   always_comb begin
     scaled_rows = '0;
-    scaled_rows[63:0] = {16'b0, weight_sum};
-    scaled_rows[127:64] = {16'b0, weight_carry};
-    scaled_rows[191:128] = {48'b0, low_upper};
+    scaled_rows[63:0] = {15'b0, weight_sum};
+    scaled_rows[127:64] = {15'b0, weight_carry};
+    scaled_rows[191:128] = {47'b0, low_upper};
   end
 
   assign scaled_pair = reduce(scaled_rows, 3);
-  assign scaled_low = {1'b0, scaled_pair[31:0]} + {1'b0, scaled_pair[95:64]} + {32'b0, low_carry};
-  assign scaled_upper = scaled_pair[47:32] + scaled_pair[111:96];
 
+  // The first view of an image reads nothing, and its pick is empty, so that
+  // the add below writes the contribution alone.
   always_ff @(posedge stage_clk[5] or negedge reset_n) begin
     if (!reset_n) begin
-      contribution <= '0;
+      contribution_low <= '0;
+      contribution_high <= '0;
+      contribution_over <= 1'b0;
       t3_tag <= '0;
       read_pick <= '0;
     end else begin
-      contribution <= scaled_upper != 16'd0 || scaled_low[32] ? 32'hffff_ffff : scaled_low[31:0];
+      contribution_low <= {1'b0, scaled_pair[15:0]} + {1'b0, scaled_pair[79:64]} + {16'b0, low_carry};
+      contribution_high <= {1'b0, scaled_pair[31:16]} + {1'b0, scaled_pair[95:80]};
+      contribution_over <= scaled_pair[47:32] != 16'd0 || scaled_pair[111:96] != 16'd0;
       t3_tag <= t2_tag;
-      read_pick <= 4'b0001 << {fill_image, t2_tag.half};
+      read_pick <= t2_tag.first ? 4'b0000 : 4'b0001 << {fill_image, t2_tag.half};
     end
   end
 
   // Read of the image word, skipped in the first view of an image
   assign fill_read = age[3] & ~t1_tag.first;
 
-  // Saturating add and masked write
+  // Saturating add. The cycle after the read data lands forms the low half
+  // and both high halves, without and with the low half's carry, and the
+  // write cycle picks one and saturates.
   logic [31:0] old_pixel;
   logic [16:0] sum_low;
-  logic [16:0] sum_high;
-  logic [16:0] sum_high_carried;
-  logic [32:0] sum;
+  logic [16:0] sum_high [2];
+  logic        saturated;
+  logic [16:0] sum_picked;
 
   // The read data arrives late in the cycle, so the image and half are picked
   // by a one-hot register set a cycle ahead. The images swap only while no
@@ -591,16 +658,28 @@ module sif_combiner
                    | {32{read_pick[2]}} & fill_read_data[1][31:0]
                    | {32{read_pick[3]}} & fill_read_data[1][63:32];
 
-  // Both upper sums are formed before the lower carry is known.
-  assign sum_low = {1'b0, old_pixel[15:0]} + {1'b0, contribution[15:0]};
-  assign sum_high = {1'b0, old_pixel[31:16]} + {1'b0, contribution[31:16]};
-  assign sum_high_carried = {1'b0, old_pixel[31:16]} + {1'b0, contribution[31:16]} + 17'd1;
-  assign sum = {sum_low[16] ? sum_high_carried : sum_high, sum_low[15:0]};
+  always_ff @(posedge stage_clk[6] or negedge reset_n) begin
+    if (!reset_n) begin
+      sum_low <= '0;
+      sum_high[0] <= '0;
+      sum_high[1] <= '0;
+      saturated <= 1'b0;
+    end else begin
+      sum_low <= {1'b0, old_pixel[15:0]} + {1'b0, contribution_low[15:0]};
+      sum_high[0] <= {1'b0, old_pixel[31:16]} + {1'b0, contribution_high[15:0]} + {16'b0, contribution_low[16]};
+      sum_high[1] <= {1'b0, old_pixel[31:16]} + {1'b0, contribution_high[15:0]} + {15'b0, contribution_low[16], ~contribution_low[16]};
+      saturated <= contribution_over | contribution_high[16] | (contribution_low[16] & contribution_high[15:0] == 16'hffff);
+    end
+  end
 
+  assign sum_picked = sum_low[16] ? sum_high[1] : sum_high[0];
+
+  // The write data goes straight to the macro pins in the write cycle, while
+  // the image memory's port registers hold the write and its address.
   assign fill_write = age[6];
   assign fill_address = age[6] ? t3_tag.address : t1_tag.address;
   assign fill_half = age[6] ? t3_tag.half : t1_tag.half;
-  assign fill_data = t3_tag.first ? contribution : (sum[32] ? 32'hffff_ffff : sum[31:0]);
+  assign fill_data = saturated | sum_picked[16] ? 32'hffff_ffff : {sum_picked[15:0], sum_low[15:0]};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

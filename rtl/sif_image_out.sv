@@ -1,6 +1,7 @@
 // Image store and output stream. The two image macros take the combiner's
 // reads and masked writes while filling and the stream's reads while streaming,
-// and their BIST ports from a local copy of the BIST bus. The stream reads one
+// and their BIST ports from a local copy of the BIST bus. A write's data comes
+// from the combiner's own registers in the write cycle. The stream reads one
 // word ahead: the macro keeps the word on its outputs until the pixel register
 // has room, so a 64-bit word leaves every two cycles while img_tready is high.
 module sif_image_out (
@@ -40,7 +41,6 @@ module sif_image_out (
   logic [1:0]  port_write;
   logic [8:0]  port_address [2];
   logic [1:0]  port_mask;
-  logic [31:0] port_data;
   logic        port_clk;
   logic [1:0]  read_latched;
   logic [1:0]  load;
@@ -105,10 +105,8 @@ module sif_image_out (
   always_ff @(posedge port_clk or negedge reset_n) begin
     if (!reset_n) begin
       port_mask <= '0;
-      port_data <= '0;
     end else begin
       port_mask <= {fill_half, ~fill_half};
-      port_data <= fill_data;
     end
   end
 
@@ -154,7 +152,7 @@ module sif_image_out (
       .read       (port_read[image]),
       .write      (port_write[image]),
       .addr       (port_address[image]),
-      .data       ({port_data, port_data}),
+      .data       ({fill_data, fill_data}),
       .mask       ({{32{port_mask[1]}}, {32{port_mask[0]}}}),
       .load       (load[image]),
       .q          (read_data[image]),
@@ -180,6 +178,7 @@ module sif_image_out (
   logic        refill;
   logic [63:0] word;
   logic        stream_end;
+  logic        output_clk;
 
   assign word = read_data[stream_image];
   assign output_free = ~img_tvalid | img_tready;
@@ -209,9 +208,6 @@ module sif_image_out (
       word_half <= 1'b0;
       pixel <= '0;
       img_tvalid <= 1'b0;
-      img_tdata <= '0;
-      img_tuser <= 1'b0;
-      img_tlast <= 1'b0;
     end else begin
       image_done <= stream_end;
       if (stream_start) begin
@@ -243,12 +239,28 @@ module sif_image_out (
 
       if (output_free) begin
         img_tvalid <= take;
-        if (take) begin
-          img_tdata <= word_half ? word[63:32] : word[31:0];
-          img_tuser <= pixel == 10'd0;
-          img_tlast <= pixel == 10'd1023;
-        end
       end
+    end
+  end
+
+  // Output register. img_tready arrives late, so the pixel loads through a
+  // clock gate and the late take drives the gate rather than every bit.
+  sif_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_mode),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      img_tdata <= '0;
+      img_tuser <= 1'b0;
+      img_tlast <= 1'b0;
+    end else begin
+      img_tdata <= word_half ? word[63:32] : word[31:0];
+      img_tuser <= pixel == 10'd0;
+      img_tlast <= pixel == 10'd1023;
     end
   end
 
