@@ -33,7 +33,7 @@ column names is low.
      - 1
      -
      -
-     - Core clock. 115 MHz in ``func`` and ``bist``, 25 MHz in ``shift``.
+     - Core clock. 125 MHz in ``func`` and ``bist`` (any period from 8.000 to 8.695 ns), 25 MHz in ``shift``.
    * - ``rst_n``
      - in
      - 1

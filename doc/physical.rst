@@ -241,10 +241,12 @@ The trunk estimate scales the corridor figure of the timing section (5.4 mm
 of buffered wire in 2.8 ns) to 2,555 um. The project's clock script measures
 insertion and spread on the flat design at the slow corner.
 
-Macros get no intentional clock offset, because the read path has no need of
-one and an offset cannot pay for the input hold. The read path from a macro's
-clock pin to the register beside its ``B_DOUT`` pins has about 0.8 ns of slack
-at the slow corner:
+Macros get no intentional clock offset. The read path from a macro's clock
+pin to the register at its read pins has under half a nanosecond of slack at
+the slow corner at 8.000 ns, so that register sits in the nearest free row at
+its pin (the place stage fixes it there before global placement), and the
+clock tree stage moves any read register that the tree clocks before its
+macro behind one more buffer on its leaf:
 
 .. list-table:: Read path at the slow corner
    :header-rows: 1
@@ -252,10 +254,10 @@ at the slow corner:
    * - item
      - ns
    * - period
-     - 8.695
-   * - macro access, 6.86 ns (slow clock edge, full load) with the 5% late
-       derate
-     - −7.20
+     - 8.000
+   * - macro access, 6.912 ns on release 1.0's routed lane (0.033 ns clock
+       slew, 7 fF) with the 5% late derate
+     - −6.91
    * - setup uncertainty
      - −0.26
    * - setup of the ``sg13g2_sdfrbpq_1`` read register
@@ -264,7 +266,7 @@ at the slow corner:
        share (estimate)
      - −0.05
    * - slack
-     - 0.83
+     - 0.42
 
 The macro inputs need 0.96 to 1.03 ns of hold at the slow corner with sharp
 edges (up to 1.4 ns with slow ones) and 0.34 to 0.40 ns at the fast corner.
@@ -436,7 +438,7 @@ The BIST controller sits in the west strip. Its command bus (``bist_en``,
 ``bist_expect``, ``bist_clear``) runs along the corridor to the south pins of
 every lane and to the image macros, and each lane's ``bist_fail[3:0]`` comes
 back the same way. A run takes 5,120 cycles of March C− and four idle cycles
-around ``bist_en``, about 45 us at 115 MHz.
+around ``bist_en``, about 41 us at 125 MHz.
 
 Throughput
 ~~~~~~~~~~
@@ -447,6 +449,8 @@ every 16 updates, at most 16 a ping, so a ping takes at most 256 + 16 = 272
 cycles. At 115 MHz that is 1,024 / 272 x 115 MHz = 433 million updates a
 second, against the survey's 420 million, which would allow
 1,024 x 115 / 420 = 280 cycles. The margin is 8 cycles a ping (3%) for stalls.
+At release 2.0's 125 MHz the same 272 cycles give 471 million updates a
+second, and the survey would allow 305 cycles a ping.
 At full footprint there are none, because consecutive pings meet on no word
 within two cycles (the last update of a ping is pixel 255 and the first of the
 next is pixel 0) and drain reads address the other slot.

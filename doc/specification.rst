@@ -6,7 +6,7 @@ target-classification sonar processor. It takes range-compressed echo windows
 from the fabric, backprojects every ping onto a 32 x 32-pixel image and streams
 finished images out. The image is split into four 16 x 16 tiles, one for each of
 four identical lanes, and every lane makes one pixel-ping update per cycle at
-115 MHz. The block is built in IHP SG13G2 as two hardened levels: ``sif_lane``,
+125 MHz (release 2.0, which also runs at the specified 115 MHz). The block is built in IHP SG13G2 as two hardened levels: ``sif_lane``,
 instantiated four times with no parameter override, and the top ``sif``, which
 holds the distributor, the combiner, the two image macros, the configuration
 ring and the memory BIST controller.
@@ -51,14 +51,14 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk``
-     - 8.695 ns (115 MHz) in ``func`` and ``bist``, 40 ns in ``shift``
+     - 8.000 ns (125 MHz) in ``func`` and ``bist``, 40 ns in ``shift``
      - lanes, distributor, combiner, image output, BIST controller
    * - ``ring_clk``
      - 40 ns (25 MHz) in every mode, asynchronous to ``clk``
      - configuration ring
 
 The modes are ``func`` (normal operation), ``shift`` (scan shift at 25 MHz,
-``scan_en`` and ``scan_mode`` at 1) and ``bist`` (March C− at 115 MHz, entered
+``scan_en`` and ``scan_mode`` at 1) and ``bist`` (March C− at the ``clk`` rate, entered
 over the ring while ``scan_mode`` is 0).
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring. Each is
@@ -265,7 +265,7 @@ registered once in every lane and passed on unchanged on ``ech_o_*``.
    * - 5
      - abort
      - bit 0 ``view_last``, bit 1 ``image_last`` of the aborted ping (0 when
-       unknown)
+       unknown). Bits 127:2 are not defined and the lanes ignore them
 
 .. list-table:: Configuration beat
    :header-rows: 1
@@ -1038,6 +1038,19 @@ Fixes by class:
   Lane port budgets) and stay as in release 1.0, with the hop 1.05 ns inside
   its input budget. The repeater pitch of 1,650 um follows from the segments'
   load, not from the period, and stays.
+
+RTL freeze
+~~~~~~~~~~
+
+The trial (runs/trial_2.0.rst) placed the accumulate slice, the lane and the
+top at 8.000 ns and found the grade of 125 MHz, with the lane's projected
+cells inside the window. Release 2.0's RTL is frozen at commit bc61098, with
+the outline held. Its changes against release 1.2 are the accumulate step's
+copies and prefix carry (G4), the distributor's framing evaluated ahead of the
+late echo inputs (G1), the combiner's adder taking the image store's write
+register (G2), the combiner's square and weight pieces, and the clock gate on
+the image output registers. None is seen at the ports: the testbench passes
+unchanged, and a ping still takes at most 272 cycles.
 
 Cell budget
 ~~~~~~~~~~~

@@ -193,3 +193,30 @@ Runs
      - 0
      - 0
      - 371,836 (top)
+   * - release 2.0 trial, accumulate slice at 8.000 ns (trial_2.0)
+     - a70e074
+     - placement
+     - +1.254 (accumulate class), +0.498 (worst)
+     - 0 (slice)
+     - not repaired
+     - not routed
+     - not run
+     - 28,720 (slice)
+   * - release 2.0 trial, lane at 8.000 ns (trial_2.0)
+     - a70e074
+     - placement
+     - −0.022
+     - see record
+     - not repaired
+     - not routed
+     - not run
+     - 439,188
+   * - release 2.0 trial, top at 8.000 ns on release 1.2's lane views (trial_2.0)
+     - bc61098
+     - placement
+     - +0.274 (func classes)
+     - see record
+     - not repaired
+     - not routed
+     - not run
+     - 318,485

@@ -135,8 +135,8 @@ set route(antenna_rounds) 3
 set route(slew_margin_pct) 20
 set route(cap_margin_pct) 20
 # Setup repair strung up to 30 rebuffer cells in a chain on the combiner's
-# carry paths (3.5 ns on u_combiner/read_pick to u_image_out/port_data, which
-# then missed by 0.44 ns). Taking them out at global route made the repair
+# carry paths (3.5 ns from u_combiner/read_pick to the image store's old
+# write register in release 1.0, which then missed by 0.44 ns). Taking them out at global route made the repair
 # that follows place wire buffers over the lanes, which its own legalizer
 # cannot place (DPL-0036), so the chains go in the ECO after routing.
 set route(remove_chains) 0
