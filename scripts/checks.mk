@@ -8,7 +8,7 @@ TOP_DB := $(TOP_OUT)/layout/final.odb
 TOP_GDS := build/sif/final.gds
 LANES := u_lane0 u_lane1 u_lane2 u_lane3
 CHECK_MODES := func shift bist
-CHECK_CORNERS := slow fast
+CHECK_CORNERS := slow typ fast
 STA := sta -no_init -no_splash -exit
 OPENROAD := openroad -no_init -no_splash -exit
 

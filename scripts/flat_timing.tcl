@@ -5,8 +5,8 @@ set check flat_timing
 require_env $check {MODE CORNER}
 set mode $::env(MODE)
 set corner $::env(CORNER)
-if {$corner ni {slow fast}} {
-  check_fail $check "corner $corner is neither slow nor fast"
+if {$corner ni {slow typ fast}} {
+  check_fail $check "corner $corner is not slow, typ or fast"
 }
 set check "flat_timing $mode $corner"
 read_flat_design $check $corner
