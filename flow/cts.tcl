@@ -61,10 +61,12 @@ puts "clock fanout: $fanout_splits buffers added"
 # Read registers no earlier than their memory
 # A read register clocked before its memory loses that time from the read,
 # which has under half a nanosecond to spare. Those that the tree clocks
-# earlier than their memory's read clock move behind one more buffer on
-# their leaf. The accumulate step then gives up that buffer's delay on the
-# bits concerned, which it can afford better than the read.
-proc read_clock_leads {} {
+# less than a margin after their memory's read clock move behind one more
+# buffer on their leaf, for up to three rounds. The margin covers the change
+# from estimated to extracted wires, which moved arrivals by up to 0.05 ns.
+# The accumulate step then gives up that buffer's delay on the bits
+# concerned, which it can afford better than the read.
+proc read_clock_leads {margin} {
   global settings
   estimate_parasitics -placement
   report_worst_slack -max
@@ -88,7 +90,7 @@ proc read_clock_leads {} {
         set register_clock [[$other getInst] findITerm CLK]
         set lag [expr {[get_property [get_pins "[[$other getInst] getName]/CLK"] arrival_max_rise] - $macro_arrival}]
         set worst [expr {min($worst, $lag)}]
-        if {$lag < 0} {
+        if {$lag < $margin} {
           dict lappend early [[$register_clock getNet] getName] $register_clock
         }
       }
@@ -99,8 +101,21 @@ proc read_clock_leads {} {
 
 proc memory_read_clocks {} {
   global cts
-  lassign [read_clock_leads] worst early
   set added 0
+  set rounds {}
+  for {set round 0} {$round <= 3} {incr round} {
+    lassign [read_clock_leads $cts(read_clock_margin_ns)] worst early
+    lappend rounds [format %+.3f $worst]
+    if {$worst >= $cts(read_clock_margin_ns) || $round == 3} {
+      break
+    }
+    set added [delay_read_clocks $early $added]
+  }
+  puts "read register clocks against their memory, by round: [join $rounds {, }] ns, $added leaves delayed"
+}
+
+proc delay_read_clocks {early added} {
+  global cts
   dict for {leaf iterms} $early {
     set pins {}
     set sum_x 0
@@ -117,8 +132,7 @@ proc memory_read_clocks {} {
     [[lindex $iterms 0] getNet] setSigType CLOCK
     incr added
   }
-  lassign [read_clock_leads] after
-  puts [format "read register clocks against their memory: %+.3f ns, %d leaves delayed, then %+.3f ns" $worst $added $after]
+  return $added
 }
 memory_read_clocks
 

@@ -103,6 +103,7 @@ set cts(cluster_size) 8
 # A read register that the tree clocks before its memory goes behind one
 # sg13g2_buf_2, about 0.1 ns at the slow corner.
 set cts(read_delay_buffer) sg13g2_buf_2
+set cts(read_clock_margin_ns) 0.05
 set cts(cluster_diameter_um) 100
 set cts(buffer_distance_um) 200
 # Hold is repaired with a small margin at the tree, where wires are only
