@@ -87,6 +87,17 @@ checks-bench-8040:
 checks-bench-netlist:
 	$(call run_check,bench_netlist,scripts/bench_netlist $(TOP_OUT)/layout/final.v $(LANE_OUT)/layout/final.v $(CHECKS)/bench_netlist 8.695)
 
+# Registers at the memory read pins: within 40 um of their pin, the reach
+# beyond which the lane's ECO buffers a memory output, and clocked no earlier
+# than their memory at the slow corner
+define read_registers_rule
+checks-read-registers-$(1):
+	$$(call run_check,read_registers_$(1),LEVEL=$(2) OUT=$(CHECKS)/read_registers_$(1) INPUT=$(3) SPEF=$(4)/parasitics/slow_1p08V_125C.spef \
+	  REACH_UM=40 SDC="$$(call mode_sdc,signoff/$(2).toml,func)" $(OPENROAD) scripts/read_registers.tcl)
+endef
+$(eval $(call read_registers_rule,lane,sif_lane,$(LANE_DB),$(LANE_OUT)))
+$(eval $(call read_registers_rule,top,sif,$(TOP_DB),$(TOP_OUT)))
+
 # Four-state check of the top's RTL after reset
 checks-xcheck:
 	$(call run_check,xcheck,scripts/xcheck)
@@ -97,8 +108,8 @@ checks-utilization:
 
 checks: checks-utilization checks-flat-timing checks-clock-tree-lane checks-clock-tree-top checks-clock-tree-ring checks-decap-lane checks-decap-top \
   checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck checks-bist-netlist \
-  checks-bench-8695 checks-bench-8040 checks-bench-netlist
+  checks-bench-8695 checks-bench-8040 checks-bench-netlist checks-read-registers-lane checks-read-registers-top
 
 .PHONY: checks checks-utilization checks-flat-timing $(CHECKS_FLAT_TIMING) checks-clock-tree-lane checks-clock-tree-top checks-clock-tree-ring \
   checks-decap-lane checks-decap-top checks-spares-lane checks-spares-top checks-tm2 checks-scan-lane checks-scan-top checks-xcheck checks-bist-netlist \
-  checks-bench-8695 checks-bench-8040 checks-bench-netlist
+  checks-bench-8695 checks-bench-8040 checks-bench-netlist checks-read-registers-lane checks-read-registers-top

@@ -1,0 +1,77 @@
+# Read registers at their memory's pins and clocked no earlier than it, at the slow corner
+source flow/open.tcl
+open_design $::env(INPUT) 0
+set ::clock_tree_built 1
+foreach file $::env(SDC) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)]} {
+  read_spef -corner slow $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -max
+
+set reach_um $::env(REACH_UM)
+set failures {}
+set registers 0
+set worst_lag 1e9
+set worst_reach 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $settings(macros) [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set clock_pin [string index [lindex [lmap iterm [$inst getITerms] {
+    expr {[string match *_DOUT* [[$iterm getMTerm] getName]] ? [[$iterm getMTerm] getName] : [continue]}
+  }] 0] 0]_CLK
+  set macro_arrival [get_property [get_pins "[$inst getName]/$clock_pin"] arrival_max_rise]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *_DOUT* $pin]} {
+      continue
+    }
+    set flops {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [$other isInputSignal]} {
+        lappend flops $other
+      }
+    }
+    if {[llength $flops] != 1 || [[lindex $flops 0] getMTerm] eq "NULL" || [[[lindex $flops 0] getMTerm] getName] ne "D"} {
+      lappend failures "[$inst getName]/$pin does not drive one register's D alone"
+      continue
+    }
+    set flop [[lindex $flops 0] getInst]
+    incr registers
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [[lindex $flops 0] getAvgXY] found d_x d_y
+    set reach [ord::dbu_to_microns [expr {abs($pin_x - $d_x) + abs($pin_y - $d_y)}]]
+    set lag [expr {[get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise] - $macro_arrival}]
+    set worst_reach [expr {max($worst_reach, $reach)}]
+    if {$lag < $worst_lag} {
+      set worst_lag $lag
+      set worst_name [$flop getName]
+    }
+    if {$reach > $reach_um} {
+      lappend failures [format "%s is %.1f um from %s/%s" [$flop getName] $reach [$inst getName] $pin]
+    }
+    if {$lag < 0} {
+      lappend failures [format "%s is clocked %.3f ns before %s" [$flop getName] [expr {-$lag}] [$inst getName]]
+    }
+  }
+}
+
+if {$registers == 0} {
+  lappend failures "no memory read register found"
+}
+set summary [format "%d read registers, farthest %.1f um from its pin (limit %.0f), clocked %+.3f ns against its memory at worst (%s)" \
+  $registers $worst_reach $reach_um $worst_lag [expr {$registers ? $worst_name : "none"}]]
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 19] {
+    puts "  $failure"
+  }
+  puts "FAIL read_registers: [llength $failures] faults; $summary"
+  exit 1
+}
+puts "PASS read_registers: $summary"
