@@ -1050,7 +1050,11 @@ copies and prefix carry (G4), the distributor's framing evaluated ahead of the
 late echo inputs (G1), the combiner's adder taking the image store's write
 register (G2), the combiner's square and weight pieces, and the clock gate on
 the image output registers. None is seen at the ports: the testbench passes
-unchanged, and a ping still takes at most 272 cycles.
+unchanged, and a ping still takes at most 272 cycles. One change came after
+the freeze and adds no logic: the ring's assertion on the status crossing now
+waits for the first ring reset, because sign-off's netlist runs of the lane
+start ``reset_both`` from an all-ones state with neither reset asserted, and
+the assertion fired on that power-up state 27 ns into the run.
 
 Cell budget
 ~~~~~~~~~~~

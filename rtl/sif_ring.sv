@@ -76,8 +76,14 @@ module sif_ring (
   assign ring_dout = busy | shifter[0];
 
   // Condition of the status word's crossing: the core holds the word over the
-  // ring cycle that ends in its load.
-  assert property (@(posedge ring_clk) disable iff (!ring_rst_n) respond |-> status_word == $past(status_word));
+  // ring cycle that ends in its load. It holds from the first ring reset on,
+  // because before it the state is whatever power-up left, so the check waits
+  // for that reset. The flag exists in simulation only and has no load.
+  bit ring_reset_seen = 1'b0;
+  always @(negedge ring_rst_n) begin
+    ring_reset_seen = 1'b1;
+  end
+  assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_reset_seen) respond |-> status_word == $past(status_word));
 
   // Held request word
   sif_clock_gate request_gate (
