@@ -856,9 +856,9 @@ Release 1.1
 Release 1.1 adds stream throttled, response bit 5 (Configuration ring). The
 host uses it to learn that the fabric had to wait for the block, which at the
 survey rate means that the image former fell behind. Nothing else in the
-block changes, and release 1.0 stays buildable as it is: its RTL, constraints
-and scripts are unchanged, and the change is a patch in ``eco/`` that make
-applies to a copy of the sources.
+block changes. Release 1.1 (commit 0e06658) made the change as a patch that
+make applied to a copy of release 1.0's sources, so that release 1.0 stayed
+buildable as it was. Release 2.0's RTL holds it.
 
 The bit needs three registers' worth of logic in the west strip: the flag
 beside the distributor's ``echo_tready`` register, bit 5 of the held status
@@ -935,10 +935,8 @@ The lanes are not touched.
 
 The new flop takes the ``clk`` domain's synchronized reset and its clock from
 a ``clk`` leaf with fewer than eight sinks, and it joins scan chain 9, which
-grows from 610 to 611 flops. Releases 1.0 and 1.1 stay buildable as they are.
-Each release's patches are named in make, so release 1.1's copy of the
-sources gets release 1.1's patches alone and release 1.2's copy gets release
-1.1's and then its own.
+grows from 610 to 611 flops. Release 1.2 is commit e7d9c7a, and release
+2.0's RTL holds its change and its assertion.
 
 Release 2.0
 -----------
