@@ -20,13 +20,19 @@ commit 131d827 rebuilt both levels from a clean checkout into the same
 databases and gave the same sign-off figures (see Sign-off state). Figures
 that rest on an estimate are listed at the end.
 
+Release 2.0 is the same block at 125 MHz, built again at both levels. The
+section Release 2.0 below says what changed and which figures of these notes
+are release 2.0's. Every other figure is release 1.x's, from the builds named
+above.
+
 .. image:: ../runs/sif_units.png
    :width: 100%
 
-The picture shows the top's cells coloured by unit, the lanes and SRAMs, and
-the routed clock nets that drive no flop, with the power grid left out. The
-two strips are drawn again twice as large below the die. It was made from
-the DEF of the same top layout with the kit's and the lane's LEF files::
+The picture shows release 2.0's top, from its first pass, with the cells
+coloured by unit, the lanes and SRAMs, and the routed clock nets that drive
+no flop, with the power grid left out. The two strips are drawn again twice
+as large below the die. It was made from the DEF of that top layout with the
+kit's and the lane's LEF files::
 
     $PYTHON_EXE scripts/layout_png.py --units build/sif/final.def runs/sif_units.png 2400 \
       --detail "0:260:west strip" --detail "6120:7041.6:east strip" \
@@ -757,6 +763,48 @@ passed, release 1.0's and 1.1's files equal to release 1.1's 24 digests
 among them. ``make handoff-1.2`` then built release 1.2's set and read every
 view back. Release 1.2's databases, netlists and views equal those of the
 run whose figures this note quotes (the release 1.2 record in ``runs/``).
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``clk`` at 8.000 ns (125 MHz) in ``func`` and ``bist``, with
+release 1.2's function at the ports. Both levels are placed, routed and
+filled again, so every layer of both GDS files is new, and so are the
+netlists, the LEF, Liberty and SPEF views and the SDC by mode. The outline,
+the pins and the supply pins stay: the lane's abstract has release 1.x's
+size and the same 461 pins with the same shapes. The port budgets above are
+unchanged, and the SDC of each mode now sets 8.000 ns.
+
+The same views serve a 115 MHz clock. Their arcs do not depend on the period,
+so a chip that runs the block at 8.695 ns uses them as they are with its own
+period, and every setup check then gains 0.695 ns while hold does not move.
+Any period from 8.000 to 8.695 ns is covered in the same way.
+
+The grade rests on the macros' read paths. At the slow corner a two-port
+macro gives its read data about 6.9 ns after its clock and a single-port one
+about 6.8 ns (5% derate included), so with setup and uncertainty a read
+needs about 7.5 ns of the 8.000. Each register that takes read data sits at
+its macro's pins and is clocked no earlier than the macro. On release 2.0's
+first pass the lane's worst read path keeps +0.328 ns and the image store's
++0.532 ns, and ``scripts/read_registers.tcl`` finds every lane read register
+within 34.2 um of its pin and clocked at least 0.051 ns after its memory.
+Nothing at the chip's level changes these paths, but a supply droop that
+slows the macros eats into them first.
+
+The Liberty views of the top now give the clock tree paths from the whole
+latency, lanes included. In release 1.x the top's views gave a maximum below
+the minimum (1.861 against 2.854 ns at slow), because ``write_timing_model``
+picked the latest register inside a lane but wrote only the arrival at the
+lane's pin. On release 1.x's top the corrected pair is 2.854 to 3.498 ns at
+slow against 2.854 to 3.518 ns on the flat design. The maximum stays up to
+0.020 ns below the flat figure, since the lane's own view gives one clock
+tree path for any slew at its pin, so a chip that balances to the block's
+latest register should add 0.02 ns or use the flat figures of the clock
+check.
+
+Release 2.0 is not signed off yet (Sign-off state above is release 1.x's).
+Its first pass (runs/first_pass_2.0.rst) left two items of the lane open,
+three pins 4 ps over the slew limit and a utilization of 55.02%.
 
 Release 1.1
 -----------
