@@ -220,3 +220,21 @@ Runs
      - not routed
      - not run
      - 318,485
+   * - release 2.0 first pass, lane (first_pass_2.0)
+     - b9280c6
+     - sign-off with --record, FAIL (slew 4 ps over on 3 pins; gatesim assertion, fixed in 583f27c)
+     - +0.106
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 505,717
+   * - release 2.0 first pass, top (first_pass_2.0)
+     - 6365d7f
+     - sign-off with --record, FAIL (levels only, from the lane's report)
+     - +0.332 (flat +0.145)
+     - 0
+     - +0.079 (flat +0.039)
+     - 0
+     - 0
+     - 384,685

@@ -4,93 +4,145 @@ Corncrake-SIF is the circular-SAS backprojection image former of a seabed
 target-classification sonar processor. It takes range-compressed echo windows
 on a 128-bit AXI4-Stream, backprojects every ping onto a 32 x 32-pixel image
 with four identical lanes of one pixel-ping update a cycle, and streams the
-finished images out on a 32-bit AXI4-Stream. It is built in IHP SG13G2 at
-115 MHz as two hardened levels: `sif_lane` (four instances) and the top `sif`
-with the distributor, combiner, two image SRAMs, configuration ring and memory
-BIST. The design holds 18 SRAM macros.
+finished images out on a 32-bit AXI4-Stream. It is built in IHP SG13G2 as two
+hardened levels: `sif_lane` (four instances) and the top `sif` with the
+distributor, combiner, two image SRAMs, configuration ring and memory BIST.
+The design holds 18 SRAM macros.
+
+Release 2.0 is a 125 MHz speed grade (`clk` at 8.000 ns in `func` and
+`bist`) of release 1.2's function, built again at both levels in release
+1.0's outline. Every mask changes. The specification bounds the period at
+8.695 ns (115 MHz), and a part signed off at 8.000 ns also runs at 115 MHz,
+since setup only gains and hold does not move.
 
 <img src="runs/sif_units.png" width="640" alt="The routed top by unit: west strip, four lanes, east strip with the two image SRAMs, clock trunk">
 
-Release 1.0 is commit 131d827. On a fresh clone of that commit with an
-empty build folder, `make -j 2 signoff SIGNOFF_ARGS=--release` built both
-levels and gave SIGNOFF PASS for `sif_lane` and for `sif` with the release
-bars and nothing in `signoff/pending`, and every one of the project's own
-checks passed, the memory BIST on both final netlists included. The record
-of that run, with what it did not run, is `runs/release_1.0.rst`.
+Release 2.0 is not signed off yet. Its RTL is frozen at commit bc61098 (one
+simulation-only change to an assertion came after, in 583f27c), and the
+trial that set the grade is `runs/trial_2.0.rst`. The first pass at 8.000 ns
+(`runs/first_pass_2.0.rst`) built both levels and ran `signoff run
+--record` on each. Three items were missed, all listed in
+`signoff/pending`: three pins of the lane's accumulator write enable are 4 ps
+over the slew limit at the slow corner, the lane's utilization came out at
+55.02%, 378 um² over the window, and the clock's flat spread is 0.879 ns
+against 0.7, widened by the buffers that keep the read registers behind
+their memories. Every other target of the specification is met. The
+one-invocation release run from an empty build has not been made. Release 1.2 (commit e7d9c7a) is the
+current signed-off release, at 115 MHz.
 
-Release 1.1 is commit 0e06658. It adds response bit 5, stream throttled, by a
-metal-only ECO on release 1.0's routed top (`eco/`, level `sif_eco1` in
-sign-off). Release 1.0's RTL, constraints and scripts are unchanged, `make`
-still rebuilds its databases, and 1.0's commit stays buildable. On a fresh
-clone of 0e06658 with an empty build folder, one invocation of
-`make -j 2 signoff SIGNOFF_ARGS=--release` built the lane, release 1.0's top
-and the ECO, and gave SIGNOFF PASS for `sif_lane`, `sif` and `sif_eco1` with
-the release bars and nothing in `signoff/pending`; every own check of both
-releases passed. The record of that run is `runs/release_1.1.rst`.
-
-Release 1.2 fixes the status read cut by `rst_n`, which release 1.1's
-testbench found in both earlier releases, by a metal-only ECO on release
-1.1's routed top (level `sif_eco2`). After `rst_n` the core serves no ring
-request until the distributor's clear has finished. A status read that the
-ring has already answered keeps its held response, and one still waiting at
-the reset is answered after the clear (about 550 cycles after the release)
-with a new capture, whole on all 96 bits. Release 1.2 is commit e7d9c7a. On
-a fresh clone of that commit with an empty build folder, one invocation of
-`make -j 2 signoff SIGNOFF_ARGS=--release` built the lane, release 1.0's top
-and both ECOs, and gave SIGNOFF PASS for `sif_lane`, `sif`, `sif_eco1` and
-`sif_eco2` with the release bars and nothing in `signoff/pending`; every own
-check of the three releases passed, release 1.0's and 1.1's files against
-release 1.1's recorded digests among them. The record of that run, and of
-the first release run of 48c251a, whose digest check found a file that the
-run did not make, is `runs/release_1.2.rst`.
-
-The RTL was frozen at commit 74f348c with the outline held below. One change
-came after the freeze, in commit 0df42d9: the top's scan ports widened to
-`scan_in[9:0]` and `scan_out[9:0]` so that chains 0 to 7 enter lane 0
-straight from their ports, because sign-off's equivalence check could not be
-told about lane scan inputs that the west strip's flops rewired (its record is
-in the design review). The lane is 1,440.00 x 1,402.38 um (2,019,427 um²,
-core 1,431.36 x 1,394.82 um) and the top 7,041.60 x 1,587.60 um
-(11,179,244 um²). The derivation is in the specification's physical design
-section.
+The outline is release 1.0's. The lane is 1,440.00 x 1,402.38 um (core
+1,431.36 x 1,394.82 um) and the top 7,041.60 x 1,587.60 um. The derivation
+is in the specification's physical design section, and the grade's budgets
+are in its release 2.0 section.
 
 ## Targets and results
 
-Figures are from the release run of commit 131d827 (`runs/release_1.0.rst`):
-`signoff run --release` at each level, and the project's own checks
-(`make checks`: insertion, spread, utilization, decap, spares, TopMetal2
-spacing, flat timing, scan shift, the netlist BIST and the X check) on those
-runs' outputs. The release build's databases, netlists, LEF and Liberty views are byte
-for byte those of the earlier whole runs that wrote `runs/signoff.csv`.
-Slack figures are the worst over the func, shift and bist modes, and TNS is
-0 in every mode and corner at both levels.
+Figures are from release 2.0's first pass (`runs/first_pass_2.0.rst`):
+`signoff run --record` at each level on the flow of commits b9280c6 (lane)
+and 6365d7f (top), and the project's own checks (`make checks`) on those
+runs' outputs. The lane's run failed on `electrical` (the slew below) and `gatesim` (the
+ring assertion, fixed since: `--only gatesim` then passed 24 of 24), and the
+top's failed only on `levels`, because the lane's report failed; the misses
+are in `signoff/pending`. Slack figures are slow / typical / fast,
+and TNS is 0 in every mode and corner at both levels.
 
 | target | specification | lane | top |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns), ring 25 MHz | setup +0.142 ns slow | setup +0.194 ns slow; flat, both levels: +0.144 ns |
-| hold | slow and fast corners | +0.049 ns fast, +0.190 ns slow | +0.071 ns fast, +0.276 ns slow; flat: +0.049 ns |
-| throughput | a full ping in at most 272 cycles | 272 cycles (`FIGURE ping_cycles`, workload run) | 272 cycles |
-| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.060 ns | 3.518 ns flat, 1.653 to 1.654 ns inside each lane |
-| skew | at most 0.7 ns over every flop and macro | 0.310 ns | 0.664 ns flat |
-| utilization | lanes at 54% | 54.75% in 1,440 x 1,402.38 um | |
-| channels | at most 40 um | | 39.84 um, die 7,041.60 x 1,587.60 um |
-| IR drop | 0.8% per level at the workload power | 0.079% | 0.30% |
-| power | workload at typical | 47.19 mW | 198.15 mW (four lanes included) |
-| decap | at least 3% of row area | 24.39% | 29.85% |
-| spares | at least 1.5% of cell area, every flop within 150 um | 2.01%, 137.1 um | 3.18%, 120.8 um |
+| clock | 125 MHz grade (8.000 ns) within the 8.695 ns bound, ring 25 MHz | setup func and bist +0.106 / +1.326 / +1.892 ns; shift +15.936 / +17.423 / +18.265 ns | setup func and bist +0.332 / +1.762 / +2.546 ns; shift +2.883 / +4.728 / +5.758 ns |
+| hold | slow and fast corners | +0.228 / +0.116 / +0.039 ns | +0.295 / +0.167 / +0.079 ns |
+| flat timing, both levels | every mode and corner | | setup +0.145 ns and hold +0.228 ns at slow, hold +0.039 ns at fast (func and bist); shift setup +1.391 ns |
+| throughput | a full ping in at most 272 cycles | 272 cycles (`workload`) | 272 cycles |
+| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.381 ns | 3.744 ns flat, 1.980 ns inside each lane |
+| skew | at most 0.7 ns over every flop and macro | 0.659 ns | **0.879 ns flat (missed)** |
+| utilization | lanes at 54% ± 1 | **55.02% (missed)** in 1,440 x 1,402.38 um | |
+| IR drop | 0.8% per level at the workload power | 0.092% | 0.321% |
+| power | workload at typical | 51.76 mW | 217.11 mW (four lanes included) |
+| decap | at least 3% of row area | 24.25% | 29.58% |
+| spares | at least 1.5% of cell area, every flop within 150 um | 1.99%, 139.5 um | 3.37%, 117.8 um |
 | TopMetal2 | 5 um between wide lines side by side | | 5.000 um |
 | DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 | DRC 0, LVS clean, antennas 0 |
-| slew, load, fanout | Liberty limits | met | met at every corner (worst corridor segment 494 fF of 600 at slow) |
-| scan | every chain shifts | 8 chains of 397 or 398 flops | 10 chains: 0 to 7 of 1,808 to 1,812, 8 of 197 (`ring_clk`), 9 of 608 |
-| memory BIST | March C− on all 18 macros, netlist simulation | | passes on both final netlists, each of 18 stuck cells found in its own macro |
-| cells | about 18,000 a lane, 12,500 at the top | 31,504 placed instances | 21,796 placed instances |
+| slew, load, fanout | Liberty limits | **3 pins 4 ps over the slew limit at slow (missed)** | met |
+| read registers | at the memory's pins, clocked no earlier than it | 128 within 34.2 um, +0.051 ns | 128 within 20.8 um, +0.132 ns |
+| scan | every chain shifts | 8 chains, 3,196 flops | 10 chains, 15,344 flops |
+| testbench at other periods | unchanged testbench at 8.695 and 8.04 ns on the RTL, 8.695 ns on the netlists | 12 of 12 at each | 12 of 12 on both final netlists at 8.695 ns |
+| memory BIST | March C− on all 18 macros, netlist simulation | | passes on both final netlists (19 runs), each stuck cell reported in its macro alone |
+| cells | about 18,000 a lane, 12,500 at the top | 31,622 placed instances | 22,155 placed instances |
 
-The margins that are left are small in three places. Flat setup (+0.144 ns)
-is set inside each lane, on the accumulator's carry from `sum_i[0]` to
-`sum_i[26]` at slow. Flat hold (+0.049 ns) is also inside each lane, from
-`ingress/second_samples[0]` to the even echo bank's `A_DIN[0]` at fast. The
-flat spread (0.664 ns against 0.7) runs from the image store's BIST flops at
-2.854 ns to lane 0's ingress flops at 3.518 ns.
+## Path classes at the grade
+
+The specification's release 2.0 section names four classes of path that
+decide the grade. `scripts/path_classes.tcl` reports the worst setup slack of
+each at the slow corner on sign-off's extraction: release 1.0's signed-off
+levels at their own 8.695 ns (build of release 1.2's release run), and
+release 2.0's first pass at 8.000 ns.
+
+| class | release 1.0 at 8.695 ns | release 2.0 at 8.000 ns |
+|---|---|---|
+| accumulate step (lane) | +0.142 ns | +0.165 ns |
+| lane memory read | +0.251 ns | +0.328 ns |
+| lane ports in, out | +0.986, +1.095 ns | +0.165, +0.276 ns |
+| echo handshake (top) | +0.285 ns | +0.427 ns |
+| image loop (top) | +0.410 ns | +0.532 ns (set by the image read; the loop's own paths have more) |
+| combiner (top) | +0.250 ns | +0.450 ns |
+| top memory read | +0.942 ns | +0.532 ns |
+| corridor into, out of the lanes | +3.085, +3.413 ns | +2.596, +2.383 ns |
+| hops into, out of the lanes | +2.394, +3.295 ns | +1.554, +2.819 ns |
+| worst path of the top | +0.127 ns (`img_tready`) | +0.427 ns (`echo_tvalid`) |
+
+## Release 2.0: closed and open items
+
+Done for release 2.0: release 1.2 rolled into the sources (its RTL, the
+model, the held testbench), the ECO levels out of `make signoff` and CI, the
+grade's section in the specification with the ceiling, the path classes and
+the cell budget, design review rows G1 to G5, the trial
+(`runs/trial_2.0.rst`), the RTL changes that the grade took (accumulate
+step, echo handshake, image loop, combiner, image output) and the RTL freeze,
+registers at the memory read pins clocked no earlier than their memory, the
+top's Liberty clock tree paths, flat timing at the typical corner, the
+testbench on the RTL at 8.695 and 8.04 ns and on the final netlists at
+8.695 ns, and a first pass of both levels with `--record`
+(`runs/first_pass_2.0.rst`).
+
+Open:
+
+- The lane's slew: three pins of the accumulators' write enable are 4 ps
+  over the 2.507 ns limit at the slow corner (`signoff/pending`). A
+  `repair_design` in the lane's post-route ECO, tried on a copy, did not
+  reach that net and cost setup, and was not kept.
+- The lane's utilization is 55.02%, 378 um² over the window
+  (`signoff/pending`). The trial's projection (54.79%) missed the 41 clock
+  buffers that hold the read registers behind their memories and the hold
+  cells that came with them.
+- The clock's flat spread is 0.879 ns against the 0.7 ns cap
+  (`scripts/clock_tree.tcl`, `signoff/pending`). The tree stage's read-clock
+  buffers, up to three on a leaf, made the delayed read registers the
+  latest sinks of each lane (lane spread 0.659 ns against release 1.0's
+  0.310). The rule that read registers are clocked no earlier than their
+  memory and the spread cap need a tree that meets both, not more buffers.
+- The release run (one `make -j 2 signoff SIGNOFF_ARGS=--release` from an
+  empty build on a clean clone), `make handoff` for release 2.0 and
+  `runs/release_2.0.rst` wait for the three items above.
+- A mutant survives in the new prefix carry of the accumulate step (bit 10
+  of the middle block's propagate stuck at 1, on the ahead sum, which only a
+  hazard on that carry reaches). The held testbench cannot be changed in
+  this release, so it stays listed; the bars allow it. The lane's three
+  earlier survivors (in `sif_lane_index`, `sif_lane_drain` and
+  `sif_lane_sequencer` in the top's draw) stand as before.
+- Synthesis gives ABC the whole period as its delay target, with no allowance
+  for clock to output, setup and uncertainty, so deep cones come out slower
+  than they need to; the RTL changes of release 2.0 work around it.
+- The slice level's stage hashes do not cover the lane files that it
+  sources (`constraints/sif_lane/clocks.sdc`, `func.sdc`,
+  `flow/sif_lane/pdn.tcl`); a change there needs `build/sif_lane_accumulate`
+  removed by hand.
+- The top's views give the latest clock tree path up to 0.020 ns below the
+  flat design, from the lane's one-value view (integration notes).
+- The stricter antenna deck was not run on release 2.0's GDS.
+- Standing items from release 1.x: the corridor repeater pitch rests on a
+  capacitance fit (494 fF of 600 in release 1.0), the netlist BIST holds both
+  resets with `scan_mode` high for ten ring cycles, CI does not place the
+  top, and `repair_timing -hold` cannot put a hold cell on a repeater's net
+  (RSZ-3017).
 
 ## Releases 1.0 to 1.2
 
@@ -112,7 +164,7 @@ linked to an empty folder:
 The release runs took 2 h 53 min (1.1) and 3 h 57 min (1.2) on this
 machine.
 
-## Release, closed and open items
+## Releases 1.0 to 1.2: records and items
 
 Release 1.0 (commit 131d827) ran, from a clean checkout, both levels' flows
 from synthesis to filled GDS and views, `signoff run --release` on the lane
@@ -219,13 +271,25 @@ typical and fast, netlist, SDC by mode) under `build/sif_lane/` and
 
 `make -j 2 signoff` rebuilds both levels, runs `signoff run` on the lane
 (beside the top's flow, once the lane's views exist) and then on the top,
-and then the project's own checks (`scripts/checks.mk`: flat timing, clock
-trees, utilization, decap, spares, TopMetal2 spacing, scan shift, the memory
-BIST on both final netlists and the X check). Every part runs whatever
+and then the project's own checks (`scripts/checks.mk`: flat timing in every
+mode at the slow, typical and fast corners, clock trees, utilization, decap,
+spares, TopMetal2 spacing, scan shift, the memory BIST on both final
+netlists, the X check, the read registers at the memory pins, and the
+testbench on the RTL at 8.695 and 8.04 ns and on both final netlists at
+8.695 ns). Every part runs whatever
 another gave, and the target fails if any of them fails.
 `SIGNOFF_ARGS=--record` or `--release` is passed to every run (the command
 takes the two only in separate runs), and
 `SIGNOFF_JOBS` (default 4) gives each run its cores.
+
+`make sif_lane_accumulate-place` places the lane's accumulate slice alone,
+the trial level of release 2.0, and `scripts/path_classes.tcl` reports the
+worst setup slack of each path class of the specification's release 2.0
+section on a placed or routed database of any level, for example
+
+    LEVEL=sif_lane OUT=build/sif_lane INPUT=build/sif_lane/4_place.odb \
+      SDC="constraints/sif_lane/func.sdc constraints/sif_lane/clocks.sdc constraints/sif_lane/io.sdc" \
+      openroad -no_init -no_splash -exit scripts/path_classes.tcl
 
 `make handoff` collects the set that the chip receives into `build/handoff/`
 (filled GDS, LEF, Liberty and SPEF of each corner, netlists of both levels,
