@@ -164,7 +164,7 @@ linked to an empty folder:
 The release runs took 2 h 53 min (1.1) and 3 h 57 min (1.2) on this
 machine.
 
-## Releases 1.0 to 1.2: records and items
+## Records and items of releases 1.0 to 1.2
 
 Release 1.0 (commit 131d827) ran, from a clean checkout, both levels' flows
 from synthesis to filled GDS and views, `signoff run --release` on the lane
@@ -192,12 +192,12 @@ of 48c251a, passed every sign-off run but failed the digest check on release
 1.1's abstract with antenna data, which only `make handoff-1.1` made; the
 check's rule now makes it first.
 
-Every target in the tables above is met at every level and flat. Release
-1.2 also closes the status read cut by `rst_n` that release 1.1's testbench
-found (`reset_core` read 0x24 in place of 0x10, because the core served a
+Every target was met at every level and flat in releases 1.0 to 1.2 (their
+records in `runs/`). Release 1.2 also closes the status read cut by
+`rst_n` that release 1.1's testbench found (`reset_core` read 0x24 in place of 0x10, because the core served a
 request again that the ring had already answered). Releases 1.0 and 1.1 keep
-that fault, because they stay as they were built. These items are still open
-or weak:
+that fault, because they stay as they were built. These items stayed open
+or weak in release 1.2:
 
 - The thinnest margins in the design are release 1.1's paths: setup +0.025 ns
   and hold +0.006 ns in release 1.1, +0.032 ns and +0.010 ns in release 1.2.
@@ -207,7 +207,8 @@ or weak:
   keeps release 1.1's thin-margin nets and the whole `config_clk` and
   `status_clk` trees out of that reroute. It rerouted one signal net in its
   way (`net4148`) and the `clk` leaf that its new flop shares with release
-  1.1's flag, which `scripts/clock_nets.tcl` times against release 1.1.
+  1.1's flag, which release 1.2's `scripts/clock_nets.tcl` timed against
+  release 1.1.
 - The assertion in release 1.2's ring guards a case that the testbench
   cannot reach at the specified clocks. With a 4-cycle `rst_n`, release
   1.1's second capture comes no sooner than about 7 ns after the ring's load
