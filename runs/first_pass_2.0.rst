@@ -185,3 +185,9 @@ final netlists at 8.695 ns (12 of 12 each). Two failed:
 
     FAIL utilization: 55.02% (30956 cells 495848 um2, macros 602601 um2, ...), outside 54.0% +/- 1.0
     FAIL clock_tree: insertion 3.744 ns from clk (limit 5.1), u_lane0 insertion 1.980 ns (limit 3.0), ... spread 0.879 ns (limit 0.7); failing: spread
+
+Not part of sign-off: the kit's antenna deck made stricter, run by hand on
+the top's GDS (1,109 s), listed 38 items, all in its ``Ant.b`` via categories
+(Metal3 6, Metal4, Metal5, TopMetal1 and TopMetal2 8 each) inside lane 0's
+area, where release 1.2's GDS gave none. They were not analysed in this pass.
+Not run: ``make handoff`` and the one-invocation release run.

@@ -137,7 +137,12 @@ Open:
   removed by hand.
 - The top's views give the latest clock tree path up to 0.020 ns below the
   flat design, from the lane's one-value view (integration notes).
-- The stricter antenna deck was not run on release 2.0's GDS.
+- The kit's antenna deck made stricter (as for release 1.x), run by hand on
+  the first pass's top GDS and no part of sign-off, took 1,109 s and lists 38
+  items, all in its `Ant.b` via categories (Metal3 6, Metal4 to TopMetal2 8
+  each), inside lane 0's area, for example a via ratio of 0.090 at
+  (362.81, 1210.92) um. On release 1.2's GDS it listed none. They were not
+  analysed; sign-off's antenna and DRC checks pass at both levels.
 - Standing items from release 1.x: the corridor repeater pitch rests on a
   capacitance fit (494 fF of 600 in release 1.0), the netlist BIST holds both
   resets with `scan_mode` high for ten ring cycles, CI does not place the
