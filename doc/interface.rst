@@ -105,7 +105,8 @@ column names is low.
      - 1
      -
      -
-     - Ring clock, 25 MHz in every mode, asynchronous to ``clk``.
+     - Ring clock, 25 MHz in every mode, asynchronous to ``clk``. It may be
+       stopped while ``ring_rst_n`` is low.
    * - ``ring_rst_n``
      - in
      - 1
@@ -346,9 +347,9 @@ The grid fields are used only by a configuration write.
 
 The block is idle when no ping is buffered or in flight, no view is open, no
 image is partly filled, no view waits to drain or is draining, the combiner is
-empty, no image is waiting or streaming, and BIST is not running. A status
-read is answered a few ``ring_clk`` cycles after the update, through the two
-synchronizers of the handshake. A write or BIST start takes as long as the
+empty, no image is waiting or streaming, and BIST is not running. ``ring_dout``
+reads 0 within 10 ``ring_clk`` cycles after the update of a status read
+(outside the clear after ``rst_n``). A write or BIST start takes as long as the
 block needs to become idle, which under traffic includes the rest of the
 current image and its stream-out.
 
@@ -540,9 +541,10 @@ combiner and back is at most 10 cycles, inside the 16-cycle guard.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ping_done`` pulses once when the echo fetch has issued the last read of a
-ping's slot (for an empty ping, when the sequencer takes it), and once a cycle
-for eight cycles after each accumulator clear. A lane clears both accumulators
-(512 cycles) after ``rst_n`` ends and after every BIST run.
+ping's slot (for an empty ping, at the time given in the specification, Lane
+pipeline, Ping end and credits), and once a cycle for eight cycles after each
+accumulator clear. A lane clears both accumulators (512 cycles) after ``rst_n``
+ends and after every BIST run.
 
 ``bist_en`` is high from two cycles before the first macro access of a run to
 two cycles after the last. A lane compares the registered read data of its
@@ -576,8 +578,7 @@ same slot bit and pixel.
        If the window test dropped the first, it reads the stored word.
    * - second operation two cycles behind
      - Held. The sequencer issues it once no issued operation on the word is
-       exactly two cycles ahead, checked every cycle. Three one-pixel pings on
-       one word issue at n, n + 1 and n + 4.
+       exactly two cycles ahead, checked every cycle.
    * - second operation three or more cycles behind
      - Reads the written sum.
    * - drain read after the last update of its word

@@ -72,9 +72,10 @@ The last update of a ping carries a ping-end mark, and so does the single
 operation that the sequencer issues for an empty ping, which has no word and
 touches no memory. The mark reaches stage 13 in cycle n + 13, and ``ping_done``
 is high in cycle n + 14, after the last echo read of the slot. For an empty
-ping this is 14 cycles after the sequencer took it. The eight credit pulses
-after a clear come from the clear counter and can never meet a ping end,
-because no ping is in flight during a clear.
+ping the mark issues in the cycle after the sequencer's take, so ``ping_done``
+comes 15 cycles after the take. The eight credit pulses after a clear come from
+the clear counter and can never meet a ping end, because no ping is in flight
+during a clear.
 
 Sequencer and setup timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,8 +109,8 @@ Reset, drain and BIST timing at the ports
        lane leaves reset two cycles after ``rst_n`` rises. Its first cycle out of
        reset has slot count 0 and writes word 0 of the clear.
    * - clear
-     - 512 cycles, one word of both accumulators a cycle, then ``ping_done``
-       for eight cycles
+     - 512 cycles (0 to 511), one word of both accumulators a cycle, then
+       ``ping_done`` in cycles 513 to 520
    * - drain slot
      - lane L loads its own word into its ``drn_o`` register at the edge that
        ends a cycle whose slot count is (3L + 3) mod 8

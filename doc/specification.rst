@@ -201,27 +201,31 @@ left the distributor and no credit was spent.
 An abort sets the sticky error flag and increments the abort counter
 (saturating at 255). It sends an abort beat down the echo chain, on which every
 lane rewinds the partial echo slot and header entry, and the distributor
-restores the credit itself. If the aborted ping's header beat 1 was complete and
-carried ``view_last`` (or ``image_last``), the abort beat carries those flags and
-every lane commits the ping as an empty ping with those flags instead of
-rewinding. It closes the view in every lane and writes the view FIFO, so one bad
-ping costs only its own updates. Its credit then returns on ``ping_done`` like
-any other ping.
+restores the credit itself. Header beat 1 is complete once it has been taken
+with ``echo_tuser`` high and ``echo_tlast`` low. If the aborted ping's header
+beat 1 was complete and carried ``view_last`` (or ``image_last``), the abort
+beat carries those flags and every lane commits the ping as an empty ping with
+those flags instead of rewinding. It closes the view in every lane and writes
+the view FIFO, so one bad ping costs only its own updates. Its credit then
+returns on ``ping_done`` like any other ping.
 
 Admission
 ---------
 
 ``echo_tready`` is high in the middle of a ping, and while discarding unless
 BIST runs or the lanes have not finished their clear. At header beat 0 it is
-high only if all of these hold: every lane has a credit, the
-combiner's view FIFO has room, no BIST is running, the lanes have finished
-their clear, and the distributor is not holding for a pending configuration
-write or BIST start. A pending write or BIST start holds admission at once if no image is open.
+high only if all of these hold: every lane has a credit, the combiner's view
+FIFO has room, no BIST is running, the lanes have finished their clear, and the
+distributor is not holding for a pending configuration write or BIST start. A
+pending write or BIST start holds admission at once if no image is open.
 Otherwise it lets traffic run up to and including the next ping that carries
 ``image_last`` (a ping aborted with ``image_last`` counts), and then holds
-admission until the request is served. A header beat 0 that arrives in place of
-a sample beat, or while the distributor discards, is kept in the distributor,
-and ``echo_tready`` stays low until the admission conditions hold.
+admission until the request is served. An image is open from the commit of its
+first ping until its ``image_last`` ping commits or is aborted with its flags,
+so a ping admitted before the request opens its image when it commits. A header
+beat 0 that arrives in place of a sample beat, or while the distributor
+discards, is kept in the distributor, and ``echo_tready`` stays low until the
+admission conditions hold.
 
 The block is idle when no ping is buffered or in flight (all credits are back),
 no view is open (no ping committed since the last view closed), no image is
@@ -389,9 +393,7 @@ window test. A ping with no column or no row in the box is empty.
 
 Setup takes 21 cycles a ping and hands a new ping to the sequencer at most once
 every 22 cycles. Pings with boxes of fewer than 22 pixels are therefore issued
-at the setup's rate, and two pings can only meet on a word within two cycles if
-the first one's box has 22 pixels or more and the second one's box starts on
-the first one's last pixel. A one-pixel box needs a pitch of about 8,130 to
+at the setup's rate. A one-pixel box needs a pitch of about 8,130 to
 8,730 u, since the window reaches at least 8,127 u.
 
 Sequencer and hazards
@@ -437,7 +439,8 @@ While a ping is being issued, the sequencer inserts one drain read after every
 16 updates, at most 16 a ping. The count of 16 runs on across pings. Between pings it issues a drain read in every
 cycle that the drain FIFO has room. A full-footprint ping therefore takes 256
 cycles, or 272 while a drain runs, and a drain of 256 words finishes within 16
-full pings, inside the 32-ping minimum view.
+full pings, inside the 32-ping minimum view. A shorter view, down to one
+ping, is allowed and only costs that stall.
 
 Drained words wait in a four-word FIFO and leave on the drain chain ``drn_*``
 (``valid``, ``lane[1:0]``, ``slot``, ``pixel[7:0]``, ``i[31:0]``, ``q[31:0]``),
@@ -460,8 +463,8 @@ Credits and ping_done
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``ping_done`` pulses for one cycle when the echo fetch has issued the last read
-of a ping's slot (for an empty ping, 14 cycles after the sequencer takes it,
-when its ping-end mark passes the echo fetch), and once a
+of a ping's slot (for an empty ping, when its ping-end mark passes the echo
+fetch, see Lane pipeline, Ping end and credits), and once a
 cycle for eight cycles after each accumulator clear. The distributor keeps a
 credit count for each lane, which starts at zero after ``rst_n`` and at every
 BIST start, rises on that lane's ``ping_done``, falls when a ping is admitted,
@@ -577,7 +580,8 @@ and reserved response bits read as 0.
    * - 3
      - framing error (sticky)
    * - 4
-     - idle, at the capture (so a BIST start answers with idle 0)
+     - idle, at the capture (so a BIST start answers with idle 0 and a
+       configuration write with idle 1)
    * - 5
      - stream throttled (sticky, release 1.1; 0 in release 1.0)
    * - 15:8
@@ -945,7 +949,7 @@ Release 2.0 is a 125 MHz speed grade. Both levels are built again at a
 ``clk`` period of 8.000 ns in ``func`` and ``bist``, in the same outline and
 with release 1.2's function, so every mask changes. Everything else stands as
 in release 1.0: the levels, both clocks, the modes, the ports, the 18 macros,
-the 512-entry phase table, uncertainty, derates and corners, the insertion and
+the 256-entry phase table, uncertainty, derates and corners, the insertion and
 skew caps and the I/O delays. The specification's limits bound the period at
 8.695 ns. The grade is our own target, set in the SDC of each level, in each
 design description and as a goal on ``period_ns`` in each sign-off
