@@ -60,12 +60,13 @@ puts "clock fanout: $fanout_splits buffers added"
 
 # Read registers no earlier than their memory
 # A read register clocked before its memory loses that time from the read,
-# which has under half a nanosecond to spare. Those that the tree clocks
-# less than a margin after their memory's read clock move behind one more
+# which has under half a nanosecond to spare. The memory's read clock pin
+# first moves up the tree, onto a net that drives the leaves of its read
+# registers and has room for one more load, so that the memory is clocked
+# about one buffer earlier and no sink gets later. Read registers still
+# clocked less than a margin after their memory then move behind one more
 # buffer on their leaf, for up to three rounds. The margin covers the change
 # from estimated to extracted wires, which moved arrivals by up to 0.05 ns.
-# The accumulate step then gives up that buffer's delay on the bits
-# concerned, which it can afford better than the read.
 proc read_clock_leads {margin} {
   global settings
   estimate_parasitics -placement
@@ -99,8 +100,123 @@ proc read_clock_leads {margin} {
   return [list $worst $early]
 }
 
+# Read clock pins of the memories, each with the D pins that its read data
+# reaches: {clock_iterm {register_iterm ...}}
+proc memory_read_ports {} {
+  global settings
+  set ports {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $settings(macros) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set registers [dict create]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match *_DOUT* $pin]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[[$other getMTerm] getName] eq "D"} {
+          dict lappend registers [string index $pin 0] $other
+        }
+      }
+    }
+    dict for {port loads} $registers {
+      lappend ports [list [$inst findITerm ${port}_CLK] $loads]
+    }
+  }
+  return $ports
+}
+
+proc clock_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# The net above a clock buffer, or NULL above any other driver
+proc clock_net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  set input [[$driver getInst] findITerm A]
+  return [$input getNet]
+}
+
+# The net that a clock gate, a port or a pin drives, at the top of a run of
+# buffers
+proc clock_net_root {net} {
+  while {[set above [clock_net_above $net]] ne "NULL"} {
+    set net $above
+  }
+  return $net
+}
+
+# The earliest arrival at a net's loads, or {} for a net without room for
+# one more load
+proc clock_net_arrival {net} {
+  global cts
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads] || [llength $loads] >= $cts(cluster_size)} {
+    return {}
+  }
+  return [tcl::mathfunc::min {*}[lmap iterm $loads {clock_arrival $iterm}]]
+}
+
+proc advance_memory_clocks {margin} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set moved 0
+  foreach port [memory_read_ports] {
+    lassign $port clock registers
+    set register_clocks [lmap iterm $registers {[$iterm getInst] findITerm CLK}]
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $register_clocks {clock_arrival $iterm}]]
+    if {$earliest - [clock_arrival $clock] >= $margin} {
+      continue
+    }
+
+    # The nets one and two buffers above the registers' leaves, behind the
+    # same clock gate as the memory
+    set root [clock_net_root [$clock getNet]]
+    set candidates [dict create]
+    foreach iterm $register_clocks {
+      set net [$iterm getNet]
+      for {set level 0} {$level < 2} {incr level} {
+        set net [clock_net_above $net]
+        if {$net eq "NULL"} {
+          break
+        }
+        if {[clock_net_root $net] eq $root} {
+          dict set candidates [$net getName] $net
+        }
+      }
+    }
+
+    # The latest of them that still clocks the memory a margin before every
+    # read register
+    set best ""
+    set best_arrival -1e9
+    dict for {name net} $candidates {
+      set arrival [clock_net_arrival $net]
+      if {$arrival ne "" && $arrival <= $earliest - $margin && $arrival > $best_arrival} {
+        set best $net
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $clock disconnect
+    $clock connect $best
+    incr moved
+    estimate_parasitics -placement
+  }
+  puts "memory read clocks moved up the tree: $moved"
+}
+
 proc memory_read_clocks {} {
   global cts
+  advance_memory_clocks [expr {2 * $cts(read_clock_margin_ns)}]
   set added 0
   set rounds {}
   for {set round 0} {$round <= 3} {incr round} {
