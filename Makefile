@@ -64,7 +64,7 @@ $$($(1)_OUT)/4_place.odb: $$($(1)_OUT)/place.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) place openroad flow/place.tcl $$($(1)_OUT)/3_pdn.odb
 
 $$($(1)_OUT)/cts.hash: $$($(1)_OUT)/4_place.odb FORCE
-	$$(call stamp,$$@,$(1) settings place cts route,$$< flow/cts.tcl flow/report.tcl $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_procs.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
+	$$(call stamp,$$@,$(1) settings place cts route decap,$$< flow/cts.tcl flow/decap.tcl flow/report.tcl $$(wildcard flow/$(1)/clock.tcl flow/$(1)/clock_procs.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/5_cts.odb: $$($(1)_OUT)/cts.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) cts openroad flow/cts.tcl $$($(1)_OUT)/4_place.odb
 

@@ -1,5 +1,6 @@
 # Clock tree, port budgets against it, and timing repair at both corners
 source flow/open.tcl
+source flow/decap.tcl
 open_design $::env(INPUT)
 set_dont_use $place(dont_use)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
@@ -251,6 +252,8 @@ proc delay_read_clocks {early added} {
   return $added
 }
 memory_read_clocks
+
+decap_beside_trunk
 
 # Port budgets
 # The constraints are read again once the tree exists, so that every port

@@ -52,8 +52,19 @@ proc decap_targets {block} {
           }
         }
       }
-      continue
     }
+  }
+  foreach inst [decap_trunk_buffers $block] {
+    set box [$inst getBBox]
+    lappend targets [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $targets
+}
+
+proc decap_trunk_buffers {block} {
+  set trunk {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
     if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
       continue
     }
@@ -77,11 +88,28 @@ proc decap_targets {block} {
       }
     }
     if {$clocked && !$sinks} {
-      set box [$inst getBBox]
-      lappend targets [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend trunk $inst
     }
   }
-  return $targets
+  return $trunk
+}
+
+# One decap against each clock trunk buffer, placed with the tree, since the
+# rows around some of them are full by the time the decap stage runs
+proc decap_beside_trunk {} {
+  global decap
+  set block [ord::get_db_block]
+  set master [lindex [decap_masters] end]
+  set count 0
+  foreach inst [decap_trunk_buffers $block] {
+    set box [$inst getBBox]
+    set cell [odb::dbInst_create $block $master "decap_trunk_$count"]
+    $cell setOrient [$inst getOrient]
+    $cell setLocation [$box xMax] [$box yMin]
+    $cell setPlacementStatus PLACED
+    incr count
+  }
+  puts "decap: $count cells beside clock trunk buffers"
 }
 
 proc decap_near {bins bin x y reach} {

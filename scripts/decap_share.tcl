@@ -108,16 +108,22 @@ foreach macro $macros {
     lappend failures "no decap beside $macro"
   }
 }
-set covered [llength [dict keys $owner_area "trunk *"]]
+set bare {}
+foreach inst $trunk {
+  if {![dict exists $owner_area "trunk [$inst getName]"]} {
+    lappend bare [$inst getName]
+  }
+}
+set covered [expr {[llength $trunk] - [llength $bare]}]
 puts [format "  clock trunk: %d of %d buffers have decap within %.0f um" $covered [llength $trunk] $near_um]
 if {![llength $trunk]} {
   lappend failures "no clock trunk buffer found"
-} elseif {!$covered} {
-  lappend failures "no decap beside the clock trunk"
+} elseif {[llength $bare]} {
+  lappend failures "no decap beside [llength $bare] clock trunk buffers ([join [lrange $bare 0 4] {, }])"
 }
 set near_share [expr {$decap_area > 0 ? 100.0 * $near_area / $decap_area : 0.0}]
-set figures [format "%.2f%% of row area (limit %.1f%%), %.0f%% of it within %.0f um of SRAM supply pins or clock trunk buffers" \
-  $share $share_limit $near_share $near_um]
+set figures [format "%.2f%% of row area (limit %.1f%%), %.0f%% of it within %.0f um of SRAM supply pins or clock trunk buffers, %d of %d trunk buffers with decap within %.0f um" \
+  $share $share_limit $near_share $near_um $covered [llength $trunk] $near_um]
 
 if {[llength $failures]} {
   check_fail $check "$figures; [join $failures {, }]"

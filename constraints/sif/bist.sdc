@@ -1,4 +1,4 @@
-# sif, memory BIST at 115 MHz
+# sif, memory BIST mode
 set clk_period 8.000
 set scan_shift 0
 

@@ -1,4 +1,4 @@
-# sif_lane, memory BIST at 115 MHz
+# sif_lane, memory BIST mode
 set clk_period 8.000
 set scan_shift 0
 
