@@ -241,12 +241,19 @@ The trunk estimate scales the corridor figure of the timing section (5.4 mm
 of buffered wire in 2.8 ns) to 2,555 um. The project's clock script measures
 insertion and spread on the flat design at the slow corner.
 
-Macros get no intentional clock offset. The read path from a macro's clock
-pin to the register at its read pins has under half a nanosecond of slack at
-the slow corner at 8.000 ns, so that register sits in the nearest free row at
-its pin (the place stage fixes it there before global placement), and the
-clock tree stage moves any read register that the tree clocks before its
-macro behind one more buffer on its leaf:
+The read path from a macro's clock pin to the register at its read pins has
+under half a nanosecond of slack at the slow corner at 8.000 ns, so that
+register sits in the nearest free row at its pin (the place stage fixes it
+there before global placement), and it must not be clocked before the macro.
+The tree builder clocks the macros about as late as the latest flops, so the
+clock tree stage moves each macro's read clock pin up the tree, onto the net
+one or two buffers above the leaves of its read registers (behind the same
+clock gate, and with room for one more load). The macro is then clocked about
+one buffer earlier than its read registers, and no sink gets later. Any read
+register still clocked less than 0.05 ns after its macro then goes behind one
+more buffer on its leaf. The
+earlier macro clock also takes a little from the hold that the macro inputs
+need, and costs their setup paths the same, which have about 5 ns to spare.
 
 .. list-table:: Read path at the slow corner
    :header-rows: 1
@@ -373,7 +380,10 @@ Each level places decap of at least 3% of its row area. In a lane the rows
 cover the core less the macros and their 10 um halos, about 1,152,000 um², so
 the lane needs about 34,600 um² (about 2,700 ``sg13g2_decap_8``, estimate).
 They go first into the rows along each macro's pin edge, where ``VDD!``
-enters, and then along the lane's clock spine. The top's rows in its strips,
+enters, and then along the lane's clock spine. Every clock trunk buffer (a
+clock buffer that drives no flop or macro) also gets an ``sg13g2_decap_4``
+against it at the clock tree stage, before the rows around it fill, and the
+project's decap script fails on any trunk buffer without decap within 25 um. The top's rows in its strips,
 channels and corridor cover about 1,755,000 um², so it needs about 52,700 um²
 (estimate), beside the image macros' pin edges and along the clock trunk.
 

@@ -40,16 +40,23 @@ if {[info exists route(max_wire_um)]} {
 }
 repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct) {*}$wire_args
 repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
-# A level that asks for it has the chains of rebuffer cells that the earlier
-# repairs strung taken out, and setup repaired again without them.
+# A level that asks for it has the chains of rebuffer cells that the first
+# repair strung taken out, between incremental routes since remove_buffers
+# inside one crashed on the lane. Later setup repairs then only size and swap,
+# because they strung the chain again.
+set rebuffer {}
 if {[info exists route(remove_chains)] && $route(remove_chains)} {
-  if {[remove_rebuffer_chains] > 0} {
+  global_route -end_incremental
+  set removed [remove_rebuffer_chains]
+  global_route -start_incremental
+  if {$removed > 0} {
     repair_design -slew_margin $route(slew_margin_pct) -cap_margin $route(cap_margin_pct) {*}$wire_args
-    repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
   }
+  set rebuffer -skip_buffering
+  repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal {*}$rebuffer
 }
 repair_timing -hold -hold_margin $route(hold_margin_ns)
-repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $route(setup_margin_ns) -repair_tns 100 -skip_buffer_removal {*}$rebuffer
 # A level whose long nets pass hardened blocks lets repair buffers that land
 # over a block move further, to the nearest rows beside it.
 if {[info exists groute(max_displacement_um)]} {

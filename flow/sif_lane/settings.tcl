@@ -123,6 +123,10 @@ set route(antenna_rounds) 3
 # a margin.
 set route(slew_margin_pct) 20
 set route(cap_margin_pct) 20
+# Setup repair strung 46 rebuffer cells on a read register's side load
+# (i_bank.b_data[0] to sum_i[2], -1.09 ns at global route), so the chains
+# come out after the first setup repair and the repair runs again.
+set route(remove_chains) 1
 
 # decap
 # The share is taken above the 3% target, so that rounding in short runs
@@ -167,6 +171,9 @@ set post_eco(hold_margin_ns) 0.05
 set post_eco(setup_keep_ns) 0.05
 set post_eco(delay_cell) sg13g2_dlygate4sd1_1
 set post_eco(delay_setup_ns) 1.0
+# Nine tenths of the cells' 2.507 ns slew limit at the slow corner
+set post_eco(slow_net_ns) 2.25
+set post_eco(slow_net_buffer) sg13g2_buf_4
 
 # finish
 set finish(fill_rules) flow/sif_lane/fill.json
