@@ -102,7 +102,7 @@ endif
 $(1)_FINAL_ROUTED := $$(if $$($(1)_POST_ECO),$$($(1)_OUT)/6_post_eco.odb,$$($(1)_ROUTED))
 ifneq ($$($(1)_POST_ECO),)
 $$($(1)_OUT)/post_eco.hash: $$($(1)_ROUTED) FORCE
-	$$(call stamp,$$@,$(1) settings place route cts post_eco views,$$< $$($(1)_POST_ECO) flow/routed.tcl $$(wildcard flow/$(1)/post_eco.tcl flow/$(1)/clock_procs.tcl) $$(if $$(wildcard flow/$(1)/post_eco.tcl),flow/repair.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
+	$$(call stamp,$$@,$(1) settings place route cts post_eco views,$$< $$($(1)_POST_ECO) flow/routed.tcl $$(wildcard flow/$(1)/post_eco.tcl flow/$(1)/clock_procs.tcl) $$(if $$(wildcard flow/$(1)/post_eco.tcl),flow/repair.tcl flow/reset.tcl) $(FLOW_COMMON) $$($(1)_CONSTRAINTS) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/6_post_eco.odb: $$($(1)_OUT)/post_eco.hash
 	SDC=$$($(1)_SDC) $(RUN) $(1) post_eco openroad $$($(1)_POST_ECO) $$($(1)_ROUTED)
 endif

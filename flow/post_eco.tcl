@@ -27,13 +27,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# A level's own edits
+# A level's own edits, which may hold nets out of hold repair
+set held_nets {}
 if {[file exists flow/$level/post_eco.tcl]} {
   source flow/$level/post_eco.tcl
 }
 
 # Hold
 repair_timing -hold -hold_margin $post_eco(hold_margin_ns) -setup_margin $post_eco(setup_keep_ns)
+if {[llength $held_nets]} {
+  unset_dont_touch $held_nets
+}
 
 # Endpoints that hold repair leaves get one delay cell in front of the pin,
 # where setup has room for it.

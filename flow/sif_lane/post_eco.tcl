@@ -1,3 +1,5 @@
+source flow/reset.tcl
+
 # Slow nets
 # A net that extraction shows within a tenth of the cells' slew limit at the
 # slow corner has its driver replaced by the next drive strength, or buffered
@@ -62,3 +64,40 @@ puts $report "[llength $upsized] drivers of slow nets upsized or buffered"
 foreach line $upsized {
   puts $report "  $line"
 }
+
+# Reset network
+# The ECO stage's hold repair put a delay cell on a shared branch of the
+# reset tree (0.75 ns at slow), which took recovery at the drain's flops to
+# -0.372 ns while removal there had 0.48 ns to spare. Such a cell becomes a
+# buffer where removal keeps its margin, the reset buffers are then sized for
+# recovery, which repair_timing leaves alone, and the reset nets are held out
+# of the hold repair that follows.
+reset_delay_cells $report $post_eco(setup_keep_ns) $post_eco(hold_margin_ns) $post_eco(reset_buffer)
+repair_recovery $report $post_eco(setup_keep_ns) $post_eco(recovery_rounds)
+
+# Delay cells with hold to spare
+# The lane's cells stand within 0.05 points of its utilization ceiling, and
+# hold repair leaves about 1,200 delay cells, so each sg13g2_dlygate4sd3_1
+# that keeps post_eco(swap_hold_ns) of hold as an sg13g2_dlygate4sd2_1, which
+# is 0.48 um narrower, takes that cell. The hold repair below sees the result.
+set swaps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $post_eco(swap_from)} {
+    continue
+  }
+  set name [$inst getName]
+  set output [get_pins $name/X]
+  if {[get_property $output slack_min] < 2 * $post_eco(swap_hold_ns)} {
+    continue
+  }
+  replace_cell $name $post_eco(swap_to)
+  if {[get_property $output slack_min] < $post_eco(swap_hold_ns)} {
+    replace_cell $name $post_eco(swap_from)
+    continue
+  }
+  incr swaps
+}
+puts $report "$swaps delay cells $post_eco(swap_from) to $post_eco(swap_to)"
+
+set held_nets [reset_nets]
+set_dont_touch $held_nets

@@ -174,6 +174,11 @@ set post_eco(delay_setup_ns) 1.0
 # Nine tenths of the cells' 2.507 ns slew limit at the slow corner
 set post_eco(slow_net_ns) 2.25
 set post_eco(slow_net_buffer) sg13g2_buf_4
+set post_eco(recovery_rounds) 40
+set post_eco(reset_buffer) sg13g2_buf_2
+set post_eco(swap_from) sg13g2_dlygate4sd3_1
+set post_eco(swap_to) sg13g2_dlygate4sd2_1
+set post_eco(swap_hold_ns) 0.15
 
 # finish
 set finish(fill_rules) flow/sif_lane/fill.json
