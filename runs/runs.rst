@@ -238,3 +238,21 @@ Runs
      - 0
      - 0
      - 384,685
+   * - release 2.0 second pass, lane (second_pass_2.0)
+     - d924a4c
+     - sign-off with --record, PASS (own check: read registers up to 0.098 ns before their memory)
+     - +0.191
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 503,908
+   * - release 2.0 second pass, top (second_pass_2.0)
+     - d924a4c
+     - sign-off with --record, PASS
+     - +0.120 (flat +0.120)
+     - 0
+     - +0.067 (flat +0.056)
+     - 0
+     - 0
+     - 379,424
