@@ -28,7 +28,7 @@ above.
 .. image:: ../runs/sif_units.png
    :width: 100%
 
-The picture shows release 2.0's top, from its first pass, with the cells
+The picture shows release 2.0's top, from its second pass, with the cells
 coloured by unit, the lanes and SRAMs, and the routed clock nets that drive
 no flop, with the power grid left out. The two strips are drawn again twice
 as large below the die. It was made from the DEF of that top layout with the
@@ -784,12 +784,13 @@ The grade rests on the macros' read paths. At the slow corner a two-port
 macro gives its read data about 6.9 ns after its clock and a single-port one
 about 6.8 ns (5% derate included), so with setup and uncertainty a read
 needs about 7.5 ns of the 8.000. Each register that takes read data sits at
-its macro's pins and is clocked no earlier than the macro. On release 2.0's
-first pass the lane's worst read path keeps +0.328 ns and the image store's
-+0.532 ns, and ``scripts/read_registers.tcl`` finds every lane read register
-within 34.2 um of its pin and clocked at least 0.051 ns after its memory.
-Nothing at the chip's level changes these paths, but a supply droop that
-slows the macros eats into them first.
+its macro's pins. On release 2.0's second pass the lane's worst read path
+keeps +0.544 ns and the image store's +0.650 ns at the slow corner.
+``scripts/read_registers.tcl`` finds every read register within 34.2 um of
+its pin in the lane and 24.5 um at the top, but 49 of the lane's are clocked
+up to 0.098 ns before their memory, which the design rule does not allow
+(open in ``signoff/pending``). Nothing at the chip's level changes these
+paths, but a supply droop that slows the macros eats into them first.
 
 The Liberty views of the top now give the clock tree paths from the whole
 latency, lanes included. In release 1.x the top's views gave a maximum below
@@ -803,8 +804,8 @@ latest register should add 0.02 ns or use the flat figures of the clock
 check.
 
 Release 2.0 is not signed off yet (Sign-off state above is release 1.x's).
-Its first pass (runs/first_pass_2.0.rst) left two items of the lane open,
-three pins 4 ps over the slew limit and a utilization of 55.02%.
+Its second pass (runs/second_pass_2.0.rst) passed sign-off at both levels and
+every project check but the read register one above.
 
 Release 1.1
 -----------

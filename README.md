@@ -17,18 +17,20 @@ since setup only gains and hold does not move.
 
 <img src="runs/sif_units.png" width="640" alt="The routed top by unit: west strip, four lanes, east strip with the two image SRAMs, clock trunk">
 
-Release 2.0 is not signed off yet. Its RTL is frozen at commit bc61098 (one
-simulation-only change to an assertion came after, in 583f27c), and the
-trial that set the grade is `runs/trial_2.0.rst`. The first pass at 8.000 ns
-(`runs/first_pass_2.0.rst`) built both levels and ran `signoff run
---record` on each. Three items were missed, all listed in
-`signoff/pending`: three pins of the lane's accumulator write enable are 4 ps
-over the slew limit at the slow corner, the lane's utilization came out at
-55.02%, 378 um² over the window, and the clock's flat spread is 0.879 ns
-against 0.7, widened by the buffers that keep the read registers behind
-their memories. Every other target of the specification is met. The
-one-invocation release run from an empty build has not been made. Release 1.2 (commit e7d9c7a) is the
-current signed-off release, at 115 MHz.
+Release 2.0 is not signed off yet. Its second pass
+(`runs/second_pass_2.0.rst`) gave SIGNOFF PASS at both levels with
+`--record`, and every one of the project's own checks passed on those runs'
+outputs but one: 49 of the lane's 128 read registers are clocked up to
+0.098 ns before their memory, against the rule that none is earlier (the
+lane's read paths still keep +0.544 ns of setup at the slow corner). That
+item stands in `signoff/pending`. The first pass's three misses (slew,
+utilization and the flat clock spread) are met. The RTL is frozen at commit
+bc61098 (one simulation-only change to an assertion came after, in 583f27c),
+the trial that set the grade is `runs/trial_2.0.rst`, and the first pass is
+`runs/first_pass_2.0.rst`. The one-invocation release run from an empty
+build on a clean clone and `make handoff` for release 2.0 have not been
+made. Release 1.2 (commit e7d9c7a) is the current signed-off release, at
+115 MHz.
 
 The outline is release 1.0's. The lane is 1,440.00 x 1,402.38 um (core
 1,431.36 x 1,394.82 um) and the top 7,041.60 x 1,587.60 um. The derivation
@@ -37,36 +39,33 @@ are in its release 2.0 section.
 
 ## Targets and results
 
-Figures are from release 2.0's first pass (`runs/first_pass_2.0.rst`):
-`signoff run --record` at each level on the flow of commits b9280c6 (lane)
-and 6365d7f (top), and the project's own checks (`make checks`) on those
-runs' outputs. The lane's run failed on `electrical` (the slew below) and `gatesim` (the
-ring assertion, fixed since: `--only gatesim` then passed 24 of 24), and the
-top's failed only on `levels`, because the lane's report failed; the misses
-are in `signoff/pending`. Slack figures are slow / typical / fast,
-and TNS is 0 in every mode and corner at both levels.
+Figures are from release 2.0's second pass (`runs/second_pass_2.0.rst`):
+`signoff run --record` at each level, the lane on the flow of commit d924a4c
+and the top on the same commit, and the project's own checks (`make -k
+checks`) on those runs' outputs. Slack figures are slow / typical / fast, and
+TNS is 0 in every mode and corner at both levels.
 
 | target | specification | lane | top |
 |---|---|---|---|
-| clock | 125 MHz grade (8.000 ns) within the 8.695 ns bound, ring 25 MHz | setup func and bist +0.106 / +1.326 / +1.892 ns; shift +15.936 / +17.423 / +18.265 ns | setup func and bist +0.332 / +1.762 / +2.546 ns; shift +2.883 / +4.728 / +5.758 ns |
-| hold | slow and fast corners | +0.228 / +0.116 / +0.039 ns | +0.295 / +0.167 / +0.079 ns |
-| flat timing, both levels | every mode and corner | | setup +0.145 ns and hold +0.228 ns at slow, hold +0.039 ns at fast (func and bist); shift setup +1.391 ns |
+| clock | 125 MHz grade (8.000 ns) within the 8.695 ns bound, ring 25 MHz | setup func and bist +0.191 / +1.360 / +1.911 ns; shift +16.531 / +17.788 / +18.496 ns | setup func and bist +0.120 / +1.607 / +2.463 ns; shift +2.877 / +4.703 / +5.746 ns |
+| hold | slow and fast corners | +0.244 / +0.146 / +0.056 ns | +0.246 / +0.128 / +0.067 ns |
+| flat timing, both levels | every mode and corner | | setup +0.120 ns and hold +0.246 ns at slow, hold +0.056 ns at fast (func and bist); shift setup +1.935 ns |
 | throughput | a full ping in at most 272 cycles | 272 cycles (`workload`) | 272 cycles |
-| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.381 ns | 3.744 ns flat, 1.980 ns inside each lane |
-| skew | at most 0.7 ns over every flop and macro | 0.659 ns | **0.879 ns flat (missed)** |
-| utilization | lanes at 54% ± 1 | **55.02% (missed)** in 1,440 x 1,402.38 um | |
-| IR drop | 0.8% per level at the workload power | 0.092% | 0.321% |
-| power | workload at typical | 51.76 mW | 217.11 mW (four lanes included) |
-| decap | at least 3% of row area | 24.25% | 29.58% |
-| spares | at least 1.5% of cell area, every flop within 150 um | 1.99%, 139.5 um | 3.37%, 117.8 um |
+| insertion delay | at most 3.0 ns in a lane, 5.1 ns from the block clock pin | 2.146 ns | 3.528 ns flat, 1.758 to 1.761 ns inside each lane |
+| skew | at most 0.7 ns over every flop and macro | 0.393 ns | 0.696 ns flat |
+| utilization | lanes at 54% ± 1 | 54.93% in 1,440 x 1,402.38 um | |
+| IR drop | 0.8% per level at the workload power | 0.089% | 0.306% |
+| power | workload at typical | 51.58 mW | 216.35 mW (four lanes included) |
+| decap | at least 3% of row area, beside SRAM supply pins and clock trunks | 24.37%, every SRAM and 321 of 321 trunk buffers with decap within 25 um | 29.77%, every SRAM and 235 of 235 trunk buffers |
+| spares | at least 1.5% of cell area, every flop within 150 um | 2.00%, 139.5 um | 3.49%, 121.1 um |
 | TopMetal2 | 5 um between wide lines side by side | | 5.000 um |
 | DRC, LVS, antennas | none | DRC 0, LVS clean, antennas 0 | DRC 0, LVS clean, antennas 0 |
-| slew, load, fanout | Liberty limits | **3 pins 4 ps over the slew limit at slow (missed)** | met |
-| read registers | at the memory's pins, clocked no earlier than it | 128 within 34.2 um, +0.051 ns | 128 within 20.8 um, +0.132 ns |
+| slew, load, fanout | Liberty limits | met | met |
+| read registers | at the memory's pins, clocked no earlier than it | 128 within 34.2 um; **49 clocked up to 0.098 ns before their memory (missed)** | 128 within 24.5 um, +0.168 ns |
 | scan | every chain shifts | 8 chains, 3,196 flops | 10 chains, 15,344 flops |
 | testbench at other periods | unchanged testbench at 8.695 and 8.04 ns on the RTL, 8.695 ns on the netlists | 12 of 12 at each | 12 of 12 on both final netlists at 8.695 ns |
 | memory BIST | March C− on all 18 macros, netlist simulation | | passes on both final netlists (19 runs), each stuck cell reported in its macro alone |
-| cells | about 18,000 a lane, 12,500 at the top | 31,622 placed instances | 22,155 placed instances |
+| cells | about 18,000 a lane, 12,500 at the top | 31,569 placed instances | 22,075 placed instances |
 
 ## Path classes at the grade
 
@@ -74,20 +73,23 @@ The specification's release 2.0 section names four classes of path that
 decide the grade. `scripts/path_classes.tcl` reports the worst setup slack of
 each at the slow corner on sign-off's extraction: release 1.0's signed-off
 levels at their own 8.695 ns (build of release 1.2's release run), and
-release 2.0's first pass at 8.000 ns.
+release 2.0's first and second passes at 8.000 ns.
 
-| class | release 1.0 at 8.695 ns | release 2.0 at 8.000 ns |
-|---|---|---|
-| accumulate step (lane) | +0.142 ns | +0.165 ns |
-| lane memory read | +0.251 ns | +0.328 ns |
-| lane ports in, out | +0.986, +1.095 ns | +0.165, +0.276 ns |
-| echo handshake (top) | +0.285 ns | +0.427 ns |
-| image loop (top) | +0.410 ns | +0.532 ns (set by the image read; the loop's own paths have more) |
-| combiner (top) | +0.250 ns | +0.450 ns |
-| top memory read | +0.942 ns | +0.532 ns |
-| corridor into, out of the lanes | +3.085, +3.413 ns | +2.596, +2.383 ns |
-| hops into, out of the lanes | +2.394, +3.295 ns | +1.554, +2.819 ns |
-| worst path of the top | +0.127 ns (`img_tready`) | +0.427 ns (`echo_tvalid`) |
+| class | release 1.0 at 8.695 ns | release 2.0, first pass | release 2.0, second pass |
+|---|---|---|---|
+| accumulate step (lane) | +0.142 ns | +0.165 ns | +0.716 ns |
+| lane memory read | +0.251 ns | +0.328 ns | +0.544 ns |
+| lane ports in, out | +0.986, +1.095 ns | +0.165, +0.276 ns | +0.645, +0.406 ns |
+| echo handshake (top) | +0.285 ns | +0.427 ns | +0.388 ns |
+| image loop (top) | +0.410 ns | +0.532 ns | +0.650 ns |
+| combiner (top) | +0.250 ns | +0.450 ns | +0.570 ns |
+| top memory read | +0.942 ns | +0.532 ns | +0.650 ns |
+| corridor into, out of the lanes | +3.085, +3.413 ns | +2.596, +2.383 ns | +2.649, +1.997 ns |
+| hops into, out of the lanes | +2.394, +3.295 ns | +1.554, +2.819 ns | +1.681, +2.996 ns |
+| worst path of the top | +0.127 ns (`img_tready`) | +0.427 ns (`echo_tvalid`) | +0.180 ns (`img_tready`) |
+
+The image loop's figure is set by the image read in both passes; the loop's
+own paths have more.
 
 ## Release 2.0: closed and open items
 
@@ -97,31 +99,37 @@ grade's section in the specification with the ceiling, the path classes and
 the cell budget, design review rows G1 to G5, the trial
 (`runs/trial_2.0.rst`), the RTL changes that the grade took (accumulate
 step, echo handshake, image loop, combiner, image output) and the RTL freeze,
-registers at the memory read pins clocked no earlier than their memory, the
-top's Liberty clock tree paths, flat timing at the typical corner, the
+the top's Liberty clock tree paths, flat timing at the typical corner, the
 testbench on the RTL at 8.695 and 8.04 ns and on the final netlists at
-8.695 ns, and a first pass of both levels with `--record`
-(`runs/first_pass_2.0.rst`).
+8.695 ns, a first pass of both levels with `--record`
+(`runs/first_pass_2.0.rst`), and a second pass that met the first pass's
+slew, utilization and flat spread and placed decap beside every clock trunk
+buffer (`runs/second_pass_2.0.rst`).
 
 Open:
 
-- The lane's slew: three pins of the accumulators' write enable are 4 ps
-  over the 2.507 ns limit at the slow corner (`signoff/pending`). A
-  `repair_design` in the lane's post-route ECO, tried on a copy, did not
-  reach that net and cost setup, and was not kept.
-- The lane's utilization is 55.02%, 378 um² over the window
-  (`signoff/pending`). The trial's projection (54.79%) missed the 41 clock
-  buffers that hold the read registers behind their memories and the hold
-  cells that came with them.
-- The clock's flat spread is 0.879 ns against the 0.7 ns cap
-  (`scripts/clock_tree.tcl`, `signoff/pending`). The tree stage's read-clock
-  buffers, up to three on a leaf, made the delayed read registers the
-  latest sinks of each lane (lane spread 0.659 ns against release 1.0's
-  0.310). The rule that read registers are clocked no earlier than their
-  memory and the spread cap need a tree that meets both, not more buffers.
+- Read registers: on the second pass's routed lane, 49 of the 128 read
+  registers are clocked up to 0.098 ns before their memory
+  (`scripts/read_registers.tcl`, `signoff/pending`); the lane's read paths
+  keep +0.544 ns of setup at slow, against +0.328 ns on the first pass. The
+  tree stage moves each memory's read clock one buffer up the tree and chose
+  the net on placement estimates with a 0.1 ns margin, which read +0.086 ns,
+  and the routed clock nets came out about 0.18 ns different. The memories
+  are not the earliest sinks (3.167 ns and later flat, against the top's
+  2.832 ns), so the next layout can take the net one more buffer up without
+  widening the 0.696 ns spread. It needs the lane built again from its tree
+  stage and the top after it.
+- The flat spread of `clk` is 0.696 ns against 0.7, 4 ps to spare. Its
+  earliest sink is a flop of the top's combiner and its latest a lane flop.
 - The release run (one `make -j 2 signoff SIGNOFF_ARGS=--release` from an
   empty build on a clean clone), `make handoff` for release 2.0 and
-  `runs/release_2.0.rst` wait for the three items above.
+  `runs/release_2.0.rst` wait for the read register item.
+- `scripts/read_registers.tcl` reads sign-off's SPEF onto the flow's
+  database, where 1,001 clock nets whose names hold a `/` are not found
+  (STA-1650), so those nets have no parasitics there. On the flow's own
+  extraction of the same layouts, where every name matches, it gives
+  −0.098 ns on the lane (the same) and +0.248 ns on the top (+0.168 ns as
+  run in `make checks`). The check does not yet fail on such nets.
 - A mutant survives in the new prefix carry of the accumulate step (bit 10
   of the middle block's propagate stuck at 1, on the ahead sum, which only a
   hazard on that carry reaches). The held testbench cannot be changed in
@@ -138,11 +146,12 @@ Open:
 - The top's views give the latest clock tree path up to 0.020 ns below the
   flat design, from the lane's one-value view (integration notes).
 - The kit's antenna deck made stricter (as for release 1.x), run by hand on
-  the first pass's top GDS and no part of sign-off, took 1,109 s and lists 38
-  items, all in its `Ant.b` via categories (Metal3 6, Metal4 to TopMetal2 8
-  each), inside lane 0's area, for example a via ratio of 0.090 at
-  (362.81, 1210.92) um. On release 1.2's GDS it listed none. They were not
-  analysed; sign-off's antenna and DRC checks pass at both levels.
+  the second pass's top GDS and no part of sign-off, took 1,067 s and lists
+  8 items, all in its `Ant.b` via categories (Metal4 to TopMetal2, 2 each),
+  on two shapes at x = 1077.06 um near y = 183 um, inside lane 0's area,
+  each with a value of 0. On the first pass's GDS it listed 38, and on
+  release 1.2's none. They were not analysed; sign-off's antenna and DRC
+  checks pass at both levels.
 - Standing items from release 1.x: the corridor repeater pitch rests on a
   capacitance fit (494 fF of 600 in release 1.0), the netlist BIST holds both
   resets with `scan_mode` high for ten ring cycles, CI does not place the
