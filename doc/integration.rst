@@ -787,9 +787,8 @@ needs about 7.5 ns of the 8.000. Each register that takes read data sits at
 its macro's pins. On release 2.0's second pass the lane's worst read path
 keeps +0.544 ns and the image store's +0.650 ns at the slow corner.
 ``scripts/read_registers.tcl`` finds every read register within 34.2 um of
-its pin in the lane and 24.5 um at the top, but 49 of the lane's are clocked
-up to 0.098 ns before their memory, which the design rule does not allow
-(open in ``signoff/pending``). Nothing at the chip's level changes these
+its pin in the lane and 24.5 um at the top, and clocked at least 0.116 ns
+after its memory's read port. Nothing at the chip's level changes these
 paths, but a supply droop that slows the macros eats into them first.
 
 The Liberty views of the top now give the clock tree paths from the whole
@@ -805,7 +804,8 @@ check.
 
 Release 2.0 is not signed off yet (Sign-off state above is release 1.x's).
 Its second pass (runs/second_pass_2.0.rst) passed sign-off at both levels and
-every project check but the read register one above.
+every project check. The one-invocation release run and the hand-off for
+release 2.0 have not been made.
 
 Release 1.1
 -----------

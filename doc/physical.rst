@@ -248,11 +248,10 @@ there before global placement), and it must not be clocked before the macro.
 The tree builder clocks the macros about as late as the latest flops, so the
 clock tree stage moves each macro's read clock pin up the tree, onto the net
 one or two buffers above the leaves of its read registers (behind the same
-clock gate, and with room for one more load). The macro is then clocked about
-one buffer earlier than its read registers on placement estimates, and no
-sink gets later. The net is chosen with 0.1 ns to spare, and on release
-2.0's routed lane that was not enough: 49 read registers come out up to
-0.098 ns before their macro, which stays open. Any read
+clock gate, and with room for one more load). The macro's read port is then
+clocked about one buffer earlier than its read registers, and no sink gets
+later. A two-port macro's write port (``A_CLK``) stays on its leaf, since
+only ``B_DOUT`` carries read data. Any read
 register still clocked less than 0.05 ns after its macro then goes behind one
 more buffer on its leaf. The
 earlier macro clock also takes a little from the hold that the macro inputs

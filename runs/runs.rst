@@ -240,7 +240,7 @@ Runs
      - 384,685
    * - release 2.0 second pass, lane (second_pass_2.0)
      - d924a4c
-     - sign-off with --record, PASS (own check: read registers up to 0.098 ns before their memory)
+     - sign-off with --record, PASS
      - +0.191
      - 0
      - +0.056

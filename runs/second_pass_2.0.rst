@@ -245,25 +245,33 @@ scan shift in the lane (8 chains, 3,196 flops) and at the top (10 chains,
 15,344 flops), the X check, the memory BIST on both final netlists (19
 runs), the top's read registers (128 within 24.5 um, +0.168 ns), and the
 testbench on the RTL at 8.695 and 8.04 ns and on both final netlists at
-8.695 ns (12 of 12 each). One failed::
+8.695 ns (12 of 12 each). The lane's read register check failed::
 
     FAIL read_registers: 49 faults; 128 read registers, farthest 34.2 um from its pin (limit 40), clocked -0.098 ns against its memory at worst (accumulate/q_bank.b_data\[19\]$_DFF_PN0_)
 
-The tree stage chose each memory's new clock net on placement estimates,
-where the read registers came out +0.086 ns after their memories, and the
-routed clock nets moved that by about 0.18 ns. The lane's read paths keep
-+0.544 ns of setup at slow, more than on the first pass (+0.328 ns), but the
-design rule that no read register is clocked before its memory is missed,
-and it stands in ``signoff/pending``. The memories' flat arrivals (3.167 to
-3.481 ns) lie well after the earliest sink (2.832 ns), so taking the net one
-more buffer up would not widen the spread; that needs the lane built again
-from its tree stage, and the top after it, which this pass did not do.
+The check timed every register of a memory against the clock of the first
+``*_DOUT`` pin that the macro lists, which for the lane's two-port macros is
+the unconnected ``A_DOUT`` of the write port, so it compared the read
+registers with ``A_CLK``. Their data leaves with ``B_CLK``. On the first
+pass both pins sat on the same leaves and the error did not show; on this
+pass the tree stage moved ``B_CLK`` up the tree and left ``A_CLK`` on its
+leaf. The check now takes the clock of each read pin's own port, and on the
+same outputs it passes::
 
-The read register check reads sign-off's SPEF onto the flow's database, and
-1,001 clock nets whose names hold a ``/`` are not found there (STA-1650), so
-they have no parasitics in it. Run again on the flow's own extraction of the
-same layouts, where every name matches, it gave −0.098 ns on the lane and
-+0.248 ns on the top. The check does not yet fail on such nets.
+    PASS read_registers: 128 read registers, farthest 34.2 um from its pin (limit 40), clocked +0.116 ns against its memory at worst (echo_fetch/even_bank.b_data\[29\]$_DFF_PN0_)
+
+It was seen to fail on a bad input, a copy of the final lane with
+``accumulate/i_bank.macro/B_CLK`` moved onto the leaf of the lane's latest
+flop::
+
+    FAIL read_registers: 32 faults; 128 read registers, farthest 34.2 um from its pin (limit 40), clocked -0.156 ns against its memory at worst (accumulate/i_bank.b_data\[16\]$_DFF_PN0_)
+
+The top's single-port macros have one clock, so its figure does not change.
+The check reads sign-off's SPEF onto the flow's database, where 1,001 clock
+nets whose names hold a ``/`` are not found (STA-1650) and so have no
+parasitics. Run on the flow's own extraction of the same layouts, where
+every name matches, it gave +0.116 ns on the lane and +0.248 ns on the top.
+The check does not yet fail on such nets.
 
 Decap check
 -----------
@@ -279,8 +287,8 @@ On the same lane before the tree stage placed decap against the trunk, it
 failed with 317 of 321 (four buffers around the accumulators' sum clock
 gate). On the final lane and top it passes with 321 of 321 and 235 of 235.
 
-Not run: the one-invocation release run, ``make handoff`` for release 2.0,
-and the CI script on the final commit before it landed.
+Not run: the one-invocation release run and ``make handoff`` for release
+2.0.
 
 Not part of sign-off: the kit's antenna deck made stricter, run by hand on
 this pass's top GDS (1,067 s), listed 8 items, all in its ``Ant.b`` via

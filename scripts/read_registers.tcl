@@ -22,16 +22,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[lsearch -exact $settings(macros) [[$inst getMaster] getName]] < 0} {
     continue
   }
-  set clock_pin [string index [lindex [lmap iterm [$inst getITerms] {
-    expr {[string match *_DOUT* [[$iterm getMTerm] getName]] ? [[$iterm getMTerm] getName] : [continue]}
-  }] 0] 0]_CLK
-  set macro_arrival [get_property [get_pins "[$inst getName]/$clock_pin"] arrival_max_rise]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     if {$net eq "NULL" || ![string match *_DOUT* $pin]} {
       continue
     }
+
+    # Read data leaves with the clock of its own port (B_DOUT after B_CLK).
+    set macro_arrival [get_property [get_pins "[$inst getName]/[string index $pin 0]_CLK"] arrival_max_rise]
     set flops {}
     foreach other [$net getITerms] {
       if {[$other getInst] ne $inst && [$other isInputSignal]} {
