@@ -267,11 +267,18 @@ flop::
     FAIL read_registers: 32 faults; 128 read registers, farthest 34.2 um from its pin (limit 40), clocked -0.156 ns against its memory at worst (accumulate/i_bank.b_data\[16\]$_DFF_PN0_)
 
 The top's single-port macros have one clock, so its figure does not change.
+
 The check reads sign-off's SPEF onto the flow's database, where 1,001 clock
 nets whose names hold a ``/`` are not found (STA-1650) and so have no
-parasitics. Run on the flow's own extraction of the same layouts, where
-every name matches, it gave +0.116 ns on the lane and +0.248 ns on the top.
-The check does not yet fail on such nets.
+parasitics. It now fails when a driver on the clock path of any pin that it
+times is one of them (``report_parasitic_annotation``). None is on either
+level, and both pass as above. With the SPEF entry of the lane's
+``clknet_4_0__leaf_clk_regs`` removed it failed::
+
+    5 timed clock pins behind a driver without parasitics, first accumulate/i_bank.macro/B_CLK behind clkbuf_4_0__f_clk_regs/X
+
+Run on the flow's own extraction of the same layouts, where every name
+matches, the check gave +0.116 ns on the lane and +0.248 ns on the top.
 
 Decap check
 -----------

@@ -13,6 +13,41 @@ if {[info exists ::env(SPEF)]} {
 }
 report_worst_slack -max
 
+# Clock drivers without parasitics
+# A driver that the SPEF leaves unannotated has no wire delay here, so any
+# such driver on the clock path of a pin that the check times fails it.
+set unannotated [dict create]
+if {[info exists ::env(SPEF)]} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  foreach line [lrange [split [sta::redirect_string_end] \n] 1 end] {
+    if {[string trim $line] ne ""} {
+      dict set unannotated [string trim $line] 1
+    }
+  }
+}
+set bare_clocks {}
+proc check_clock_path {pin} {
+  global unannotated bare_clocks
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return
+    }
+    if {[dict exists $unannotated [get_full_name $driver]]} {
+      lappend bare_clocks "[get_full_name $pin] behind [get_full_name $driver]"
+      return
+    }
+    set inputs [lmap input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
+      expr {[sta::is_clock $input] ? $input : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      return
+    }
+    set pin [lindex $inputs 0]
+  }
+}
+
 set reach_um $::env(REACH_UM)
 set failures {}
 set registers 0
@@ -30,7 +65,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 
     # Read data leaves with the clock of its own port (B_DOUT after B_CLK).
-    set macro_arrival [get_property [get_pins "[$inst getName]/[string index $pin 0]_CLK"] arrival_max_rise]
+    set macro_clock [get_pins "[$inst getName]/[string index $pin 0]_CLK"]
+    set macro_arrival [get_property $macro_clock arrival_max_rise]
+    check_clock_path $macro_clock
     set flops {}
     foreach other [$net getITerms] {
       if {[$other getInst] ne $inst && [$other isInputSignal]} {
@@ -47,6 +84,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lassign [[lindex $flops 0] getAvgXY] found d_x d_y
     set reach [ord::dbu_to_microns [expr {abs($pin_x - $d_x) + abs($pin_y - $d_y)}]]
     set lag [expr {[get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise] - $macro_arrival}]
+    check_clock_path [get_pins "[$flop getName]/CLK"]
     set worst_reach [expr {max($worst_reach, $reach)}]
     if {$lag < $worst_lag} {
       set worst_lag $lag
@@ -61,6 +99,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+if {[llength $bare_clocks]} {
+  lappend failures "[llength [lsort -unique $bare_clocks]] timed clock pins behind a driver without parasitics, first [lindex $bare_clocks 0]"
+}
 if {$registers == 0} {
   lappend failures "no memory read register found"
 }

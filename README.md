@@ -103,7 +103,8 @@ testbench on the RTL at 8.695 and 8.04 ns and on the final netlists at
 slew, utilization and flat spread and placed decap beside every clock trunk
 buffer (`runs/second_pass_2.0.rst`). The read register check now times each
 register against the clock of the port that it reads (`B_CLK` for a
-two-port memory's `B_DOUT`).
+two-port memory's `B_DOUT`), and fails on a timed clock path with a driver
+that the SPEF leaves without parasitics.
 
 Open:
 
@@ -112,12 +113,6 @@ Open:
 - The release run (one `make -j 2 signoff SIGNOFF_ARGS=--release` from an
   empty build on a clean clone), `make handoff` for release 2.0 and
   `runs/release_2.0.rst` have not been made.
-- `scripts/read_registers.tcl` reads sign-off's SPEF onto the flow's
-  database, where 1,001 clock nets whose names hold a `/` are not found
-  (STA-1650), so those nets have no parasitics there. On the flow's own
-  extraction of the same layouts, where every name matches, it gives the same
-  +0.116 ns on the lane and +0.248 ns on the top (+0.168 ns as run in `make
-  checks`). The check does not yet fail on such nets.
 - A mutant survives in the new prefix carry of the accumulate step (bit 10
   of the middle block's propagate stuck at 1, on the ahead sum, which only a
   hazard on that carry reaches). The held testbench cannot be changed in
