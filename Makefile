@@ -21,6 +21,8 @@ sif_lane_accumulate_DESIGN := designs/sif_lane_accumulate.json
 sif_DESIGN := design.json
 sif_lane_SDC := constraints/sif_lane/flow.sdc
 sif_lane_accumulate_SDC := constraints/sif_lane_accumulate/flow.sdc
+# Files of another level that a level's own constraints and scripts source
+sif_lane_accumulate_SOURCES := constraints/sif_lane/clocks.sdc constraints/sif_lane/func.sdc flow/sif_lane/pdn.tcl
 sif_lane_ECO := flow/eco.tcl
 sif_lane_POST_ECO := flow/post_eco.tcl
 sif_SDC := constraints/sif/flow.sdc
@@ -40,7 +42,7 @@ endef
 # Stages of one level
 define level_stages
 $(1)_RTL := $$(call json_files,$$($(1)_DESIGN))
-$(1)_CONSTRAINTS := $$($(1)_SDC) constraints/$(1)/clocks.sdc constraints/$(1)/io.sdc
+$(1)_CONSTRAINTS := $$($(1)_SDC) constraints/$(1)/clocks.sdc constraints/$(1)/io.sdc $$($(1)_SOURCES)
 $(1)_OUT := $(BUILD)/$(1)
 
 $$($(1)_OUT)/synth.hash: FORCE
@@ -54,7 +56,7 @@ $$($(1)_OUT)/2_floorplan.odb: $$($(1)_OUT)/floorplan.hash
 	$(RUN) $(1) floorplan openroad flow/$(1)/floorplan.tcl $$($(1)_OUT)/synth.v
 
 $$($(1)_OUT)/pdn.hash: $$($(1)_OUT)/2_floorplan.odb FORCE
-	$$(call stamp,$$@,$(1) settings floorplan pdn,$$< flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/tm2_spacing.tcl) $(FLOW_COMMON) $$($(1)_BLOCK_VIEWS))
+	$$(call stamp,$$@,$(1) settings floorplan pdn,$$< flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/tm2_spacing.tcl) $$($(1)_SOURCES) $(FLOW_COMMON) $$($(1)_BLOCK_VIEWS))
 $$($(1)_OUT)/3_pdn.odb: $$($(1)_OUT)/pdn.hash
 	$(RUN) $(1) pdn openroad flow/$(1)/pdn.tcl $$($(1)_OUT)/2_floorplan.odb
 

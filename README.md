@@ -122,10 +122,6 @@ Open:
 - Synthesis gives ABC the whole period as its delay target, with no allowance
   for clock to output, setup and uncertainty, so deep cones come out slower
   than they need to; the RTL changes of release 2.0 work around it.
-- The slice level's stage hashes do not cover the lane files that it
-  sources (`constraints/sif_lane/clocks.sdc`, `func.sdc`,
-  `flow/sif_lane/pdn.tcl`); a change there needs `build/sif_lane_accumulate`
-  removed by hand.
 - The top's views give the latest clock tree path up to 0.020 ns below the
   flat design, from the lane's one-value view (integration notes).
 - The kit's antenna deck made stricter (as for release 1.x), run by hand on
@@ -281,7 +277,8 @@ takes the two only in separate runs), and
 `SIGNOFF_JOBS` (default 4) gives each run its cores.
 
 `make sif_lane_accumulate-place` places the lane's accumulate slice alone,
-the trial level of release 2.0, and `scripts/path_classes.tcl` reports the
+the trial level of release 2.0 (its stage hashes cover the lane's clock
+and function constraints and power grid script, which it sources), and `scripts/path_classes.tcl` reports the
 worst setup slack of each path class of the specification's release 2.0
 section on a placed or routed database of any level, for example
 
