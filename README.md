@@ -290,8 +290,12 @@ section on a placed or routed database of any level, for example
 (filled GDS, LEF, Liberty and SPEF of each corner, netlists of both levels,
 the top's SDC by mode) with a manifest of digests, the commit and the
 sign-off runs, and reads each view back with the tool that uses it. It stops
-if a view differs from what sign-off read. `doc/integration.rst` describes
-the block for the chip.
+if a view differs from what sign-off read. `make handoff-antenna` makes the
+same set with each level's abstract carrying antenna data
+(`scripts/antenna_lef.py`, from the level's final database) under the plain
+names, and checks each against the plain abstract; that is the set that the
+chip's antenna check reads. `doc/integration.rst` describes the block for the
+chip.
 
 ## Layout of the repository
 
