@@ -47,11 +47,12 @@ for category in database.each_category():
             elif text.startswith("float: ") and value.tag_id:
                 values[database.tag_name(value.tag_id)] = float(text.split(": ", 1)[1])
         rule = category.name()
+        cell = database.cell_by_id(item.cell_id()).name()
         tag = CUMULATIVE.get(rule.split("_", 1)[-1]) if rule.startswith(("Ant.b_", "Ant.e_")) else None
         if shape is None or tag is None or tag not in values:
             fail(f"an item of {rule} has no shape or no cumulative ratio: {[v.to_s() for v in item.each_value()]}")
         layers = ", ".join(f"{name[:-6]} {values[name]:.2f}" for name in LAYER_TAGS if values.get(name))
-        items.append((rule, shape, values[tag], layers))
+        items.append((rule, cell, shape, values[tag], layers))
 print(f"antenna_strict: {len(items)} items in {report}")
 if not items:
     sys.exit(0)
@@ -88,7 +89,8 @@ def um(box):
 
 
 def drawn_by(point):
-    """The cell that draws the gate shape under a point, and its instance's origin."""
+    """The cell that draws the gate shape under a point, and the origin of the
+    top cell's instance that holds it."""
     box = db.Box(db.DPoint(point.x - 0.001, point.y - 0.001) * (1 / dbu), db.DPoint(point.x + 0.001, point.y + 0.001) * (1 / dbu))
     shapes = top.begin_shapes_rec_touching(layout.layer(*GATPOLY), box)
     while not shapes.at_end():
@@ -101,29 +103,52 @@ def drawn_by(point):
     return "no gate shape found"
 
 
+def placements(cell):
+    """Every placement of a cell in the top cell, as transformations into it.
+    The deck reports an item in the coordinates of the cell that holds it."""
+    if cell.cell_index() == top.cell_index():
+        return [db.DCplxTrans()]
+    result = []
+    for parent in cell.each_parent_inst():
+        instance = parent.child_inst()
+        if instance.is_regular_array():
+            fail(f"{cell.name} is placed as an array in {instance.parent_cell.name}")
+        for outer in placements(layout.cell(parent.parent_cell_index())):
+            result.append(outer * instance.dcplx_trans)
+    return result
+
+
 worst = 0.0
 traced = {}
-for rule, shape, ratio, by_layer in items:
+for rule, cell, shape, ratio, by_layer in items:
     worst = max(worst, ratio)
-    key = str(shape)
+    key = (cell, str(shape))
     if key in traced:
         traced[key][0].append(rule)
-        traced[key][2] = max(traced[key][2], ratio)
+        traced[key][3] = max(traced[key][3], ratio)
         continue
-    traced[key] = [[rule], shape, ratio, by_layer]
+    traced[key] = [[rule], cell, shape, ratio, by_layer]
 
 nets = {}
-for key, (rules, shape, ratio, by_layer) in traced.items():
-    point = shape.bbox().center()
-    net = l2n.probe_net(gate, point)
-    if net is None:
-        fail(f"no net under the gate shape at {point}")
-    nets.setdefault(net.expanded_name(), (net, []))[1].append((rules, shape, ratio, by_layer, point))
+for key, (rules, cell, shape, ratio, by_layer) in traced.items():
+    holder = layout.cell(cell)
+    if holder is None:
+        fail(f"an item lies in cell {cell}, which {gds} does not hold")
+    where = placements(holder)
+    if not where:
+        fail(f"cell {cell} is not placed under {top_name}")
+    for trans in where:
+        point = trans * shape.bbox().center()
+        net = l2n.probe_net(gate, point)
+        if net is None:
+            fail(f"no net under the gate shape of {cell} at {point}")
+        nets.setdefault(net.expanded_name(), (net, []))[1].append((rules, trans * shape, ratio, by_layer, point))
 
 for name, (net, shapes) in nets.items():
     gates = l2n.shapes_of_net(net, gate, True)
     gate_area = gates.area() * dbu * dbu
-    print(f"net {name}: {gates.count()} gate shapes, {gate_area:.4f} um2 of gate in all")
+    print(f"net {name} of cell {net.circuit().name} (the places of its diffusion and metal in that cell's coordinates): "
+          f"{gates.count()} gate shapes, {gate_area:.4f} um2 of gate in all")
     for rules, shape, ratio, by_layer, point in shapes:
         box = shape.bbox()
         print(f"  gate ({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f}), drawn by {drawn_by(point)}:")
@@ -134,5 +159,6 @@ for name, (net, shapes) in nets.items():
         region = l2n.shapes_of_net(net, layers[layer], True)
         if not region.is_empty():
             print(f"  {layer}: {region.area() * dbu * dbu:.3f} um2 over {um(region.bbox())}")
-print(f"antenna_strict: {len(items)} items on {len(traced)} gate shapes of {len(nets)} nets, "
+print(f"antenna_strict: {len(items)} items on {len(traced)} gate shapes, placed as "
+      f"{sum(len(shapes) for _, shapes in nets.values())} in {top_name} on {len(nets)} nets, "
       f"worst cumulative ratio {worst:.2f}")

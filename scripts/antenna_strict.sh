@@ -41,4 +41,7 @@ klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="
   > "$out/klayout.log" 2>&1 || { echo "antenna_strict: klayout failed, see $out/klayout.log" >&2; exit 1; }
 echo "antenna_strict: deck took $(( $(date +%s) - start )) s"
 [ -f "$out/antenna.lyrdb" ] || { echo "antenna_strict: no report written" >&2; exit 1; }
-"$PYTHON_EXE" "$(dirname "$0")/antenna_strict.py" "$gds" "$top" "$out/antenna.lyrdb" | tee "$out/items.txt"
+status=0
+"$PYTHON_EXE" "$(dirname "$0")/antenna_strict.py" "$gds" "$top" "$out/antenna.lyrdb" > "$out/items.txt" 2>&1 || status=$?
+cat "$out/items.txt"
+exit $status
