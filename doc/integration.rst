@@ -297,8 +297,9 @@ Antenna data
 OpenROAD writes the abstracts without antenna data, so a chip check that
 reads ``sif.lef`` cannot judge the wires that the chip draws to the block's
 pins. Each abstract therefore also comes as a copy with antenna data
-(``build/sif_lane/sif_lane_antenna.lef``, and ``build/sif_eco1/sif_antenna.lef``
-for the release 1.1 top). ``scripts/antenna_lef.py`` writes the copy from the
+(``build/sif_lane/sif_lane_antenna.lef`` and ``build/sif/sif_antenna.lef``,
+and ``make handoff-antenna`` hands them off under the plain names).
+``scripts/antenna_lef.py`` writes the copy from the
 level's final database, and ``scripts/antenna_lef.mk`` keeps it only after
 ``scripts/antenna_lef_check.py`` has found its geometry equal to the plain
 abstract's and OpenROAD has read it back without new messages. Only antenna
@@ -346,6 +347,14 @@ its tree.
      - 198 (151 inputs, 47 outputs)
      - 2.9016 um² (``ring_clk``)
      - 152.26 um² on Metal2 (``ring_clk``)
+   * - ``sif_lane`` (release 2.0)
+     - 459 (238 inputs, 221 outputs)
+     - 2.9016 um² (``clk``)
+     - 129.34 um² on Metal2 (``clk``)
+   * - ``sif`` (release 2.0)
+     - 198 (151 inputs, 47 outputs)
+     - 2.9016 um² (``ring_clk``)
+     - 126.33 um² on Metal2 (``ring_clk``)
 
 The chip should read the annotated copy wherever it checks antennas.
 Placement and routing can keep either file, because the geometry is the same.
@@ -764,6 +773,16 @@ among them. ``make handoff-1.2`` then built release 1.2's set and read every
 view back. Release 1.2's databases, netlists and views equal those of the
 run whose figures this note quotes (the release 1.2 record in ``runs/``).
 
+Release 2.0 is commit dccbc4d. On a fresh clone of that commit with an empty
+build folder, one invocation of ``make -j 2 signoff SIGNOFF_ARGS=--release``
+built both levels and gave SIGNOFF PASS at ``sif_lane`` and ``sif`` with the
+release bars and ``signoff/pending`` empty, and every own check passed.
+``make handoff`` then built release 2.0's set and read every view back, and
+``make handoff-antenna`` (commit 1d19cb9, which changes no stage of the
+flow) the same set with the annotated abstracts. Every sign-off figure that
+``runs/signoff.csv`` records from the second pass equals the release run's
+(the release 2.0 record in ``runs/``).
+
 Release 2.0
 -----------
 
@@ -802,10 +821,17 @@ tree path for any slew at its pin, so a chip that balances to the block's
 latest register should add 0.02 ns or use the flat figures of the clock
 check.
 
-Release 2.0 is not signed off yet (Sign-off state above is release 1.x's).
-Its second pass (runs/second_pass_2.0.rst) passed sign-off at both levels and
-every project check. The one-invocation release run and the hand-off for
-release 2.0 have not been made.
+Release 2.0 is signed off (Sign-off state above). The read path slacks in
+this section come from its second pass (runs/second_pass_2.0.rst), whose
+sign-off figures its release run repeated; the read register figures are
+the release run's own checks.
+
+Under the kit's antenna deck made stricter (``scripts/antenna_strict.sh``, no
+part of sign-off), one net in each lane reaches a cumulative ratio of 203.04
+against 200 at Metal4: the lane's input ``B_BIST_ADDR[1]`` of its
+accumulate stage's ``q_bank`` memory, where the memory's own Metal2 gives 62
+of it. It lies wholly inside the lane, where the chip draws no wire; sign-off's antenna check and the kit's deck pass (the release
+2.0 record in ``runs/``).
 
 Release 1.1
 -----------

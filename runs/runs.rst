@@ -256,3 +256,21 @@ Runs
      - 0
      - 0
      - 379,424
+   * - release 2.0 release run, lane (release_2.0)
+     - dccbc4d
+     - sign-off with --release, PASS
+     - +0.191
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 503,908
+   * - release 2.0 release run, top (release_2.0)
+     - dccbc4d
+     - sign-off with --release, PASS
+     - +0.120 (flat +0.120)
+     - 0
+     - +0.067 (flat +0.056)
+     - 0
+     - 0
+     - 379,424

@@ -295,10 +295,11 @@ failed with 317 of 321 (four buffers around the accumulators' sum clock
 gate). On the final lane and top it passes with 321 of 321 and 235 of 235.
 
 Not run: the one-invocation release run and ``make handoff`` for release
-2.0.
+2.0 (made afterwards, ``runs/release_2.0.rst``).
 
 Not part of sign-off: the kit's antenna deck made stricter, run by hand on
 this pass's top GDS (1,067 s), listed 8 items, all in its ``Ant.b`` via
 categories (Metal4, Metal5, TopMetal1 and TopMetal2, two each), on two shapes
 at x = 1077.06 um near y = 183 um inside lane 0's area, each with a value of
-0; the first pass's GDS gave 38. They were not analysed.
+0; the first pass's GDS gave 38. They were not analysed here (the release
+2.0 record traces them).

@@ -17,17 +17,19 @@ since setup only gains and hold does not move.
 
 <img src="runs/sif_units.png" width="640" alt="The routed top by unit: west strip, four lanes, east strip with the two image SRAMs, clock trunk">
 
-Release 2.0 is not signed off yet, but its second pass
-(`runs/second_pass_2.0.rst`) meets every target: SIGNOFF PASS at both levels
-with `--record`, every one of the project's own checks passed on those runs'
-outputs, and `signoff/pending` is empty. The first pass's three misses
-(slew, utilization and the flat clock spread) are met. What is left is the
-one-invocation release run from an empty build on a clean clone, which makes
-the sign-off, and `make handoff` for release 2.0. The RTL is frozen at commit
-bc61098 (one simulation-only change to an assertion came after, in 583f27c),
-the trial that set the grade is `runs/trial_2.0.rst`, and the first pass is
-`runs/first_pass_2.0.rst`. Release 1.2 (commit e7d9c7a) is the current
-signed-off release, at 115 MHz.
+Release 2.0 is signed off. It is commit dccbc4d: one `make -j 2 signoff
+SIGNOFF_ARGS=--release` on a fresh clone with an empty build folder gave
+SIGNOFF PASS at both levels with the release bars, `signoff/pending` empty,
+and every one of the project's own checks passed (2 h 15 min;
+`runs/release_2.0.rst`). `make handoff` read every view of its hand-off set
+back, and `make handoff-antenna` (from commit 1d19cb9, which changes no
+stage of the flow) made the set with the annotated abstracts.
+Its figures equal those of its second pass (`runs/second_pass_2.0.rst`),
+which met the first pass's three misses (slew, utilization and the flat
+clock spread). The RTL is frozen at commit bc61098 (one simulation-only
+change to an assertion came after, in 583f27c), the trial that set the grade
+is `runs/trial_2.0.rst`, and the first pass is `runs/first_pass_2.0.rst`.
+Release 1.2 (commit e7d9c7a) is the earlier signed-off release, at 115 MHz.
 
 The outline is release 1.0's. The lane is 1,440.00 x 1,402.38 um (core
 1,431.36 x 1,394.82 um) and the top 7,041.60 x 1,587.60 um. The derivation
@@ -36,11 +38,12 @@ are in its release 2.0 section.
 
 ## Targets and results
 
-Figures are from release 2.0's second pass (`runs/second_pass_2.0.rst`):
-`signoff run --record` at each level, the lane on the flow of commit d924a4c
-and the top on the same commit, and the project's own checks (`make -k
-checks`) on those runs' outputs. Slack figures are slow / typical / fast, and
-TNS is 0 in every mode and corner at both levels.
+Figures are from release 2.0's release run of commit dccbc4d
+(`runs/release_2.0.rst`): `signoff run --release` at each level and the
+project's own checks (`make -k checks`) on those runs' outputs. They equal
+the second pass's, whose `--record` runs wrote `runs/signoff.csv`. Slack
+figures are slow / typical / fast, and TNS is 0 in every mode and corner at
+both levels.
 
 | target | specification | lane | top |
 |---|---|---|---|
@@ -104,15 +107,14 @@ slew, utilization and flat spread and placed decap beside every clock trunk
 buffer (`runs/second_pass_2.0.rst`). The read register check now times each
 register against the clock of the port that it reads (`B_CLK` for a
 two-port memory's `B_DOUT`), and fails on a timed clock path with a driver
-that the SPEF leaves without parasitics.
+that the SPEF leaves without parasitics. The release run
+(`runs/release_2.0.rst`) signed release 2.0 off, and both hand-off sets were
+made and read back.
 
 Open:
 
 - The flat spread of `clk` is 0.696 ns against 0.7, 4 ps to spare. Its
   earliest sink is a flop of the top's combiner and its latest a lane flop.
-- The release run (one `make -j 2 signoff SIGNOFF_ARGS=--release` from an
-  empty build on a clean clone), `make handoff` for release 2.0 and
-  `runs/release_2.0.rst` have not been made.
 - A mutant survives in the new prefix carry of the accumulate step (bit 10
   of the middle block's propagate stuck at 1, on the ahead sum, which only a
   hazard on that carry reaches). The held testbench cannot be changed in
@@ -124,28 +126,35 @@ Open:
   than they need to; the RTL changes of release 2.0 work around it.
 - The top's views give the latest clock tree path up to 0.020 ns below the
   flat design, from the lane's one-value view (integration notes).
-- The kit's antenna deck made stricter (as for release 1.x), run by hand on
-  the second pass's top GDS and no part of sign-off, took 1,067 s and lists
-  8 items, all in its `Ant.b` via categories (Metal4 to TopMetal2, 2 each),
-  on two shapes at x = 1077.06 um near y = 183 um, inside lane 0's area,
-  each with a value of 0. On the first pass's GDS it listed 38, and on
-  release 1.2's none. They were not analysed; sign-off's antenna and DRC
-  checks pass at both levels.
+- The kit's antenna deck made stricter (`scripts/antenna_strict.sh`, no part
+  of sign-off) lists 8 items on release 2.0's lane and top GDS (344 s and
+  1,312 s), all one net of the lane, in each of the four lanes: the input
+  `B_BIST_ADDR[1]` of the accumulate stage's `q_bank` memory
+  (`accumulate/net2546`, which also drives `A_BIST_ADDR[1]`) reaches a
+  cumulative ratio of 203.04 against 200 at Metal4. The memory's own Metal2
+  to a flop of its BIST address register gives 62.11 of it, the lane's
+  130 um Metal3 run along the memory's pin edge 130.21 and Metal4 9.81; the
+  driver joins only on Metal5. The flow's `check_antennas` reads 141.32
+  there, since it leaves out the memory's internal metal (12.15 um² of
+  partial Metal2 in its LEF), so its repair never saw the net. Sign-off's
+  antenna check and the kit's deck pass. A diode beside the pin, or antenna
+  repair that counts a macro pin's partial metal, would clear it; both change
+  the lane's layout, so release 2.0 keeps it.
 - Standing items from release 1.x: the corridor repeater pitch rests on a
   capacitance fit (494 fF of 600 in release 1.0), the netlist BIST holds both
   resets with `scan_mode` high for ten ring cycles, CI does not place the
   top, and `repair_timing -hold` cannot put a hold cell on a repeater's net
   (RSZ-3017).
 
-## Releases 1.0 to 1.2
+## Releases
 
 The branch now builds release 2.0, a 125 MHz speed grade, from release 1.2's
 function: the RTL holds releases 1.1's and 1.2's changes (response bit 5 and
 the qualified serve after `rst_n`, with the ring's assertion), the reference
 model holds release 1.1's change, and `tb/` and `tests/cases/` hold release
 1.2's testbench and vectors. The ECO levels `sif_eco1` and `sif_eco2`, their
-patches, checks and hand-off rules have left the branch. Each earlier
-release is rebuilt from its own commit, on a fresh clone with `build/`
+patches, checks and hand-off rules have left the branch. Each release is
+rebuilt from its own commit, on a fresh clone with `build/`
 linked to an empty folder:
 
 | release | commit | what it is | rebuild | record |
@@ -153,9 +162,10 @@ linked to an empty folder:
 | 1.0 | 131d827 | both levels at 115 MHz | `make -j 2 signoff SIGNOFF_ARGS=--release`, then `make handoff` | `runs/release_1.0.rst` |
 | 1.1 | 0e06658 | response bit 5, metal-only ECO on 1.0's top (`sif_eco1`) | `make -j 2 signoff SIGNOFF_ARGS=--release`, then `make eco1-views build/sif_eco1/sif_antenna.lef handoff-1.1` | `runs/release_1.1.rst`, `runs/sif_eco1.rst` |
 | 1.2 | e7d9c7a | serve qualified after `rst_n`, metal-only ECO on 1.1's top (`sif_eco2`) | `make -j 2 signoff SIGNOFF_ARGS=--release`, then `make eco2-views build/sif_eco2/sif_antenna.lef handoff-1.2` | `runs/release_1.2.rst`, `runs/sif_eco2.rst` |
+| 2.0 | dccbc4d | 125 MHz grade of 1.2's function, both levels built again | `make -j 2 signoff SIGNOFF_ARGS=--release`, then `make handoff` (and `make handoff-antenna` from 1d19cb9 on) | `runs/release_2.0.rst`, `runs/second_pass_2.0.rst` |
 
-The release runs took 2 h 53 min (1.1) and 3 h 57 min (1.2) on this
-machine.
+The release runs took 2 h 53 min (1.1), 3 h 57 min (1.2) and 2 h 15 min
+(2.0) on this machine.
 
 ## Records and items of releases 1.0 to 1.2
 
@@ -285,6 +295,12 @@ section on a placed or routed database of any level, for example
     LEVEL=sif_lane OUT=build/sif_lane INPUT=build/sif_lane/4_place.odb \
       SDC="constraints/sif_lane/func.sdc constraints/sif_lane/clocks.sdc constraints/sif_lane/io.sdc" \
       openroad -no_init -no_splash -exit scripts/path_classes.tcl
+
+`scripts/antenna_strict.sh GDS TOP_CELL OUT_DIR` runs the kit's antenna
+deck made stricter (a gate's diffusion counts only on the layers that join
+it) from a run-time copy in `OUT_DIR`, and traces each item to its net with
+`scripts/antenna_strict.py`; it is a report, no part of sign-off or of `make
+checks`, and takes about 6 minutes on the lane and 22 on the top.
 
 `make handoff` collects the set that the chip receives into `build/handoff/`
 (filled GDS, LEF, Liberty and SPEF of each corner, netlists of both levels,
