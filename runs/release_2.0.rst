@@ -230,8 +230,8 @@ lane, in each of the four lanes at the top:
       diffusion 2.827 um2 at (1117.18, 408.84) to (1120.62, 411.43)
     antenna_strict: 8 items on 2 gate shapes, placed as 8 in sif on 1 nets, worst cumulative ratio 203.04
 
-The gate is a flop of the BIST address register inside the accumulate
-stage's ``q_bank`` memory, behind its pin ``B_BIST_ADDR[1]``. From the lane's
+The gate is that of a flop (``RSC_IHPSG13_DFNQMX2IX1``) inside the
+accumulate stage's ``q_bank`` memory, behind its pin ``B_BIST_ADDR[1]``. From the lane's
 database, that pin's net is ``accumulate/net2546``, which also drives
 ``A_BIST_ADDR[1]`` of the same memory and one lane cell. Up to Metal4 the
 gate sees the memory's own Metal2 (62.11), a 130 um Metal3 run of the lane

@@ -131,8 +131,8 @@ Open:
   1,312 s), all one net of the lane, in each of the four lanes: the input
   `B_BIST_ADDR[1]` of the accumulate stage's `q_bank` memory
   (`accumulate/net2546`, which also drives `A_BIST_ADDR[1]`) reaches a
-  cumulative ratio of 203.04 against 200 at Metal4. The memory's own Metal2
-  to a flop of its BIST address register gives 62.11 of it, the lane's
+  cumulative ratio of 203.04 against 200 at Metal4, at a flop inside the
+  memory behind that pin. The memory's own Metal2 gives 62.11 of it, the lane's
   130 um Metal3 run along the memory's pin edge 130.21 and Metal4 9.81; the
   driver joins only on Metal5. The flow's `check_antennas` reads 141.32
   there, since it leaves out the memory's internal metal (12.15 um² of
@@ -288,8 +288,8 @@ takes the two only in separate runs), and
 
 `make sif_lane_accumulate-place` places the lane's accumulate slice alone,
 the trial level of release 2.0 (its stage hashes cover the lane's clock
-and function constraints and power grid script, which it sources), and `scripts/path_classes.tcl` reports the
-worst setup slack of each path class of the specification's release 2.0
+and function constraints and power grid script, which it sources), and
+`scripts/path_classes.tcl` reports the worst setup slack of each path class of the specification's release 2.0
 section on a placed or routed database of any level, for example
 
     LEVEL=sif_lane OUT=build/sif_lane INPUT=build/sif_lane/4_place.odb \
